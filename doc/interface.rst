@@ -1,0 +1,371 @@
+Wicklow-DBD interface
+=====================
+
+This document gives what is seen at the ports and registers of ``dbd``. The behaviour
+behind them is in the specification. A cycle of ``clk_core`` is 941 ps and a cycle of
+``clk_reg`` is 1,882 ps, and the rising edges of ``clk_reg`` fall on every second rising
+edge of ``clk_core``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 12 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 1.0625 GHz
+   * - ``clk_reg``
+     - in
+     - 1
+     -
+     - register clock, 531.25 MHz, from the same source, rising edges aligned
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core reset, active low, at least 8 ``clk_core`` cycles
+   * - ``rst_reg_n``
+     - in
+     - 1
+     - async
+     - register reset, active low, at least 4 ``clk_reg`` cycles
+   * - ``cir_valid``
+     - in
+     - 1
+     - core
+     - beat valid; high on 64 consecutive cycles for a sub-block
+   * - ``cir_data``
+     - in
+     - 192
+     - core
+     - eight taps, tap j in bits 24j+23:24j, I over Q, 12 bits each, two's complement
+   * - ``cir_sob``
+     - in
+     - 1
+     - core
+     - first beat of a sub-block
+   * - ``cir_seq``
+     - in
+     - 11
+     - core
+     - sub-block number in its segment, read with ``cir_sob``
+   * - ``cir_seg_first``
+     - in
+     - 1
+     - core
+     - first sub-block of a segment, read with ``cir_sob``
+   * - ``cir_seg_last``
+     - in
+     - 1
+     - core
+     - last sub-block of a segment, read with ``cir_sob``
+   * - ``vrd_valid``
+     - out
+     - 1
+     - core
+     - verdict valid, one cycle per verdict
+   * - ``vrd_data``
+     - out
+     - 32
+     - core
+     - verdict, held until the next
+   * - ``vrd_seg_valid``
+     - out
+     - 1
+     - core
+     - segment verdict valid, with the ``vrd_valid`` of the segment's last sub-block
+   * - ``vrd_seg_data``
+     - out
+     - 32
+     - core
+     - segment verdict, held until the next
+   * - ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``axi_ar*``, ``axi_r*``
+     - 
+     - 
+     - reg
+     - AXI4-Lite slave: ``awaddr`` and ``araddr`` 12 bits, ``wdata`` and ``rdata`` 32
+       bits, ``wstrb`` 4 bits, ``bresp`` and ``rresp`` 2 bits, no PROT
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in scan shift and capture; holds every clock gate open
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 16
+     - shift
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - shift
+     - chain outputs, 0 while ``test_mode`` is 0
+
+Every output is driven by a flop, apart from ``scan_out``. Timing budgets at the ports
+are 380 ps for the CIR inputs, 420 ps for the verdict outputs and 1,030 ps for the AXI
+inputs and outputs, counted from the mean clock arrival at the registers.
+
+AXI4-Lite
+---------
+
+The slave answers one write and one read at a time, independently. ``AWREADY`` and
+``WREADY`` are high when no write is held and the register domain is out of reset, and the
+address and data may arrive in either order. ``ARREADY`` is high when no read is held. A
+response stays valid until its ready. The low two address bits are ignored. Every ready
+output is low while ``rst_reg_n`` is in effect, and an outstanding response is dropped by
+that reset.
+
+.. list-table:: Address map (byte addresses)
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Range
+     - Window
+     - Access
+   * - 0x000 to 0x0FF
+     - registers
+     - read and write; unlisted addresses read 0 and ignore writes, with OKAY
+   * - 0x100 to 0x3FF
+     - none
+     - DECERR, read data 0
+   * - 0x400 to 0x7FF
+     - template memory
+     - word 4T + u of template T at 0x400 + 4(4T + u); read and write; a write with
+       ``WSTRB`` other than 0xF answers SLVERR with no effect
+   * - 0x800 to 0xBFF
+     - log
+     - record r: low word (bits 31:0) at 0x800 + 8r, high word at 0x804 + 8r; read only,
+       a write answers SLVERR with no effect
+   * - 0xC00 to 0xFFF
+     - none
+     - DECERR, read data 0
+
+Registers honour ``WSTRB`` byte by byte. A register write answers OKAY. Template, log and
+``LOG_CLEAR`` accesses are served by the core and answer SLVERR with no effect while the
+core is in reset.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 10 12 44
+
+   * - Address
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``CTRL``
+     - 0
+     - rw
+     - 0
+     - ``ENABLE``: starts are admitted
+   * -
+     -
+     - 1
+     - rw
+     - 0
+     - ``LOG_FLAGGED_ONLY``: log only verdicts with bit 31 or 30 set
+   * -
+     -
+     - 4
+     - rw
+     - 1
+     - ``EN_EE``
+   * -
+     -
+     - 5
+     - rw
+     - 1
+     - ``EN_SL``
+   * -
+     -
+     - 6
+     - rw
+     - 1
+     - ``EN_COH``
+   * -
+     -
+     - 7
+     - rw
+     - 1
+     - ``EN_SEG``
+   * - 0x004
+     - ``STATUS``
+     - 0
+     - ro
+     - 1
+     - core in reset
+   * -
+     -
+     - 1
+     - ro
+     - 0
+     - segment open
+   * -
+     -
+     - 2
+     - ro
+     - 0
+     - log wrapped
+   * - 0x008
+     - ``NF_CFG``
+     - 4:0
+     - rw
+     - 24
+     - ``NF_START``, first beat of the noise range
+   * -
+     -
+     - 9:8
+     - rw
+     - 3
+     - ``NF_LOG2``, the range is 2\ :sup:`NF_LOG2` beats
+   * -
+     -
+     - 27:16
+     - rw
+     - 64
+     - ``NF_INIT``, floor of a segment's first sub-block
+   * - 0x00C
+     - ``LE_MULT``
+     - 7:0
+     - rw
+     - 32
+     - leading-edge threshold over the floor, in eighths
+   * - 0x010
+     - ``EE_RATIO``
+     - 15:0
+     - rw
+     - 256
+     - early-energy ratio, in 64ths
+   * - 0x014
+     - ``SL_RATIO``
+     - 15:0
+     - rw
+     - 512
+     - sidelobe ratio, in 64ths
+   * - 0x018
+     - ``COH_THR``
+     - 7:0
+     - rw
+     - 128
+     - coherence threshold, in 256ths
+   * - 0x01C
+     - ``SEG_EE_RATIO``
+     - 15:0
+     - rw
+     - 128
+     - segment early-energy ratio, in 64ths
+   * - 0x020
+     - ``SEG_FLAG_MIN``
+     - 11:0
+     - rw
+     - 4
+     - attack sub-blocks that make a segment an attack, 0 to disable
+   * - 0x024
+     - ``ROT_CFG``
+     - 5:0
+     - rw
+     - 0
+     - ``ROT_BASE``, first template of the rotation
+   * -
+     -
+     - 13:8
+     - rw
+     - 0
+     - ``ROT_LEN_M1``, rotation length minus 1
+   * - 0x028
+     - ``LOG_WPTR``
+     - 6:0
+     - ro
+     - 0
+     - next log slot
+   * - 0x02C
+     - ``LOG_OVF``
+     - 15:0
+     - ro
+     - 0
+     - records overwritten since the last clear
+   * - 0x030
+     - ``STREAM_ERR``
+     - 15:0
+     - ro
+     - 0
+     - rejected starts and aborted sub-blocks since core reset
+   * - 0x034
+     - ``LOG_CLEAR``
+     - 0
+     - wo
+     -
+     - writing 1 clears the log pointer, wrapped bit and overflow count; reads 0
+   * - 0x0FC
+     - ``ID``
+     - 31:0
+     - ro
+     - 0x0DBD00LL
+     - LL is ``CORR_LANES``
+
+The read-only counters live in the ``clk_core`` domain and read 0 while the core is in
+reset.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - AXI template access and template fetch
+     - The fetch wins and the AXI access waits. The fetch reads its four words in four
+       consecutive cycles, so each fetched word is either the old or the new value of a
+       concurrent write. Which one is free.
+   * - AXI log read and log write
+     - The log write wins and the read waits. A read returns the whole record either
+       before or after a concurrent write; which one is free.
+   * - Log read of a low word, then its high word
+     - Reading the low word of record r latches its high word. A read of the high word of
+       r returns the latched word if the last low-word read was of r, so a record never
+       tears. Otherwise the high word is read from the memory.
+   * - Log read and overwrite
+     - A record overwritten between its two word reads still reads as one record, the one
+       that the low-word read returned.
+   * - AXI write and AXI read needing the core together
+     - The write is served first.
+   * - Threshold or configuration write during a sub-block
+     - It takes effect from the next admitted start. The decision on a sub-block uses that
+       sub-block's own configuration, whatever is written during it.
+   * - Template write while the template is in the rotation
+     - The write lands at once. A sub-block uses the words as fetched after its start, as
+       in the first row.
+   * - ``ENABLE`` cleared during a sub-block
+     - The sub-block finishes. Later starts are discarded without counting.
+   * - Any access while ``rst_reg_n`` is in effect
+     - Not accepted: the ready outputs are low. A template write already handed to the
+       core may or may not take effect, and gets no response.
+   * - Template, log or ``LOG_CLEAR`` access while ``rst_core_n`` is in effect
+     - SLVERR with no effect. Register accesses complete as usual.
+   * - CIR beats while ``rst_core_n`` is in effect or before the next segment start
+     - Discarded without counting while in reset. After the reset, a start without
+       ``cir_seg_first`` is rejected and counted.
+   * - Access in the first cycle after a reset ends
+     - Accepted when sampled at the third rising edge of the domain's clock after the reset
+       input rises, or later.

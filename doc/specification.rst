@@ -1,0 +1,535 @@
+Wicklow-DBD specification
+=========================
+
+The detector ``dbd`` is the secure-ranging attack detector of an IEEE 802.15.4z HRP
+UWB ranging transceiver. It sits between the receiver's STS correlator on the west
+side and the ranging engine on the east side, with an AXI4-Lite register port to the
+chip fabric on the south side. For every 64-chip sub-block it takes the channel impulse
+response (CIR) of both antenna chains, updates per-tap statistics, looks for energy and
+sidelobe patterns ahead of the first path, and emits a 32-bit verdict. A segment verdict
+follows the last sub-block of each STS segment.
+
+The block is one flat level in ASAP7, clocked at 1.0625 GHz (941 ps) at the slow corner
+(SS, 0.63 V, 100 C), with about 50,000 placed cells and ten SRAM macros. Port and register
+tables are in the interface document, which also gives the outcome wherever requests meet
+on one address or resource.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Unit
+     - Module
+     - Function
+   * - Ingest
+     - ``dbd_ingest``
+     - Registers the stream at the west edge, admits or rejects each sub-block start,
+       tags every admitted beat and tracks the segment.
+   * - Statistics lanes
+     - ``dbd_lane`` x8
+     - Lane k owns tap 8g+k of every beat g and one 64x64 bank. Each beat does a
+       read-modify-write of the tap's entry.
+   * - Pre-path checker
+     - ``dbd_prepath``
+     - Per chain: tap magnitude, noise floor, leading-edge search, peak, energy ahead of
+       the first path and the 48-tap correlation window.
+   * - Sidelobe correlator
+     - ``dbd_corr``, ``dbd_corr_lane`` x ``CORR_LANES``
+     - Slides one 16-tap template across each chain's window and keeps the largest
+       correlation.
+   * - Decision unit
+     - ``dbd_decision``
+     - Ratio tests, the verdict, the segment verdict and the sub-block log.
+   * - Register port
+     - ``dbd_axi``, ``dbd_regs``
+     - AXI4-Lite slave and configuration registers in the ``clk_reg`` domain.
+   * - Clock control
+     - ``dbd_clock_ctrl``
+     - Root clock gates and their enables.
+
+Memories, clock gates and synchronizers sit behind the wrappers ``dbd_bank_ram``,
+``dbd_template_ram``, ``dbd_log_ram``, ``dbd_clock_gate`` and ``dbd_reset_sync``.
+
+Stream and sub-block format
+---------------------------
+
+A sub-block is 64 beats on 64 consecutive cycles. Beats 0 to 31 carry chain 0 and beats
+32 to 63 carry chain 1. Beat g carries taps 8(g mod 32) to 8(g mod 32)+7 of its chain, tap
+8(g mod 32)+j in ``cir_data[24j+23:24j]``, with I in the upper 12 bits and Q in the lower
+12 bits, both two's complement. ``cir_sob`` marks beat 0, and ``cir_seq``,
+``cir_seg_first`` and ``cir_seg_last`` are read only with ``cir_sob``. ``cir_seq`` is the
+sub-block number in its segment, 0 for the first.
+
+Throughout this document a cycle is one rising edge of ``clk_core`` at which the inputs are
+sampled, and a start is a cycle with ``cir_valid`` and ``cir_sob`` both high.
+
+Ingest
+------
+
+Admission
+~~~~~~~~~
+
+The ingest keeps the cycle count since the last admitted start, whether a sub-block is
+being received, whether a segment is open, the segment-valid bit, the expected sequence
+number and a pending stream-error bit. At a start it acts in this order:
+
+#. If a sub-block is being received, that sub-block is aborted (an early start).
+#. If ``ENABLE`` is 0, the start is discarded, no error is counted, and the open segment,
+   if any, is closed.
+#. If the start comes less than 136 cycles after the last admitted start, it is rejected.
+#. If ``cir_seg_first`` is 0 and no segment is open, it is rejected.
+#. Otherwise it is admitted.
+
+A rejected start and the beats that follow it never reach the banks, the windows or the
+log. Each rejection and each abort adds one to ``STREAM_ERR`` (saturating at 65,535), sets
+the pending stream-error bit, and clears the segment-valid bit of the open segment.
+
+While a sub-block is received, every cycle with ``cir_valid`` high and ``cir_sob`` low is
+its next beat. A cycle with ``cir_valid`` low before beat 63 aborts it (a missing beat).
+An aborted sub-block gets no verdict, and the remaining beats, if any arrive, are ignored.
+Every unit drops the sub-block at once and goes idle, so the next start that meets the
+136-cycle rule is admitted.
+
+Segment tracking
+~~~~~~~~~~~~~~~~
+
+* An admitted start with ``cir_seg_first`` opens a segment. Its segment-valid bit is set
+  if ``cir_seq`` is 0, else cleared. An open segment that never saw its last sub-block is
+  abandoned without a segment verdict.
+* An admitted start without ``cir_seg_first`` continues the open segment. The
+  segment-valid bit is cleared unless ``cir_seq`` equals the previous admitted
+  ``cir_seq`` plus 1 (modulo 2,048).
+* An admitted start with ``cir_seg_last`` closes the segment. That sub-block is still
+  part of it.
+* N, the sub-block count of the segment, is the number of admitted starts since the
+  segment opened, this one included.
+
+Each admitted sub-block takes the pending stream-error bit as its own stream-error flag
+and clears it. The flag therefore reports rejections and aborts since the previous
+admitted start. The sub-block's segment-valid flag is the segment-valid bit as it stands
+at the sub-block's beat 63.
+
+The first sub-block of a segment overwrites the bank entries and uses the configured
+initial noise floor. A core reset closes the segment, so after the reset the port
+discards sub-blocks until the next segment start.
+
+Configuration snapshot
+~~~~~~~~~~~~~~~~~~~~~~
+
+At each admitted start the core latches every configuration field into shadow registers,
+so a register write takes effect from the next admitted start. At beat 63 of the
+sub-block the decision unit copies the shadow into its own registers, because the next
+start reloads the shadow at cycle 136 while the decision on this sub-block may run until
+cycle 182. The copy is held until beat 63 of the next sub-block, which comes no earlier
+than cycle 199.
+
+Statistics lanes
+----------------
+
+Bank entry
+~~~~~~~~~~
+
+Lane k owns bank k. Tap t of chain c is held in bank t mod 8 at address 32c + t/8.
+The entry is block floating point:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:52
+     - P
+     - running peak magnitude, unsigned, unscaled
+   * - 51:48
+     - e
+     - shared exponent
+   * - 47:28
+     - E
+     - energy sum shifted right by 2e, unsigned
+   * - 27:14
+     - I
+     - coherent I sum shifted right by e, two's complement
+   * - 13:0
+     - Q
+     - coherent Q sum shifted right by e, two's complement
+
+Update
+~~~~~~
+
+Each beat reads the entry of each of its eight taps, updates it and writes it back. A
+sub-block that is the first of its segment starts from P = E = I = Q = e = 0 instead of
+the stored entry. With the tap's samples i and q, the update is:
+
+* magnitude m = max(\|i\|, \|q\|) + (min(\|i\|, \|q\|) >> 1), at most 3,072
+* P' = max(P, m)
+* power p = i² + q², at most 2\ :sup:`23`
+* d = the 11-bit ``cir_seq`` of the sub-block with its bit order reversed (bit 0 becomes
+  bit 10)
+* off(n) = floor(d x 2\ :sup:`n` / 2,048), the rounding offset for a right shift by n
+* rnd(x, n) = floor((x + off(n)) / 2\ :sup:`n`), for signed x
+* for k = 0, 1, 2 in turn, with e' = e + k:
+  I' = rnd(I, k) + rnd(i, e'), Q' = rnd(Q, k) + rnd(q, e'),
+  E' = rnd(E, 2k) + rnd(p, 2e'). The first k for which I' and Q' lie in
+  [-8,192, 8,191] and E' in [0, 1,048,575] is taken.
+
+One step of k = 2 always fits, because the stored fields are already in range and a
+single sample adds at most 2,048 to I and 2\ :sup:`23` to E before scaling. The exponent
+stays below 12 for 2,048 full-scale sub-blocks, so it never saturates on legal input. If
+e' would pass 15, e' is 15 and the fields saturate. This is unreachable from the port
+and is not tested.
+
+The offsets come from the bit-reversed sub-block number, so over any 2\ :sup:`n`
+consecutive sub-blocks the remainders of a shift by n average out. Plain truncation made
+a constant tap's coherent sum 29% low after 2,048 sub-blocks and floored small negative
+samples to -1. With these offsets the coherent-to-noncoherent ratio of a constant tap
+stays within 1% of 1 over 2,048 sub-blocks, which the model test checks against
+unscaled arithmetic.
+
+Pipeline
+~~~~~~~~
+
+An entry is revisited only 136 cycles after its last update, so the read-modify-write
+pipeline needs no forwarding. An assertion in each lane checks that spacing. SRAM read
+data goes straight from the macro into a flop, and SRAM address, data and enables come
+straight from flops. The square is split over two stages. The 192-bit tap bus is
+registered again at each lane pair.
+
+The decision unit reads back the entry at the first path of each chain after the last
+write of the sub-block and before the first read of the next one. The lanes stay busy
+until that read-back is done.
+
+Pre-path checker
+----------------
+
+Each chain is handled alone, in tap order 0 to 255.
+
+* Magnitude m(t) as in the lanes.
+* Noise floor. The configured range is beats ``NF_START`` to ``NF_START`` + 2\
+  :sup:`NF_LOG2` - 1 of the chain (groups past 31 contribute nothing). At the chain's
+  last beat the floor register of the chain is loaded with (sum of m over the range) >>
+  (3 + ``NF_LOG2``). A sub-block uses the floor register as it was at its start, and the
+  first sub-block of a segment uses ``NF_INIT`` instead.
+* Threshold thr = (floor x ``LE_MULT``) >> 3.
+* First path fp: the first tap t with m(t) > thr. If no tap crosses, the chain has no
+  first path, and fp is taken as 256 for the window.
+* Window W[0..47]: W[x] = m(fp - 48 + x), and 0 where fp - 48 + x < 0. The history is
+  cleared as the chain's first beat enters, so taps of earlier sub-blocks never appear.
+* early = sum of W[x], path = m(fp) (0 with no first path), peak = max of m(t) over the
+  chain.
+
+The window of chain 0 is final after beat 31 and that of chain 1 after beat 63. The
+window of a chain does not move again until the same chain's first beat of the next
+admitted sub-block, at least 136 cycles later. An assertion checks that no window
+changes while the correlator reads it.
+
+Sidelobe correlator
+-------------------
+
+Template
+~~~~~~~~
+
+The template memory holds 64 templates of four words. Template T is at word addresses 4T
+to 4T + 3, and weight w[4u + b] is bits 8b+7:8b of word u, two's complement. The
+template of a sub-block is T = (``ROT_BASE`` + r) mod 64, where the rotation counter r is
+0 at a segment's first sub-block and advances by 1 after every admitted sub-block,
+returning to 0 when it reaches ``ROT_LEN_M1`` + 1.
+
+The four words are fetched in four consecutive cycles after the admitted start into the
+spare half of a double buffer. The buffers swap when chain 0 of the sub-block starts, so
+a fetch never changes the weights of a running correlation.
+
+Correlation
+~~~~~~~~~~~
+
+For each chain and each position p from 0 to 47:
+
+   C[p] = sum over j = 0..15 of w[j] x W[p + j - 15], with W[x] = 0 outside 0..47.
+
+The chain's result is Cmax, the largest C[p] (signed, 24 bits), and its position, the
+lowest p that reaches it.
+
+All lanes use the same weight pair (w[2s], w[2s+1]) in cycle s of a pass, so a position
+takes 8 cycles and a chain takes 8 x ceil(48 / ``CORR_LANES``) cycles. Chain 0 starts as
+soon as its window is final and the template is fetched. Chain 1 starts when chain 0 is
+done and its own window is final. The 8x13 products are split over two stages, and the
+weights are registered again at each group of four lanes.
+
+Decision unit
+-------------
+
+Tests
+~~~~~
+
+For each chain c, with found\ :sub:`c` true if the chain has a first path, and the entry
+(E, I, Q) read back at its first path, where N is the segment's sub-block count:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Test
+     - Flag is set when
+   * - EE\ :sub:`c`
+     - found\ :sub:`c` and early x 64 > ``EE_RATIO`` x path
+   * - SL\ :sub:`c`
+     - found\ :sub:`c` and Cmax > 0 and Cmax x 64 > ``SL_RATIO`` x early
+   * - COH\ :sub:`c`
+     - found\ :sub:`c` and (I² + Q²) x 256 < ``COH_THR`` x N x E
+
+Each flag is ANDed with its enable (``EN_EE``, ``EN_SL``, ``EN_COH``). The sub-block is an
+attack if any enabled flag is set. No first path is reported but is not an attack by
+itself. All products are exact. The ratios are tested by cross-multiplication on one
+shared, sequenced 32x16 multiplier, never by division.
+
+The coherent-to-noncoherent ratio (I² + Q²) / (N x E) is 1 for a path that keeps its phase
+over the segment and falls toward 1/N for noise. The exponent cancels because I and Q are
+scaled by 2\ :sup:`e` and E by 2\ :sup:`2e`.
+
+Segment tests
+~~~~~~~~~~~~~
+
+Over the verdicts of a segment the decision unit sums early and path of every chain with
+a first path (S\ :sub:`early`, 30 bits, and S\ :sub:`path`, 24 bits) and counts the
+sub-blocks that were attacks (F, saturating at 4,095). At the verdict of the sub-block that
+closes the segment:
+
+* SEG_EE: ``EN_SEG`` and S\ :sub:`early` x 64 > ``SEG_EE_RATIO`` x S\ :sub:`path`
+* SEG_CNT: ``SEG_FLAG_MIN`` is not 0 and F >= ``SEG_FLAG_MIN``
+* the segment is an attack if either is set.
+
+The sums and the count start again at the segment's first sub-block.
+
+Verdict
+~~~~~~~
+
+``vrd_valid`` is high for one cycle with ``vrd_data``. ``vrd_data`` holds its value until
+the next verdict and is 0 after reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31
+     - attack
+   * - 30
+     - stream error: a start was rejected or a sub-block aborted since the previous
+       admitted start
+   * - 29
+     - segment valid so far
+   * - 28
+     - first sub-block of its segment
+   * - 27
+     - last sub-block of its segment
+   * - 26:25
+     - no first path, chain 1 and chain 0
+   * - 24:23
+     - EE, chain 1 and chain 0
+   * - 22:21
+     - SL, chain 1 and chain 0
+   * - 20:19
+     - COH, chain 1 and chain 0
+   * - 18:11
+     - first path tap of chain 0 (0 with no first path)
+   * - 10:0
+     - ``cir_seq`` of the sub-block
+
+Segment verdict
+~~~~~~~~~~~~~~~
+
+``vrd_seg_valid`` is high with the ``vrd_valid`` of the sub-block that closes the
+segment. If that sub-block is aborted, the segment gets no segment verdict.
+``vrd_seg_data`` holds its value until the next segment verdict and is 0 after reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31
+     - segment attack
+   * - 30
+     - segment valid
+   * - 29
+     - SEG_EE
+   * - 28
+     - SEG_CNT
+   * - 27:16
+     - F, attack sub-blocks in the segment
+   * - 15:4
+     - N, sub-blocks in the segment
+   * - 3:0
+     - 0
+
+Log
+~~~
+
+Each verdict writes a 64-bit record to the log memory, or, with ``LOG_FLAGGED_ONLY`` set,
+only a verdict with bit 31 or bit 30 set. ``LOG_FLAGGED_ONLY`` is taken from the
+sub-block's own configuration, so a long segment need not lap the log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:32
+     - verdict
+   * - 31:24
+     - first path tap of chain 1 (0 with no first path)
+   * - 23:12
+     - peak magnitude of chain 0
+   * - 11:0
+     - peak magnitude of chain 1
+
+A record goes to the slot at the write pointer, which then advances modulo 128. The
+wrapped bit is set when the pointer passes from 127 to 0. Every write to a slot already
+written since the last clear adds one to the overflow count (saturating at 65,535).
+``LOG_CLEAR`` and a core reset return the pointer, the wrapped bit and the count to 0.
+The log contents are not reset.
+
+Sub-block timeline
+------------------
+
+Cycle 0 is the cycle at which beat 0 is sampled at the port, and cycle 63 that of its last
+tap. The verdict must leave within 136 cycles of the last tap, by cycle 199.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Cycle (8 lanes)
+   * - template fetched into the spare buffer
+     - 1 to 8
+   * - chain 0 window final
+     - 31 + pre-path depth (about 37)
+   * - chain 0 correlated
+     - about 38 to 92
+   * - last bank write of the sub-block
+     - about 73
+   * - read-back of both first-path entries
+     - about 74 to 80
+   * - chain 1 correlated
+     - about 92 to 146
+   * - verdict at the port
+     - about 165 (latency about 102)
+
+A chain takes 8 x ceil(48 / L) cycles: 56 at 7 lanes, 48 at 8 and 32 at 12, plus the
+pipeline. At 7 lanes chain 1 ends near cycle 160, which leaves the decision unit and the
+output register 39 cycles before cycle 199. At 7 lanes chain 1 of sub-block n is read
+until about cycle 160, while chain 1's history of sub-block n + 1 is cleared only at its
+beat 32, cycle 168 at the earliest. Chain 0 of n + 1 is cleared at cycle 136, long after
+chain 0 of n was correlated. The frozen histories therefore serve as the windows with no
+second copy, provided that starts are at least 136 cycles apart.
+
+The bench prints ``verdict_latency_cycles``, the largest number of cycles from a
+sub-block's beat 63 to its ``vrd_valid``, and the limit binds its maximum over all runs to
+136. In the sustained workload the verdicts leave every 136 cycles.
+
+Clocks and resets
+-----------------
+
+Clocks
+~~~~~~
+
+``clk_core`` (941 ps) clocks the datapath, all ten SRAMs and the verdict port. ``clk_reg``
+(1,882 ps) is ``clk_core`` divided by two outside the block, with rising edges aligned,
+and clocks the AXI slave and the configuration registers. The two are timed together as
+synchronous clocks, and paths between them are single-cycle paths at the 941 ps spacing of
+the nearest edges. There are no asynchronous clocks and no synchronizers between the
+domains.
+
+Every signal between the domains is a level, a toggle or a value held for a whole
+``clk_reg`` cycle, because half of the ``clk_core`` edges have no ``clk_reg`` edge. No
+one-cycle ``clk_core`` strobe crosses, so the core never needs the phase of ``clk_reg``.
+Counters that the datapath advances live in the ``clk_core`` domain and are read across
+as levels.
+
+Requests between the domains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An AXI access to the template window, the log window or ``LOG_CLEAR`` becomes a core
+request. The register side holds the request's kind, address and data and flips a request
+toggle. The core acts once on each change of the toggle by comparing it with its own copy,
+performs the access when the datapath leaves the memory free, and then sets its copy equal
+to the toggle, together with a status bit. The register side completes the AXI response
+when the core's copy equals its toggle, with SLVERR if the status bit is set.
+
+While either domain is in reset, the core's copy follows the request toggle at every cycle
+without acting, and the status bit is set. A toggle that a reset returns to 0 therefore
+never looks like a new request, whichever value it had, and an access that arrives while
+the core is in reset completes with SLVERR and no effect.
+
+Resets
+~~~~~~
+
+Each domain has an asynchronous active-low reset, ``rst_core_n`` and ``rst_reg_n``,
+synchronized by two flops in its own domain and then used as a synchronous reset, because
+ASAP7 has no scan flop with an asynchronous reset. Only control state is reset (valid
+bits, counters, state machines and configuration registers). SRAM contents and datapath
+registers are not. The synchronized reset is ORed into the enable of every clock gate, so
+that a reset reaches flops behind a closed gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_core_n`` alone
+     - 8 ``clk_core`` cycles
+     - The sub-block in flight is dropped with no verdict. Verdict outputs, counters, the
+       log pointer and the segment state return to 0, and configuration is kept. After
+       the reset the port discards sub-blocks until the next segment start. Template,
+       log and ``LOG_CLEAR`` accesses complete with SLVERR and no effect while the core
+       is in reset.
+   * - ``rst_reg_n`` alone
+     - 4 ``clk_reg`` cycles
+     - Registers return to their reset values, so the detector is disabled, and the AXI
+       ready outputs are low. The core finishes the sub-block in flight with the
+       configuration it latched at that sub-block's start. Later starts are discarded
+       until software sets ``ENABLE``.
+   * - both
+     - the longer of the two
+     - Both effects. Neither order of release matters.
+
+The minimum lengths cover the two synchronizer stages, the gate-control register and the
+reset edge (4 cycles), with margin for a transfer between the clocks in flight. Outputs
+reach their reset values at the third rising edge of their clock after the reset input
+falls. After the reset input rises, the domain acts on the inputs sampled at the third
+rising edge and later: a beat or an AXI transfer sampled earlier is ignored.
+
+Clock gating
+------------
+
+``dbd_clock_ctrl`` holds one LVT ICG per unit near the clock entry: ingest body, lanes,
+pre-path, correlator, decision and configuration registers. Synthesis adds leaf gates for
+enabled registers below them. A unit's root gate opens from the registered ``cir_valid``
+two cycles before data reaches the unit and closes when the unit's busy flag falls. The
+input valid bit, the sequence counter, the gate control, the AXI handshake and the reset
+synchronizers run free, so more than 90% of the flops sit behind a gate. A pending AXI
+request opens the gates of the configuration registers and of the template and log
+interfaces until its response completes. Every clock gate is transparent through its test
+enable, which is ``test_mode``.
+
+Modes and scan
+--------------
+
+There are two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift`` both
+clocks run at 100 MHz and ``test_mode`` and ``scan_en`` are 1. Every flop is a scan flop
+except the first stage of each reset synchronizer. The 16 chains are stitched by
+placement, each in one clock domain and balanced within it. ASAP7's scan flop has only an
+inverted output, so each chain inverts at every stage. ``scan_out`` is the last flop of
+its chain ANDed with ``test_mode``, so it is constant in ``func``.
+
+Sizing
+------
+
+The size parameter is ``CORR_LANES``, accepted from 7 to 12. It is set at the first
+synthesis to bring the placed design nearest 50,000 cells. The record of that choice is in
+the runs.
