@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by working
+concrete cases through it. A second reading of the plan added the cases R-1 to R-5. Each
+row gives the failing case, its severity, the fix, and the bench run (``+test=NAME``),
+project test or flow run that covers it. The bench runs are listed in the README.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 29 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Saturating 64-bit entries overflow within one segment. A coherent full-scale path
+       reads a coherent ratio of 0.06 after 128 sub-blocks.
+     - serious
+     - Block floating point per entry, exponent rising before any field overflows.
+     - ``long_segment``; model test over 2,048 sub-blocks
+   * - DR-2
+     - Root gates opened only by traffic, so the register port and the bank read-back
+       lose their clocks when idle.
+     - serious
+     - AXI handshake runs free, a pending request opens the register and memory gates,
+       the lanes stay busy through the read-back.
+     - ``axi`` (accesses after 1,000 idle cycles); gate-level runs
+   * - DR-3
+     - At 7 lanes the correlation takes 112 cycles, and the next fetch changed the
+       template under a running correlation.
+     - serious
+     - Chain 0 is correlated as soon as its window is final, and the template is
+       double-buffered.
+     - latency figure over every run; RTL at 7 and 12 lanes against the model
+   * - DR-4
+     - One-cycle events between the clocks are lost or doubled, depending on the start's
+       parity against ``clk_reg``.
+     - serious
+     - Only levels, toggles and held values cross; datapath counters live in
+       ``clk_core``.
+     - ``parity``, ``workload``
+   * - DR-5
+     - A synchronous reset never reaches flops behind a closed clock gate.
+     - serious
+     - The synchronized reset is ORed into every gate enable, and registers with reset
+       and enable open their gate on either.
+     - four-state reset simulation; gate-level runs from random starts
+   * - DR-6
+     - A core reset or a lost segment start mixes two segments.
+     - serious
+     - After a core reset the port waits for the next segment start; a truncated
+       sub-block, a sequence jump or a missing segment start clears segment-valid.
+     - ``reset_core``, ``stream``
+   * - DR-7
+     - An early or truncated sub-block corrupts the good one before it, and a chain with
+       no first path stops the correlator.
+     - serious
+     - The 136-cycle admission rule, rejected starts never reach banks or windows, and a
+       window with no first path freezes at the chain's last beat.
+     - ``stream``
+   * - DR-8
+     - Two lanes' arithmetic does not fit the channel between a bank pair.
+     - serious
+     - The channel holds only the SRAM interface registers; each pair's arithmetic sits
+       in a region south of the pair.
+     - first placement run and its picture
+   * - DR-9
+     - The kit update would scale capacitance in a file that has none.
+     - serious
+     - The update scales the layer RC script and the extraction rules.
+     - ECO run (not built yet)
+   * - DR-10
+     - The latency goal bound only the workload run.
+     - serious
+     - The goal is on the maximum over all runs; skew and insertion are measured by a
+       project script over every sink.
+     - limits file; clock-tree run (not built yet)
+   * - DR-11
+     - The 128-record log laps in long segments.
+     - minor
+     - A mode bit logs only flagged sub-blocks, and an overflow count is kept.
+     - ``long_segment``
+   * - DR-12
+     - The first sub-block of a round used a stale noise floor.
+     - minor
+     - A configured initial floor at each segment start.
+     - ``reset_core``, ``workload``
+   * - DR-13
+     - Outputs lag the reset input by up to 3 edges.
+     - minor
+     - The specification states the lag.
+     - every reset pulse in the bench
+   * - DR-14
+     - A 64-bit log record could tear across its two word reads.
+     - minor
+     - Reading the low word latches the high word.
+     - ``axi``
+   * - DR-15
+     - The insertion budget kept nothing for the kit update.
+     - minor
+     - The baseline aims at 330 ps.
+     - clock-tree run (not built yet)
+   * - DR-16
+     - The log macro's pins faced the template macro's back.
+     - minor
+     - A channel of at least 10 um between them.
+     - floorplan check and picture
+   * - DR-17
+     - A template written while it is in the rotation.
+     - minor
+     - The fetch reads four words in consecutive cycles, so each word is old or new.
+     - ``axi``
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 29 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - A sub-block that loses one beat stays the last admitted one, so every later start
+       is rejected until a core reset.
+     - serious
+     - A missing beat or an early start aborts the sub-block in every unit, and the next
+       start that meets the 136-cycle rule is admitted.
+     - ``stream``
+   * - R-2
+     - Truncating right shifts leave a constant tap's coherent sum 29% low after 2,048
+       sub-blocks and floor small negative samples to -1.
+     - serious
+     - Each right shift adds an offset from the bit-reversed sub-block number.
+     - model test against unscaled sums; ``long_segment``
+   * - R-3
+     - An early first path leaves taps of earlier sub-blocks in the correlation window.
+     - serious
+     - The history is cleared at each chain's first beat, and positions before tap 0 read
+       as zero.
+     - ``window``
+   * - R-4
+     - The next start reloads the thresholds while the decision on the current sub-block
+       still runs.
+     - serious
+     - The decision unit keeps its own copy, loaded at the sub-block's beat 63.
+     - ``axi`` (threshold write after beat 63)
+   * - R-5
+     - A reset of one domain returns a request toggle to 0, which the other side takes as
+       a new access.
+     - serious
+     - While either domain is in reset the core's copy follows the toggle without acting.
+     - ``reset_both`` sweep, after even and odd request counts
