@@ -1,0 +1,20 @@
+// Template memory of 256 words of 32 bits in one single-port macro.
+module dbd_template_ram (
+  input  logic        clk,
+  input  logic        chip_enable,
+  input  logic        write_enable,
+  input  logic [7:0]  address,
+  input  logic [31:0] write_data,
+  output logic [31:0] read_data
+);
+
+  fakeram7_256x32 u_macro (
+    .clk    (clk),
+    .ce_in  (chip_enable),
+    .we_in  (write_enable),
+    .addr_in(address),
+    .wd_in  (write_data),
+    .rd_out (read_data)
+  );
+
+endmodule
