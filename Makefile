@@ -1,0 +1,161 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build/dbd
+THREADS ?= 4
+
+DESIGN_JSON ?= design.json
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+FUNC_SDC := flow/constraints/dbd_func.sdc
+SHIFT_SDC := flow/constraints/dbd_shift.sdc
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+
+# Yosys maps plain flops to DFFHQx4, which has no scan twin, so it is barred
+# with the other flops that have none. The platform overwrites this list
+# unless it is given on make's command line.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQNx1*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+  DESIGN_JSON=$(DESIGN_JSON) WORK_HOME=$(BUILD)/orfs NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+ORFS_RESULTS = $(BUILD)/orfs/results/asap7/dbd/base
+ORFS_REPORTS = $(BUILD)/orfs/reports/asap7/dbd/base
+
+.PHONY: all synth floorplan pdn place cts route finish
+.PHONY: check-constraints early signoff-function test test-flow ci signoff clean FORCE
+
+all: place
+
+$(BUILD) $(BUILD)/logs:
+	mkdir -p $@
+
+# CONTENT STAMPS
+# A stage's stamp holds the hash of its inputs, its settings and the stamp
+# of the stage before. It is rewritten only when that hash changes, so make
+# reruns a stage on a change of content and never on a date alone.
+define stamp
+$(BUILD)/$(1).md5: FORCE | $(BUILD)/logs $(4)
+	@{ md5sum $(2) /dev/null; echo '$(3)'; } | md5sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+# Each stage script is run as openroad -threads N -exit SCRIPT with these.
+define run_stage
+@echo "DBD_IN=$(1) DBD_OUT=$@ openroad -threads $(THREADS) -exit $(2)"
+@start=$$(date +%s); \
+DBD_IN=$(1) DBD_OUT=$@ DBD_SDC=$(FUNC_SDC) DBD_BUILD=$(BUILD) DBD_THREADS=$(THREADS) \
+  openroad -no_init -no_splash -threads $(THREADS) -exit $(2) 2>&1 | tee $(BUILD)/logs/$(notdir $(basename $@)).log; \
+test -s $@; \
+echo "$(notdir $(basename $@)) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/times.txt
+endef
+
+# SYNTHESIS
+$(eval $(call stamp,1_synth,$(DESIGN_JSON) $(RTL) flow/config.mk flow/synth.tcl,$(DONT_USE_CELLS)))
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.md5
+	rm -rf $(BUILD)/orfs
+	@start=$$(date +%s); \
+	$(ORFS) synth 2>&1 | tee $(BUILD)/logs/1_synth.log; \
+	echo "1_synth $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/times.txt
+	cp $(ORFS_REPORTS)/synth_stat.txt $(BUILD)/synth_stat.txt
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@.tmp
+	mv $@.tmp $@
+	@awk '/=== design hierarchy ===/ { found = 1 } found && $$3 == "dbd" { print "synth_cells " $$1; done = 1; exit } END { exit !done }' $(BUILD)/synth_stat.txt
+	@grep -m1 "Chip area for top module" $(BUILD)/synth_stat.txt
+
+synth: $(BUILD)/1_synth.v
+	@echo "synth: $(BUILD)/1_synth.v is up to date with its inputs"
+
+# FLOORPLAN
+$(eval $(call stamp,2_floorplan,$(BUILD)/1_synth.md5 flow/floorplan.tcl $(FLOW_LIB) $(FUNC_SDC),$(DBD_PLATFORM),$(BUILD)/1_synth.v))
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.md5 | $(BUILD)/1_synth.v
+	$(call run_stage,$(BUILD)/1_synth.v,flow/floorplan.tcl)
+
+floorplan: $(BUILD)/2_floorplan.odb
+
+# POWER GRID
+$(eval $(call stamp,2_pdn,$(BUILD)/2_floorplan.md5 flow/pdn.tcl $(FLOW_LIB),$(DBD_PLATFORM),$(BUILD)/2_floorplan.odb))
+
+$(BUILD)/2_pdn.odb: $(BUILD)/2_pdn.md5 | $(BUILD)/2_floorplan.odb
+	$(call run_stage,$(BUILD)/2_floorplan.odb,flow/pdn.tcl)
+
+pdn: $(BUILD)/2_pdn.odb
+
+# PLACEMENT AND SCAN
+$(eval $(call stamp,3_place,$(BUILD)/2_pdn.md5 flow/place.tcl $(wildcard flow/scan*.tcl) $(FLOW_LIB),$(DBD_PLATFORM),$(BUILD)/2_pdn.odb))
+
+$(BUILD)/3_place.odb: $(BUILD)/3_place.md5 | $(BUILD)/2_pdn.odb
+	$(call run_stage,$(BUILD)/2_pdn.odb,flow/place.tcl)
+
+place: $(BUILD)/3_place.odb
+
+# CLOCK TREE
+$(eval $(call stamp,4_cts,$(BUILD)/3_place.md5 flow/cts.tcl $(FLOW_LIB),$(DBD_PLATFORM),$(BUILD)/3_place.odb))
+
+$(BUILD)/4_cts.odb: $(BUILD)/4_cts.md5 | $(BUILD)/3_place.odb
+	$(call run_stage,$(BUILD)/3_place.odb,flow/cts.tcl)
+
+cts: $(BUILD)/4_cts.odb
+
+# ROUTING
+$(eval $(call stamp,5_route,$(BUILD)/4_cts.md5 flow/route.tcl $(FLOW_LIB),$(DBD_PLATFORM),$(BUILD)/4_cts.odb))
+
+$(BUILD)/5_route.odb: $(BUILD)/5_route.md5 | $(BUILD)/4_cts.odb
+	$(call run_stage,$(BUILD)/4_cts.odb,flow/route.tcl)
+
+route: $(BUILD)/5_route.odb
+
+# FINISHING
+$(eval $(call stamp,6_final,$(BUILD)/5_route.md5 flow/finish.tcl $(FLOW_LIB),$(DBD_PLATFORM),$(BUILD)/5_route.odb))
+
+$(BUILD)/6_final.odb: $(BUILD)/6_final.md5 | $(BUILD)/5_route.odb
+	$(call run_stage,$(BUILD)/5_route.odb,flow/finish.tcl)
+
+finish: $(BUILD)/6_final.odb
+
+# CONSTRAINT CHECKS
+# Both SDCs must read without a message on the placed design, and no
+# endpoint may be left unconstrained in functional mode.
+CHECK = DBD_IN=$(BUILD)/3_place.odb DBD_BUILD=$(BUILD) DBD_THREADS=$(THREADS) \
+  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_constraints.tcl
+
+check-constraints: $(BUILD)/3_place.odb
+	DBD_SDC=$(FUNC_SDC) DBD_CHECK_ENDPOINTS=1 $(CHECK) > $(BUILD)/logs/check_dbd_func.log 2>&1 || { tail -25 $(BUILD)/logs/check_dbd_func.log; exit 1; }
+	@tail -1 $(BUILD)/logs/check_dbd_func.log
+	DBD_SDC=$(SHIFT_SDC) DBD_CHECK_ENDPOINTS=0 $(CHECK) > $(BUILD)/logs/check_dbd_shift.log 2>&1 || { tail -25 $(BUILD)/logs/check_dbd_shift.log; exit 1; }
+	@tail -1 $(BUILD)/logs/check_dbd_shift.log
+
+# SIGN-OFF
+early: $(BUILD)/3_place.odb
+	signoff run signoff/dbd.toml --early $(BUILD)/3_place.odb --out $(BUILD)/signoff/early
+
+signoff-function:
+	signoff run signoff/dbd.toml --only lock,design,bench --out $(BUILD)/signoff/function
+
+signoff: $(BUILD)/6_final.odb
+	signoff run signoff/dbd.toml --out $(BUILD)/signoff/full
+
+# TESTS
+test-flow: $(BUILD)/1_synth.v
+	bash tests/flow/check_constraints_faults.sh $(BUILD)/1_synth.v $(BUILD)/tests/flow
+
+test: test-flow
+	$(MAKE) -C tests
+
+# CONTINUOUS INTEGRATION
+ci:
+	$(MAKE) -j2 --output-sync=target signoff-function place
+	$(MAKE) check-constraints
+	$(MAKE) early
+	DBD_IN=$(BUILD)/3_place.odb DBD_BUILD=$(BUILD) $(PYTHON) scripts/check_floorplan.py
+	$(MAKE) test-flow
+	@cat $(BUILD)/logs/times.txt
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
