@@ -361,19 +361,26 @@ class History:
     """Values that change inside known cycle windows."""
 
     def __init__(self, initial):
-        self.changes = [(-10 ** 9, -10 ** 9, initial)]
+        self.changes = [(-10 ** 9, -10 ** 9, initial, None)]
 
-    def change(self, low, high, value):
-        self.changes.append((low, high, value))
+    def change(self, low, high, value, op_index=None):
+        self.changes.append((low, high, value, op_index))
 
-    def sample(self, low, high, name):
+    def sample(self, low, high, name, op_index):
+        # A change made by an earlier AXI operation is complete before this one starts.
         value = self.changes[0][2]
-        for change_low, change_high, change_value in sorted(self.changes, key=lambda item: item[0]):
-            if change_high < low:
+        possible = set()
+        for change_low, change_high, change_value, change_op in sorted(self.changes, key=lambda item: item[0]):
+            if change_op is not None:
+                if change_op < op_index:
+                    value = change_value
+            elif change_high < low:
                 value = change_value
             elif change_low <= high:
-                raise AmbiguousCase(f'{name} may change in cycles {change_low} to {change_high}, '
-                                    f'read between {low} and {high}')
+                possible.add(change_value)
+        possible.add(value)
+        if len(possible) > 1:
+            raise AmbiguousCase(f'{name} may change while it is read in cycles {low} to {high}')
         return value
 
 
@@ -510,7 +517,8 @@ class DbdModel:
         parity = 0
         parity_known = True
         pending_resets = list(self.reg_resets)
-        for op in self.axi:
+        for index, op in enumerate(self.axi):
+            op.index = index
             op.low = op.cycle
             op.high = max(op.cycle, previous_high) + AXI_MAX
             previous_high = op.high
@@ -574,7 +582,7 @@ class DbdModel:
                 self.wrapped = 0
                 self.overflow = 0
                 for history in (self.pointer_history, self.overflow_history, self.wrapped_history):
-                    history.change(op.low, op.high, 0)
+                    history.change(op.low, op.high, 0, op.index)
                 self.log_clears.append(op)
                 for low, high, start in self.log_write_windows:
                     if not (op.high < low or op.low > high):
@@ -584,7 +592,6 @@ class DbdModel:
         elif kind == 'template':
             word = (address - TEMPLATE_BASE) >> 2
             if op.kind == 'W' and not op.no_effect:
-                op.previous = self.templates[word]
                 self.templates[word] = op.data & 0xFFFFFFFF
             elif op.kind != 'W':
                 op.template_value = self.templates[word]
@@ -615,7 +622,7 @@ class DbdModel:
                 op.read_data = op.template_value
             else:
                 record = (address - LOG_BASE) >> 3
-                value = self.slot_history[record].sample(op.low, op.high, f'log record {record}')
+                value = self.slot_history[record].sample(op.low, op.high, f'log record {record}', op.index)
                 high_word = address & 4
                 if not high_word:
                     op.read_data = None if value is None else value & 0xFFFFFFFF
@@ -638,19 +645,20 @@ class DbdModel:
     def _register_read(self, op, address):
         values = op.register_values
         window = (op.low, op.high)
+        index = op.index
         if address in CONFIG_REGISTERS:
             return values[address]
         if address == STATUS:
-            in_reset = self.in_reset_history.sample(*window, 'core reset state')
-            seg_open = self.open_history.sample(*window, 'segment open')
-            wrapped = self.wrapped_history.sample(*window, 'log wrapped')
+            in_reset = self.in_reset_history.sample(*window, 'core reset state', index)
+            seg_open = self.open_history.sample(*window, 'segment open', index)
+            wrapped = self.wrapped_history.sample(*window, 'log wrapped', index)
             return in_reset | seg_open << 1 | wrapped << 2
         if address == LOG_WPTR:
-            return self.pointer_history.sample(*window, 'LOG_WPTR')
+            return self.pointer_history.sample(*window, 'LOG_WPTR', index)
         if address == LOG_OVF:
-            return self.overflow_history.sample(*window, 'LOG_OVF')
+            return self.overflow_history.sample(*window, 'LOG_OVF', index)
         if address == STREAM_ERR:
-            return self.stream_history.sample(*window, 'STREAM_ERR')
+            return self.stream_history.sample(*window, 'STREAM_ERR', index)
         if address == ID:
             return 0x0DBD0000 | self.lanes
         return 0

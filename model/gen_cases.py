@@ -1,30 +1,5 @@
 #!/usr/bin/env python3
-"""Write the bench's case files under tests/cases/ from the reference model.
-
-run.txt keys:
-  cycles N          the run ends at cycle N
-  lanes L           CORR_LANES that the expected ID register assumes
-  seed S            seed of the run's channel generator
-  sub_blocks K      admitted sub-blocks that reach beat 63
-  verdicts V        lines in expect.txt
-  traffic_from C    first start of the gapless sustained part (workload)
-  traffic_to C      beat 63 of its last sub-block
-  idle_from C       first cycle of the quiet window of the idle run (no CIR, no AXI)
-  idle_to C         last cycle of that window
-  sweep_from C      first cycle that the reset_both run leaves free for the bench's sweep
-  sweep_to C        last cycle of that window
-  sweep_template T  template that no file of the run uses, free for the sweep
-  reset_admit C     reset_core: the segment start sampled at the third edge after release
-  reset_ignore C    reset_core: the segment start sampled one edge earlier
-  reg_release_access C  reset_reg: the clk_reg edge that samples the first access after release
-  fetch_collision C reset-free start whose template word is written during its fetch (axi)
-
-The exact cycle of a verdict, a log write or a crossing between the clocks is
-the RTL's. The model places each of them in a window (see the margins in
-dbd_model.py) and refuses a case that samples inside one, so every expected
-value below holds for any latency up to the 136-cycle bound. A verdict whose
-sub-block may or may not be in flight when a core reset acts is marked D.
-"""
+"""Writes the bench's case files under tests/cases/ from the reference model."""
 
 import argparse
 import math
@@ -108,6 +83,31 @@ class Channel:
         return chains
 
 
+# RUN PARAMETERS
+# run.txt holds these keys:
+#   cycles N              the run ends at cycle N
+#   lanes L               CORR_LANES that the expected ID register assumes
+#   seed S                seed of the run's channel generator
+#   sub_blocks K          admitted sub-blocks that reach beat 63
+#   verdicts V            lines in expect.txt
+#   traffic_from C        workload: first start of the gapless sustained part
+#   traffic_to C          workload: beat 63 of its last sub-block
+#   idle_from C           idle: first cycle of the quiet window (no CIR, no AXI)
+#   idle_to C             idle: last cycle of that window
+#   sweep_from C          reset_both: first cycle left free for the bench's reset sweep
+#   sweep_to C            reset_both: last cycle of that window
+#   sweep_template T      reset_both: template that no file of the run uses
+#   reset_admit C         reset_core: segment start sampled at the third edge after release
+#   reset_ignore C        reset_core: segment start sampled one edge earlier
+#   reg_release_access C  reset_reg: clk_reg edge that samples the first access after release
+#   fetch_collision C     axi: start whose template word is written during its fetch
+#
+# The cycle of a verdict, a log write or a crossing between the clocks is the
+# RTL's. The model places each in a window (the margins in dbd_model.py) and
+# refuses a case that samples inside one, so every expected value holds for
+# any latency up to the 136-cycle bound. A verdict whose sub-block may or may
+# not still be in flight when a core reset acts is marked D.
+
 class Case:
     def __init__(self, name, seed, lanes):
         self.name = name
@@ -119,7 +119,7 @@ class Case:
         self.resets = []
         self.keys = {}
         self.axi_cursor = 40
-        self.floors = [None, None]
+        self.noise = NOISE
 
     # AXI
 
@@ -236,35 +236,47 @@ class Case:
 # CHANNEL HELPERS
 
 def honest(case, chains_state, attack=None, floors=None):
-    """One sub-block of a static channel, with an optional attack on one chain."""
+    """One sub-block of a static channel, with optional attacks or directed taps."""
     rng = case.rng
-    channel = Channel(rng)
+    attacks = attack if isinstance(attack, list) else [attack] if attack else []
+    by_chain = [[item for item in attacks if item.get('chain', 0) == chain] for chain in (0, 1)]
+    channel = Channel(rng, case.noise)
     for chain in (0, 1):
         state = chains_state[chain]
+        kinds = {item['kind']: item for item in by_chain[chain]}
+        if 'nopath' in kinds:
+            continue
         amplitude = state['amplitude'] * rng.uniform(0.95, 1.05)
         phase = state['phase'] + rng.gauss(0, 0.05)
-        if attack and attack.get('chain') == chain and attack['kind'] == 'incoherent':
+        if 'incoherent' in kinds:
             phase = rng.uniform(0, 2 * math.pi)
-        if attack and attack.get('chain') == chain and attack['kind'] == 'early':
-            amplitude = attack.get('path', 300.0)
-        channel.path(chain, state['tap'], amplitude, phase)
+        if 'early' in kinds:
+            amplitude = kinds['early'].get('path', 300.0)
+        if state.get('fullscale'):
+            sign = 1 if chain == 0 else -1
+            i = clip(sign * (2047 - abs(rng.gauss(0, 2))))
+            channel.set_sample(chain, state['tap'], i, clip(rng.gauss(0, 2)))
+        else:
+            channel.path(chain, state['tap'], amplitude, phase)
         channel.multipath(chain, state['tap'], random.Random(state['multipath']))
-    if attack and attack['kind'] in ('early', 'sidelobe'):
-        chain = attack['chain']
-        tap = chains_state[chain]['tap']
+    for item in attacks:
+        chain = item.get('chain', 0)
+        tap = item.get('tap', chains_state[chain]['tap'])
         threshold = case.threshold(floors[chain])
-        if attack['kind'] == 'early':
+        if item['kind'] == 'early':
             level = max(threshold * 4 // 5, 1)
             for t in range(max(tap - 40, 0), tap):
                 channel.set_magnitude(chain, t, level)
-        else:
+        elif item['kind'] == 'sidelobe':
             level = max(threshold - 3, 1)
-            spikes = TEMPLATE_SPIKES[attack['template']]
-            offset = attack.get('offset', 20)
+            spikes = TEMPLATE_SPIKES[item['template']]
+            offset = item.get('offset', 20)
             for j in spikes:
                 position = tap - 48 + offset + j - 15
                 if 0 <= position < tap:
                     channel.set_magnitude(chain, position, level)
+        elif item['kind'] == 'precursor':
+            channel.set_magnitude(chain, tap - item.get('lead', 6), item['level'])
     return channel.samples()
 
 
@@ -361,9 +373,714 @@ def run_idle(lanes):
     return case
 
 
+class Stream:
+    """Sub-blocks of one static channel, tracking the floor the next one will use."""
+
+    def __init__(self, case, state):
+        self.case = case
+        self.state = state
+        self.floors = None
+
+    def send(self, start, seq, first=0, last=0, attack=None, beats=64, missing=(), sob=1,
+             admitted=True, chains=None):
+        case = self.case
+        floors = [case.config['nf_init']] * 2 if first or self.floors is None else self.floors
+        if chains is None:
+            chains = honest(case, self.state, attack, floors)
+        case.sub_block(start, seq % 2048, first, last, chains, beats, missing, sob)
+        if admitted and beats == 64 and not missing:
+            self.floors = case.floor_estimate(chains)
+        return start + 63
+
+
+def run_long_segment(lanes):
+    case = Case('long_segment', 303, lanes)
+    rng = case.rng
+    case.load_template(0, TEMPLATE_SPIKES[0])
+    case.configure()
+    state = channel_state(rng, (72, 77))
+    for chain in (0, 1):
+        state[chain]['fullscale'] = True
+    stream = Stream(case, state)
+
+    count = 150
+    start = case.axi_cursor + 200
+    for index in range(count):
+        stream.send(start + SPACING * index, index, first=int(index == 0), last=int(index == count - 1))
+    last_beat = start + SPACING * (count - 1) + 63
+
+    # The log has lapped: slots 0 to 21 hold sub-blocks 128 to 149.
+    quiet = last_beat + model.LOG_SETTLE + 10
+    case.read(LOG_WPTR, at=quiet)
+    case.read(LOG_OVF)
+    case.read(STATUS)
+    for record in (0, 1, 21, 22, 127):
+        case.read(LOG_BASE + 8 * record)
+        case.read(LOG_BASE + 8 * record + 4)
+    # Low word of record 22 now, high word after the next segment overwrites it.
+    case.read(LOG_BASE + 8 * 22)
+    case.write(CTRL, 0xF3)
+
+    second = max(case.axi_cursor + model.CONFIG_MARGIN + 10, last_beat + 200)
+    other = channel_state(rng, (66, 61))
+    stream = Stream(case, other)
+    attacks = {9: {'kind': 'early', 'chain': 0}, 23: {'kind': 'early', 'chain': 1},
+               31: {'kind': 'early', 'chain': 0}}
+    count = 40
+    for index in range(count):
+        stream.send(second + SPACING * index, index, first=int(index == 0), last=int(index == count - 1),
+                    attack=attacks.get(index))
+    last_beat = second + SPACING * (count - 1) + 63
+
+    quiet = last_beat + model.LOG_SETTLE + 10
+    case.read(LOG_BASE + 8 * 22 + 4, at=quiet)
+    case.read(LOG_WPTR)
+    case.read(LOG_OVF)
+    case.read(STATUS)
+    for record in (22, 23, 24, 25):
+        case.read(LOG_BASE + 8 * record)
+        case.read(LOG_BASE + 8 * record + 4)
+    case.write(LOG_CLEAR, 1)
+    case.read(LOG_WPTR)
+    case.read(LOG_OVF)
+    case.read(STATUS)
+    case.finish()
+    return case
+
+
+def run_stream(lanes):
+    case = Case('stream', 404, lanes)
+    rng = case.rng
+    case.load_template(0, TEMPLATE_SPIKES[0])
+    case.configure()
+    stream = Stream(case, channel_state(rng, (70, 75)))
+    t = case.axi_cursor + 200
+
+    # Early starts at 64 and 128 after an admitted start
+    stream.send(t, 0, first=1)
+    stream.send(t + 64, 1, admitted=False)
+    stream.send(t + 128, 1, admitted=False)
+    t += 192
+    stream.send(t, 1)
+    t += SPACING
+    stream.send(t, 2)
+    t += SPACING
+
+    # Only 63 beats, then the next start 136 later
+    stream.send(t, 3, beats=63, admitted=False)
+    t += SPACING
+    stream.send(t, 4)
+    t += SPACING
+    case.read(STREAM_ERR, at=t - 40)
+
+    # Start inside a reception: the sub-block is aborted and the start rejected
+    stream.send(t, 5, beats=32, admitted=False)
+    stream.send(t + 32, 6, admitted=False)
+    t += SPACING
+    stream.send(t, 0, first=1)
+    t += SPACING
+
+    # Missing beat in chain 1, then a new segment abandons the open one
+    stream.send(t, 1, missing=(40,), admitted=False)
+    t += SPACING
+    stream.send(t, 0, first=1)
+    t += SPACING
+    stream.send(t, 1)
+    t += SPACING
+    stream.send(t, 2)
+    t += SPACING
+
+    # Sequence jump, then the segment closes
+    stream.send(t, 5)
+    t += SPACING
+    stream.send(t, 6)
+    t += SPACING
+    stream.send(t, 7, last=1)
+    t += SPACING
+
+    # A segment whose first sub-block lacks cir_seg_first
+    for seq in range(3):
+        stream.send(t, seq, admitted=False)
+        t += SPACING
+    stream.send(t, 0, first=1)
+    t += SPACING
+
+    # A first beat without cir_sob, then the sequence jumps
+    stream.send(t, 1, sob=0, admitted=False)
+    t += SPACING
+    stream.send(t, 2)
+    t += SPACING
+
+    # New segment start while the segment is open, with chains lacking a first path
+    stream.send(t, 0, first=1)
+    t += SPACING
+    stream.send(t, 1, attack={'kind': 'nopath', 'chain': 1})
+    t += SPACING
+    stream.send(t, 2, attack={'kind': 'nopath', 'chain': 0})
+    t += SPACING
+    stream.send(t, 3, attack=[{'kind': 'nopath', 'chain': 0}, {'kind': 'nopath', 'chain': 1}])
+    t += SPACING
+    stream.send(t, 4, last=1)
+    last_beat = t + 63
+    t += SPACING
+
+    # ENABLE cleared: starts are discarded without counting
+    quiet = last_beat + model.LOG_SETTLE + 10
+    case.read(STREAM_ERR, at=quiet)
+    case.read(LOG_WPTR)
+    case.write(CTRL, 0xF0)
+    t = case.axi_cursor + model.CONFIG_MARGIN + 10
+    stream.send(t, 0, first=1, admitted=False)
+    t += SPACING
+    stream.send(t, 1, admitted=False)
+    t += SPACING
+    case.read(STREAM_ERR, at=t)
+    case.read(STATUS)
+    case.write(CTRL, 0xF1)
+    t = case.axi_cursor + model.CONFIG_MARGIN + 10
+    stream.send(t, 0, first=1)
+    t += SPACING
+    stream.send(t, 1)
+    last_beat = t + 63
+
+    # ENABLE cleared inside an open segment closes it
+    case.write(CTRL, 0xF0, at=last_beat + model.CONFIG_MARGIN)
+    t = case.axi_cursor + model.CONFIG_MARGIN + 10
+    stream.send(t, 2, admitted=False)
+    t += SPACING
+    case.write(CTRL, 0xF1, at=t)
+    t = case.axi_cursor + model.CONFIG_MARGIN + 10
+    stream.send(t, 3, admitted=False)
+    t += SPACING
+    stream.send(t, 0, first=1)
+    t += SPACING
+    stream.send(t, 1, last=1)
+    last_beat = t + 63
+
+    quiet = last_beat + model.LOG_SETTLE + 10
+    readback(case, range(20), at=quiet)
+    case.finish()
+    return case
+
+
+def run_reset_core(lanes):
+    case = Case('reset_core', 505, lanes)
+    rng = case.rng
+    for template in range(2):
+        case.load_template(template, TEMPLATE_SPIKES[template])
+    case.configure(nf_init=30, ee_ratio=128)
+    state = channel_state(rng, (80, 86))
+    stream = Stream(case, state)
+    # Crosses the threshold of the running floor but not that of NF_INIT.
+    precursor = [{'kind': 'precursor', 'chain': 0, 'level': 100, 'lead': 60},
+                 {'kind': 'precursor', 'chain': 1, 'level': 100, 'lead': 57}]
+    mild = {'kind': 'early', 'chain': 1, 'path': 500.0}
+    t = case.axi_cursor + 200
+
+    # Reset in the reception of a sub-block
+    for index in range(5):
+        stream.send(t, index, first=int(index == 0), attack=precursor if index == 0 else None)
+        t += SPACING
+    pulse = t + 30
+    stream.send(t, 5, beats=pulse + 10 - t, admitted=False)
+    case.resets.append(ResetPulse(pulse, 'core', 8))
+    t = pulse + 8 + 3
+    case.keys['reset_admit'] = t
+    stream.send(t, 0, first=1, attack=precursor)
+    case.read(LOG_WPTR, at=pulse + 12)
+    case.read(STREAM_ERR)
+    t += SPACING
+    for index in range(1, 4):
+        stream.send(t, index, attack=mild if index == 2 else None)
+        t += SPACING
+
+    # Reset in the decision of a sub-block, after its beat 63
+    stream.send(t, 4)
+    pulse = t + 80
+    case.resets.append(ResetPulse(pulse, 'core', 8))
+    case.read(LOG_WPTR, at=pulse + 12)
+    case.read(LOG_OVF)
+    t += SPACING
+    stream.send(t, 5, admitted=False)
+    t += SPACING
+    stream.send(t, 0, first=1, attack=precursor)
+    t += SPACING
+    for index in range(1, 4):
+        stream.send(t, index, attack=mild if index == 1 else None)
+        t += SPACING
+
+    # A segment start one edge before the core acts again is ignored
+    stream.send(t, 4)
+    pulse = t + 80
+    case.resets.append(ResetPulse(pulse, 'core', 8))
+    t = pulse + 8 + 2
+    case.keys['reset_ignore'] = t
+    stream.send(t, 0, first=1, admitted=False)
+    case.read(STREAM_ERR, at=t + 70)
+    t += SPACING
+    stream.send(t, 1, admitted=False)
+    t += SPACING
+    stream.send(t, 0, first=1, attack=precursor)
+    t += SPACING
+    stream.send(t, 1, last=1)
+    last_beat = t + 63
+
+    # Template and log accesses while the core is in reset
+    quiet = last_beat + model.LOG_SETTLE + 10
+    case.read(STREAM_ERR, at=quiet)
+    case.read(LOG_WPTR)
+    case.read(LOG_BASE)
+    case.read(LOG_BASE + 4)
+    for number in range(2):
+        pulse = case.axi_cursor + 20
+        case.resets.append(ResetPulse(pulse, 'core', 130))
+        case.read(STATUS, at=pulse + 6)
+        case.write(TEMPLATE_BASE + 4 * (5 + number), 0x11223344 + 0x44444444 * number)
+        case.op('N', LOG_BASE + 4 - 4 * number)
+        case.read(STREAM_ERR)
+        after = pulse + 130 + 4
+        case.read(TEMPLATE_BASE + 4 * 5, at=after)
+        case.read(TEMPLATE_BASE + 4 * 6)
+        case.read(LOG_BASE)
+        case.read(LOG_BASE + 4)
+        case.read(STATUS)
+        case.read(LE_MULT)
+        case.read(EE_RATIO)
+        case.read(NF_CFG)
+        if number == 0:
+            case.read(TEMPLATE_BASE + 4 * 7)
+
+    t = case.axi_cursor + 100
+    stream.send(t, 0, first=1, attack=precursor)
+    t += SPACING
+    stream.send(t, 1, last=1, attack=mild)
+    last_beat = t + 63
+    quiet = last_beat + model.LOG_SETTLE + 10
+    readback(case, range(2), at=quiet)
+    case.finish()
+
+    # One template write and one log read in reset after an even, one after an odd count.
+    in_reset = [op for op in case.result.axi if op.response == model.SLVERR]
+    for window in ('template', 'log'):
+        parities = {op.request_parity for op in in_reset if model.decode(op.address) == window}
+        if parities != {0, 1}:
+            raise ValueError(f'reset_core: {window} accesses in reset cover parities {parities}')
+    return case
+
+
+def reg_release_cycle(pulse):
+    release = pulse.cycle + pulse.length
+    first_edge = release + 1 if release % 2 == 0 else release + 2
+    third_edge = first_edge + 4
+    listed = third_edge - 3
+    return listed, third_edge
+
+
+def run_reset_reg(lanes):
+    case = Case('reset_reg', 606, lanes)
+    rng = case.rng
+    case.load_template(0, TEMPLATE_SPIKES[0])
+    case.configure(ee_ratio=128, seg_flag_min=2)
+    stream = Stream(case, channel_state(rng, (75, 68)))
+    mild = {'kind': 'early', 'chain': 0, 'path': 500.0}
+    t = case.axi_cursor + 200
+    t |= 1
+
+    # Register reset in the reception of a sub-block
+    for index in range(6):
+        stream.send(t, index, first=int(index == 0), attack=mild if index in (3, 5) else None)
+        t += SPACING
+    pulse = ResetPulse(t - SPACING + 21, 'reg', 8)
+    case.resets.append(pulse)
+    listed, third_edge = reg_release_cycle(pulse)
+    case.keys['reg_release_access'] = third_edge
+    case.read(CTRL, at=listed)
+    case.read(NF_CFG)
+    case.read(EE_RATIO)
+    case.read(SEG_FLAG_MIN)
+    case.read(ROT_CFG)
+    stream.send(t, 6, last=1, admitted=False)
+    t += SPACING
+    stream.send(t, 7, admitted=False)
+    last_beat = t + 63
+    t += SPACING
+
+    quiet = last_beat + model.LOG_SETTLE + 10
+    case.read(STREAM_ERR, at=quiet)
+    case.read(LOG_WPTR)
+    case.read(STATUS)
+    case.load_template(0, TEMPLATE_SPIKES[0])
+    case.configure(ee_ratio=128, seg_flag_min=2)
+    t = case.axi_cursor + model.CONFIG_MARGIN + 10
+    for index in range(5):
+        stream.send(t, index, first=int(index == 0), attack=mild if index == 2 else None)
+        t += SPACING
+
+    # Register reset in the decision of a sub-block
+    pulse = ResetPulse(t - SPACING + 100, 'reg', 8)
+    case.resets.append(pulse)
+    listed, third_edge = reg_release_cycle(pulse)
+    case.write(TEMPLATE_BASE + 4 * 9, 0xA5A5A5A5, at=listed)
+    case.read(TEMPLATE_BASE + 4 * 9)
+    case.read(CTRL)
+    stream.send(t, 5, admitted=False)
+    last_beat = t + 63
+    t += SPACING
+
+    quiet = last_beat + model.LOG_SETTLE + 10
+    case.configure(ee_ratio=128, seg_flag_min=2, at=quiet)
+    t = case.axi_cursor + model.CONFIG_MARGIN + 10
+    stream.send(t, 6, admitted=False)
+    t += SPACING
+    for index in range(3):
+        stream.send(t, index, first=int(index == 0), last=int(index == 2), attack=mild if index else None)
+        t += SPACING
+    last_beat = t - SPACING + 63
+    quiet = last_beat + model.LOG_SETTLE + 10
+    readback(case, range(14), at=quiet)
+    case.finish()
+    return case
+
+
+def run_reset_both(lanes):
+    case = Case('reset_both', 707, lanes)
+    rng = case.rng
+    for template in range(4):
+        case.load_template(template, TEMPLATE_SPIKES[template])
+    case.configure(ee_ratio=128, rot_base=0, rot_len_m1=3)
+    stream = Stream(case, channel_state(rng, (68, 73)))
+    mild = {'kind': 'early', 'chain': 1, 'path': 500.0}
+    t = case.axi_cursor + 200
+
+    # Both resets together in the reception of a sub-block
+    for index in range(4):
+        stream.send(t, index, first=int(index == 0), attack=mild if index == 1 else None)
+        t += SPACING
+    pulse = ResetPulse(t - SPACING + 30, 'both', 8)
+    case.resets.append(pulse)
+    listed, third_edge = reg_release_cycle(pulse)
+    case.read(CTRL, at=listed)
+    case.read(STREAM_ERR)
+    case.read(LOG_WPTR)
+    stream.send(t, 4, admitted=False)
+    t += SPACING
+
+    case.configure(ee_ratio=128, rot_base=0, rot_len_m1=3, at=t + 80)
+    t = case.axi_cursor + model.CONFIG_MARGIN + 10
+
+    # Core reset alone in the decision of a sub-block
+    for index in range(4):
+        stream.send(t, index, first=int(index == 0), attack=mild if index == 2 else None)
+        t += SPACING
+    case.resets.append(ResetPulse(t - SPACING + 80, 'core', 8))
+    stream.send(t, 4, admitted=False)
+    t += SPACING
+
+    # Register reset alone in the reception of a sub-block
+    for index in range(4):
+        stream.send(t, index, first=int(index == 0), attack=mild if index == 3 else None)
+        t += SPACING
+    pulse = ResetPulse(t - SPACING + 20, 'reg', 8)
+    case.resets.append(pulse)
+    listed, third_edge = reg_release_cycle(pulse)
+    case.read(CTRL, at=listed)
+    stream.send(t, 4, admitted=False)
+    last_beat = t + 63
+    t += SPACING
+
+    quiet = last_beat + model.LOG_SETTLE + 10
+    case.read(STREAM_ERR, at=quiet)
+    case.read(LOG_WPTR)
+    for record in range(3):
+        case.read(LOG_BASE + 8 * record)
+        case.read(LOG_BASE + 8 * record + 4)
+
+    # Window for the bench's own reset sweep
+    sweep_from = case.axi_cursor + 20
+    sweep_to = sweep_from + 16000
+    case.keys['sweep_from'] = sweep_from
+    case.keys['sweep_to'] = sweep_to
+    case.keys['sweep_template'] = 63
+
+    pulse = ResetPulse(sweep_to + 10, 'both', 8)
+    case.resets.append(pulse)
+    listed, third_edge = reg_release_cycle(pulse)
+    case.read(CTRL, at=listed)
+    case.read(STREAM_ERR)
+    case.read(LOG_WPTR)
+    for template in range(4):
+        case.read(TEMPLATE_BASE + 16 * template)
+    case.configure(ee_ratio=128, rot_base=0, rot_len_m1=3)
+    t = case.axi_cursor + model.CONFIG_MARGIN + 10
+    for index in range(6):
+        stream.send(t, index, first=int(index == 0), last=int(index == 5), attack=mild if index == 4 else None)
+        t += SPACING
+    last_beat = t - SPACING + 63
+    quiet = last_beat + model.LOG_SETTLE + 10
+    readback(case, range(6), at=quiet)
+    case.finish()
+    return case
+
+
+def run_axi(lanes):
+    case = Case('axi', 808, lanes)
+    rng = case.rng
+
+    # First accesses after more than 1,000 idle cycles
+    case.write(LE_MULT, 40, at=1100)
+    case.write(TEMPLATE_BASE + 4 * 200, 0x01020304)
+    case.op('N', LOG_BASE + 8 * 100)
+    case.read(TEMPLATE_BASE + 4 * 200)
+
+    # Reset values, identification and unmapped registers
+    case.read(ID)
+    for address in (CTRL, STATUS, NF_CFG, LE_MULT, EE_RATIO, SL_RATIO, COH_THR, SEG_EE_RATIO,
+                    SEG_FLAG_MIN, ROT_CFG, LOG_WPTR, LOG_OVF, STREAM_ERR, LOG_CLEAR):
+        case.read(address)
+    for address in (0x038, 0x080, 0x0F8):
+        case.read(address)
+    case.write(0x080, 0xFFFFFFFF)
+    case.read(0x080)
+    case.write(ID, 0)
+    case.read(ID)
+    case.write(STATUS, 0x7)
+    case.read(STATUS)
+    case.write(LOG_WPTR, 0x55)
+    case.read(LOG_WPTR)
+
+    # Byte strobes on registers and ignored low address bits
+    case.write(EE_RATIO, 0x1234, strobe=0x2)
+    case.read(EE_RATIO)
+    case.write(EE_RATIO, 0x56AB, strobe=0x1)
+    case.read(EE_RATIO)
+    case.write(NF_CFG, 0x0A330000, strobe=0x4)
+    case.read(NF_CFG)
+    case.write(NF_CFG, 0xFFFFFFFF, strobe=0x8)
+    case.read(NF_CFG)
+    case.write(CTRL, 0xFFFFFFFF, strobe=0x0)
+    case.read(CTRL)
+    case.write(SEG_FLAG_MIN, 0xFFFFFFFF, strobe=0x3)
+    case.read(SEG_FLAG_MIN)
+    case.read(EE_RATIO | 3)
+    case.write(COH_THR | 2, 0x1C0)
+    case.read(COH_THR | 1)
+
+    # Decode and slave errors
+    for address in (0x100, 0x3FC, 0xC00, 0xFFC):
+        case.read(address)
+    case.write(0x200, 0x12345678)
+    case.write(0xE00, 0x12345678)
+    case.write(TEMPLATE_BASE + 4 * 200, 0xDEADBEEF, strobe=0x7)
+    case.read(TEMPLATE_BASE + 4 * 200)
+    case.write(LOG_BASE, 0xDEADBEEF)
+    case.write(LOG_BASE + 4, 0xDEADBEEF)
+
+    # Configuration and a rotation of two templates
+    for template in range(2):
+        case.load_template(template, TEMPLATE_SPIKES[template])
+    case.configure(rot_base=0, rot_len_m1=1)
+    for address in (NF_CFG, EE_RATIO, SL_RATIO, ROT_CFG, CTRL):
+        case.read(address)
+
+    stream = Stream(case, channel_state(rng, (62, 69)))
+    mild = {'kind': 'early', 'chain': 0, 'path': 500.0}
+    t = case.axi_cursor + 200
+    starts = []
+    for index in range(3):
+        starts.append(t)
+        stream.send(t, index, first=int(index == 0))
+        t += SPACING
+
+    # Template word of the running fetch rewritten: the sidelobe hit may or may not survive
+    collide = t
+    case.keys['fetch_collision'] = collide
+    spikes = TEMPLATE_SPIKES[1]
+    words = template_words(spikes)
+    word = spikes[0] // 4
+    cleared = 0x80808080
+    case.write(TEMPLATE_BASE + 4 * (4 * 1 + word), cleared, at=collide - 10, collide=True)
+    stream.send(t, 3, attack=[{'kind': 'sidelobe', 'chain': 0, 'template': 1},
+                              {'kind': 'early', 'chain': 1}])
+    t += SPACING
+    stream.send(t, 4)
+    t += SPACING
+    stream.send(t, 5, attack=mild)
+    case.write(EE_RATIO, 128, at=t + 63 + model.CONFIG_MARGIN)
+    t = case.axi_cursor + model.CONFIG_MARGIN
+    stream.send(t, 6, attack=mild)
+    last_beat = t + 63
+    t += SPACING
+
+    # Record 0 is overwritten between its low and high word reads
+    quiet = last_beat + model.LOG_SETTLE + 10
+    case.read(LOG_WPTR, at=quiet)
+    case.read(LOG_BASE)
+    case.write(LOG_CLEAR, 1)
+    case.read(LOG_WPTR)
+    case.read(LOG_OVF)
+    case.read(STATUS)
+    t = case.axi_cursor + 20
+    stream.send(t, 7, attack={'kind': 'sidelobe', 'chain': 0, 'template': 1})
+    last_beat = t + 63
+    t += SPACING
+    quiet = last_beat + model.LOG_SETTLE + 10
+    case.read(LOG_BASE + 4, at=quiet)
+    case.read(LOG_BASE)
+    case.read(LOG_BASE + 4)
+    case.read(LOG_WPTR)
+    t = case.axi_cursor + 20
+    stream.send(t, 8, last=1)
+    last_beat = t + 63
+
+    # Accesses after more than 1,000 idle cycles
+    quiet = last_beat + model.LOG_SETTLE + 1000
+    case.write(COH_THR, 0x90, at=quiet)
+    case.write(TEMPLATE_BASE + 4 * 201, 0xCAFEF00D)
+    case.read(LOG_BASE + 8)
+    case.read(LOG_BASE + 12)
+    case.read(COH_THR)
+    case.read(TEMPLATE_BASE + 4 * 201)
+    case.read(TEMPLATE_BASE + 4 * (4 * 1 + word))
+    case.read(LOG_WPTR)
+    case.read(STREAM_ERR)
+    case.finish()
+    if sum(1 for line in case.result.expect if line.flag == 'A') != 1:
+        raise ValueError('axi: the fetch collision must give exactly one pair of alternatives')
+    return case
+
+
+def run_parity(lanes):
+    case = Case('parity', 909, lanes)
+    rng = case.rng
+    case.load_template(0, TEMPLATE_SPIKES[0])
+    case.configure()
+    stream = Stream(case, channel_state(rng, (77, 70)))
+    mild = {'kind': 'early', 'chain': 1}
+    t = case.axi_cursor + 200
+
+    # Starts alternate between the two phases of clk_reg
+    seq = 0
+    rejections = 0
+    for index in range(8):
+        stream.send(t, seq, first=int(index == 0), attack=mild if index in (2, 5) else None)
+        if index % 3 == 1:
+            stream.send(t + 64 + (rejections - t) % 2, seq + 1, admitted=False)
+            rejections += 1
+        seq += 1
+        t += SPACING + 1
+    last_beat = t - SPACING - 1 + 63
+
+    quiet = last_beat + model.LOG_SETTLE + 10
+    case.read(LOG_WPTR, at=quiet)
+    case.read(STREAM_ERR)
+    case.read(STATUS)
+    case.read(LOG_BASE + 8 * 3)
+    case.read(LOG_BASE + 8 * 3 + 4)
+    case.read(TEMPLATE_BASE + 4)
+    t = case.axi_cursor + 20
+    if t % 2 == last_beat % 2:
+        t += 1
+
+    for index in range(8):
+        stream.send(t, seq, last=int(index == 7), attack=mild if index == 4 else None)
+        if index in (2, 3):
+            stream.send(t + 100 + (rejections - t) % 2, seq + 1, beats=30, admitted=False)
+            rejections += 1
+        seq += 1
+        t += SPACING if index % 2 else SPACING + 1
+    last_beat = t - SPACING + 63
+
+    quiet = last_beat + model.LOG_SETTLE + 10
+    case.read(LOG_WPTR, at=quiet)
+    case.read(STREAM_ERR)
+    case.write(LOG_CLEAR, 1)
+    case.read(LOG_WPTR)
+    t = case.axi_cursor + 20
+    t |= 1
+    for index in range(4):
+        stream.send(t, index, first=int(index == 0), last=int(index == 3))
+        t += SPACING + index % 2
+    last_beat = t - SPACING + 63
+    quiet = last_beat + model.LOG_SETTLE + 10
+    readback(case, range(4), at=quiet)
+    case.finish()
+    return case
+
+
+def window_chains(case, floors, first_paths, spikes=None, tail=False, quiet_before=True, template=None):
+    """Directed windows: taps ahead of the first path zero unless noise is asked for."""
+    rng = case.rng
+    channel = Channel(rng, case.noise)
+    for chain in (0, 1):
+        fp = first_paths[chain]
+        if fp is None:
+            continue
+        if quiet_before and fp < 128:
+            for tap in range(fp):
+                channel.set_sample(chain, tap, 0, 0)
+        channel.path(chain, fp, 900.0, 0.7 + chain)
+        channel.multipath(chain, fp, random.Random(31 + chain), count=5)
+        if tail and fp < 200:
+            for tap in range(200, 256):
+                channel.set_sample(chain, tap, clip(rng.uniform(450, 650)), clip(rng.uniform(-200, 200)))
+    for chain, position in (spikes or {}).items():
+        fp = first_paths[chain]
+        level = case.threshold(floors[chain]) - 3
+        for j in TEMPLATE_SPIKES[template]:
+            x = position + j - 15
+            tap = fp - 48 + x
+            if 0 <= x < 48 and tap >= 0:
+                channel.set_sample(chain, tap, level, 0)
+    return channel.samples()
+
+
+def run_window(lanes):
+    case = Case('window', 1010, lanes)
+    for template in range(4, 8):
+        case.load_template(template, TEMPLATE_SPIKES[template])
+    # COH_THR 0 keeps the coherence test out of a run whose first paths move.
+    case.configure(nf_start=16, nf_log2=2, coh_thr=0, rot_base=4, rot_len_m1=3)
+    t = case.axi_cursor + 200
+
+    plan = [
+        dict(first_paths=(20, 20), tail=True),
+        dict(first_paths=(20, 20), tail=True),
+        dict(first_paths=(20, 20), tail=True, spikes={0: 47}),
+        dict(first_paths=(20, 20), spikes={1: 40}),
+        dict(first_paths=(0, 20), tail=True),
+        dict(first_paths=(255, 255), spikes={0: 30}, quiet_before=False),
+        dict(first_paths=(20, 255), quiet_before=False),
+        dict(first_paths=(20, None), quiet_before=False, tail=True),
+        dict(first_paths=(48, 20), spikes={0: 0}),
+        dict(first_paths=(20, 48), spikes={1: 47}, tail=True),
+        dict(first_paths=(20, 20), spikes={0: 40, 1: 33}),
+        dict(first_paths=(20, 20), quiet_before=False),
+    ]
+    floors = [case.config['nf_init']] * 2
+    for index, entry in enumerate(plan):
+        template = 4 + index % 4
+        chains = window_chains(case, floors, template=template, **entry)
+        case.sub_block(t, index, first=int(index == 0), last=int(index == len(plan) - 1), chains=chains)
+        floors = case.floor_estimate(chains)
+        t += SPACING
+    last_beat = t - SPACING + 63
+    quiet = last_beat + model.LOG_SETTLE + 10
+    readback(case, range(len(plan)), at=quiet)
+    case.finish()
+    return case
+
+
 RUNS = {
     'workload': run_workload,
     'idle': run_idle,
+    'long_segment': run_long_segment,
+    'stream': run_stream,
+    'reset_core': run_reset_core,
+    'reset_reg': run_reset_reg,
+    'reset_both': run_reset_both,
+    'axi': run_axi,
+    'parity': run_parity,
+    'window': run_window,
 }
 
 
