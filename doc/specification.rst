@@ -113,8 +113,10 @@ admitted start. The sub-block's segment-valid flag is the segment-valid bit as i
 at the sub-block's beat 63.
 
 The first sub-block of a segment overwrites the bank entries and uses the configured
-initial noise floor. A core reset closes the segment, so after the reset the port
-discards sub-blocks until the next segment start.
+initial noise floor. A core reset closes the segment and clears the spacing count, so
+after the reset the port discards sub-blocks until the next segment start, and admits
+that start whenever it comes. An aborted sub-block counts in N and advances the template
+rotation.
 
 Configuration snapshot
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -184,8 +186,8 @@ and is not tested.
 
 The offsets come from the bit-reversed sub-block number, so over any 2\ :sup:`n`
 consecutive sub-blocks the remainders of a shift by n average out. Plain truncation made
-a constant tap's coherent sum 29% low after 2,048 sub-blocks and floored small negative
-samples to -1. With these offsets the coherent-to-noncoherent ratio of a constant tap
+a constant tap's coherent power 29% low after 2,048 sub-blocks (the ratio 27% low) and
+floored small negative samples to -1. With these offsets the coherent-to-noncoherent ratio of a constant tap
 stays within 1% of 1 over 2,048 sub-blocks, which the model test checks against
 unscaled arithmetic.
 
@@ -280,8 +282,8 @@ For each chain c, with found\ :sub:`c` true if the chain has a first path, and t
    * - COH\ :sub:`c`
      - found\ :sub:`c` and (I² + Q²) x 256 < ``COH_THR`` x N x E
 
-Each flag is ANDed with its enable (``EN_EE``, ``EN_SL``, ``EN_COH``). The sub-block is an
-attack if any enabled flag is set. No first path is reported but is not an attack by
+Each flag is ANDed with its enable (``EN_EE``, ``EN_SL``, ``EN_COH``), and the verdict
+reports the flags after that AND. The sub-block is an attack if any of them is set. No first path is reported but is not an attack by
 itself. All products are exact. The ratios are tested by cross-multiplication on one
 shared, sequenced 32x16 multiplier, never by division.
 
