@@ -149,10 +149,8 @@ test: test-flow
 # CONTINUOUS INTEGRATION
 ci:
 	$(MAKE) -j2 --output-sync=target signoff-function place
-	$(MAKE) check-constraints
-	$(MAKE) early
+	$(MAKE) -j3 --output-sync=target check-constraints early test-flow
 	DBD_IN=$(BUILD)/3_place.odb DBD_BUILD=$(BUILD) $(PYTHON) scripts/check_floorplan.py
-	$(MAKE) test-flow
 	@cat $(BUILD)/logs/times.txt
 
 clean:

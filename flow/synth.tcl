@@ -30,6 +30,19 @@ foreach cell $::env(DONT_USE_CELLS) {
 
 # Connect the test enable of every inserted clock gate to the test port,
 # adding the port to each kept module on the way up to the top.
+proc add_test_port {module port top} {
+  if {[llength [tee -q -s result.string select -list "=$module/i:$port"]]} {
+    return
+  }
+  if {$module eq $top} {
+    error "$top has no input $port"
+  }
+  if {[llength [tee -q -s result.string select -list "=$module/w:$port"]]} {
+    error "$module has a net $port that is not an input"
+  }
+  yosys add -input $port 1 =$module
+}
+
 proc connect_test_enable {cell port top} {
   set wanted {}
   foreach path [tee -q -s result.string select -list {*/$auto$clockgate*} "*/t:$cell" %i] {
@@ -44,24 +57,15 @@ proc connect_test_enable {cell port top} {
       continue
     }
     lappend done $module
+    add_test_port $module $port $top
 
-    if {![llength [tee -q -s result.string select -list "=$module/i:$port"]]} {
-      if {$module eq $top} {
-        error "$top has no input $port"
-      }
-      if {[llength [tee -q -s result.string select -list "=$module/w:$port"]]} {
-        error "$module has a net $port that is not an input"
-      }
-      yosys add -input $port 1 =$module
-    }
-
-    yosys cd $module
     if {[dict exists $wanted $module]} {
+      yosys cd $module
       foreach gate [dict get $wanted $module] {
         yosys connect -port $gate SE $port
       }
+      yosys cd
     }
-    yosys cd
     if {$module eq $top} {
       continue
     }
@@ -69,6 +73,7 @@ proc connect_test_enable {cell port top} {
     foreach path [tee -q -s result.string select -list "t:$module"] {
       set split [string first / $path]
       set parent [string range $path 0 [expr {$split - 1}]]
+      add_test_port $parent $port $top
       yosys cd $parent
       yosys connect -port [string range $path [expr {$split + 1}] end] $port $port
       yosys cd
