@@ -677,7 +677,8 @@ module dbd_mem_port_tb;
     end
   endtask
 
-  task automatic reset_during_write(input bit core_reset, input bit parity, input int offset, input int block_cycles = 0);
+  task automatic reset_during_write(input bit core_reset, input bit parity, input int offset, input int block_cycles = 0,
+                                    input bit both_resets = 0);
     int word;
     logic [31:0] old_data;
     logic [31:0] new_data;
@@ -730,6 +731,21 @@ module dbd_mem_port_tb;
           rst_core_n = 0;
           core_steps(8);
           rst_core_n = 1;
+        end
+        else if (both_resets) begin
+          reg_step();
+          rst_core_n = 0;
+          rst_reg_n = 0;
+          fork
+            begin
+              core_steps(8);
+              rst_core_n = 1;
+            end
+            begin
+              repeat (4) reg_step();
+              rst_reg_n = 1;
+            end
+          join
         end
         else begin
           reg_step();
@@ -888,8 +904,10 @@ module dbd_mem_port_tb;
     test_collisions();
     $display("basic tests done at core cycle %0d, %0d fetches checked", core_cycle, fetches_checked);
 
-    // Reset each domain alone at its minimum length, from before the write
-    // is presented to after its response, for both toggle values.
+    // Reset each domain alone, then both together, at the minimum length,
+    // from before the write is presented to after its response, for both
+    // toggle values. Codes: O OKAY and written, S SLVERR and not written,
+    // w and n dropped by the register reset, written or not.
     for (int core_reset = 0; core_reset < 2; core_reset++) begin
       for (int parity = 0; parity < 2; parity++) begin
         string row;
@@ -904,6 +922,17 @@ module dbd_mem_port_tb;
         end
         $display("%s reset, toggle %0d, offsets -12 to 23: %s", core_reset ? "core" : "register", parity, row);
       end
+    end
+    for (int parity = 0; parity < 2; parity++) begin
+      string row;
+      row = "";
+      for (int offset = -12; offset < 24; offset++) begin
+        outcome_code = "?";
+        reset_during_write(1'b0, parity[0], offset, 0, 1'b1);
+        row = {row, outcome_code};
+        expect_write(12'h000, 32'h0000_0023, 4'h1, RESP_OKAY);
+      end
+      $display("  both resets, toggle %0d, offsets -12 to 23: %s", parity, row);
     end
     $display("reset outcomes: OKAY %0d, SLVERR %0d, dropped and written %0d, dropped and not written %0d",
              outcome_okay, outcome_slverr, outcome_dropped_written, outcome_dropped_unwritten);
