@@ -52,6 +52,8 @@ module dbd_mem_port
   assign act_log_read = act & (req_kind == REQ_LOG_READ);
   assign act_log_clear = act & (req_kind == REQ_LOG_CLEAR);
 
+  // The clear pulse is decoded in the cycle it is granted, not registered,
+  // because only then can it be kept out of a cycle with log_wr.
   assign log_clear = act_log_clear;
 
   // TEMPLATE MEMORY
