@@ -314,7 +314,8 @@ Registers
      - 0
      - wo
      -
-     - writing 1 clears the log pointer, wrapped bit and overflow count; reads 0
+     - writing 1 to bit 0 (with ``WSTRB[0]``) clears the log pointer, wrapped bit and
+       overflow count; other writes have no effect; reads 0
    * - 0x0FC
      - ``ID``
      - 31:0
@@ -367,5 +368,7 @@ Where requests meet
      - Discarded without counting while in reset. After the reset, a start without
        ``cir_seg_first`` is rejected and counted.
    * - Access in the first cycle after a reset ends
-     - Accepted when sampled at the third rising edge of the domain's clock after the reset
-       input rises, or later.
+     - A beat is seen when sampled at the third rising ``clk_core`` edge after
+       ``rst_core_n`` rises, or later. The AXI ready outputs rise at the third rising
+       ``clk_reg`` edge after ``rst_reg_n`` rises, and a transfer held valid from earlier
+       completes its handshake at the fourth.

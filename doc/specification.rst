@@ -462,9 +462,12 @@ to the toggle, together with a status bit. The register side completes the AXI r
 when the core's copy equals its toggle, with SLVERR if the status bit is set.
 
 While either domain is in reset, the core's copy follows the request toggle at every cycle
-without acting, and the status bit is set. A toggle that a reset returns to 0 therefore
-never looks like a new request, whichever value it had, and an access that arrives while
-the core is in reset completes with SLVERR and no effect.
+without acting. When the copy moves without an access, the status bit is set. A copy that
+already equals the toggle keeps its status under a core reset, so an access acknowledged
+with OKAY just before the reset still reads OKAY, and a register reset clears it. A toggle
+that a reset returns to 0 therefore never looks like a new request, whichever value it
+had, and an access that arrives while the core is in reset completes with SLVERR and no
+effect.
 
 Resets
 ~~~~~~
@@ -503,8 +506,10 @@ that a reset reaches flops behind a closed gate.
 The minimum lengths cover the two synchronizer stages, the gate-control register and the
 reset edge (4 cycles), with margin for a transfer between the clocks in flight. Outputs
 reach their reset values at the third rising edge of their clock after the reset input
-falls. After the reset input rises, the domain acts on the inputs sampled at the third
-rising edge and later: a beat or an AXI transfer sampled earlier is ignored.
+falls. After ``rst_core_n`` rises, the core acts on the beats sampled at the third rising
+edge and later, and earlier beats are ignored. After ``rst_reg_n`` rises, the AXI ready
+outputs rise at the third rising edge of ``clk_reg``, so the first handshake is at the
+fourth.
 
 Clock gating
 ------------

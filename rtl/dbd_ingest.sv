@@ -97,6 +97,10 @@ module dbd_ingest
   assign reject = start && !disabled && (too_soon || no_segment);
   assign last_of_sub_block = next_beat && (beat_number == 6'd62);
 
+  logic [5:0] beat_number_out;
+
+  assign beat_number_out = admit ? 6'd0 : beat_number + 6'd1;
+
   // SEGMENT AND ROTATION
   logic [11:0] count_next;
   logic [5:0]  rotation_now;
@@ -167,10 +171,6 @@ module dbd_ingest
   end
 
   // BEAT BUS
-  logic [5:0] beat_number_out;
-
-  assign beat_number_out = admit ? 6'd0 : beat_number + 6'd1;
-
   always_ff @(posedge clk) begin
     if (rst || beat_valid || admit || next_beat) begin
       beat_valid <= !rst && (admit || next_beat);
