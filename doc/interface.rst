@@ -363,7 +363,9 @@ Where requests meet
      - Not accepted: the ready outputs are low. A template write already handed to the
        core may or may not take effect, and gets no response.
    * - Template, log or ``LOG_CLEAR`` access while ``rst_core_n`` is in effect
-     - SLVERR with no effect. Register accesses complete as usual.
+     - SLVERR with no effect, apart from the read of a high word that the last low-word
+       read latched, which the register side answers with OKAY. Register accesses complete
+       as usual.
    * - CIR beats while ``rst_core_n`` is in effect or before the next segment start
      - Discarded without counting while in reset. After the reset, a start without
        ``cir_seg_first`` is rejected and counted.

@@ -517,6 +517,7 @@ class DbdModel:
         parity = 0
         parity_known = True
         pending_resets = list(self.reg_resets)
+        latched_record = None
         for index, op in enumerate(self.axi):
             op.index = index
             op.low = op.cycle
@@ -527,6 +528,7 @@ class DbdModel:
                 pending_resets.pop(0)
                 parity = 0
                 parity_known = True
+                latched_record = None
             op.request_parity = parity if parity_known else None
             kind = decode(op.address)
             address = op.address & 0xFFC
@@ -550,10 +552,15 @@ class DbdModel:
                 else:
                     op.core_request = True
             else:
+                record = ((op.address & 0xFFC) - LOG_BASE) >> 3
                 if op.kind == 'W':
                     op.response = SLVERR
                     op.no_effect = True
                     parity_known = False
+                elif op.address & 4 and record == latched_record:
+                    # The register side answers a latched high word itself,
+                    # also while the core is in reset.
+                    op.response = OKAY
                 else:
                     op.core_request = True
             if op.core_request:
@@ -564,6 +571,8 @@ class DbdModel:
                 else:
                     op.response = OKAY
                 parity ^= 1
+                if kind == 'log' and not op.address & 4:
+                    latched_record = None if op.no_effect else ((op.address & 0xFFC) - LOG_BASE) >> 3
 
     def _axi_effect(self, op):
         address = op.address & 0xFFC

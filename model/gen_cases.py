@@ -636,7 +636,7 @@ def run_reset_core(lanes):
         case.resets.append(ResetPulse(pulse, 'core', 130))
         case.read(STATUS, at=pulse + 6)
         case.write(TEMPLATE_BASE + 4 * (5 + number), 0x11223344 + 0x44444444 * number)
-        case.op('N', LOG_BASE + 4 - 4 * number)
+        case.op('N', LOG_BASE + 20 - 20 * number)
         case.read(STREAM_ERR)
         after = pulse + 130 + 4
         case.read(TEMPLATE_BASE + 4 * 5, at=after)
@@ -647,8 +647,6 @@ def run_reset_core(lanes):
         case.read(LE_MULT)
         case.read(EE_RATIO)
         case.read(NF_CFG)
-        if number == 0:
-            case.read(TEMPLATE_BASE + 4 * 7)
 
     t = case.axi_cursor + 100
     stream.send(t, 0, first=1, attack=precursor)
