@@ -77,7 +77,7 @@ module dbd_corr
   logic                  fill_last;
   logic                  spare_full;
   logic                  spare_full_next;
-  logic [1:0][3:0][31:0] template_words;
+  logic [31:0]           template_words [8];  // buffer, word
   logic                  start_chain0;
   logic                  start_chain1;
 
@@ -108,7 +108,7 @@ module dbd_corr
 
   always_ff @(posedge clk) begin
     if (fetch_valid) begin
-      template_words[!active_buffer][fill_index] <= fetch_data;
+      template_words[{!active_buffer, fill_index}] <= fetch_data;
     end
   end
 
@@ -201,23 +201,23 @@ module dbd_corr
   // WINDOW SHIFT REGISTER
   // Each pass loads the taps from W[base - 15] on, with zeros outside the window,
   // and every step moves them down by two. Lane l reads entries l and l + 1.
-  logic [575:0]                  window_chain;
-  logic [PADDED_TAPS-1:0][11:0]  window_padded;
-  logic [SHIFT_TAPS-1:0][11:0]   window_load;
-  logic [SHIFT_TAPS-1:0][11:0]   window_shift;
+  logic [575:0]                 window_chain;
+  logic [12*PADDED_TAPS-1:0]    window_padded;
+  logic [12*SHIFT_TAPS-1:0]     window_load;
+  logic [SHIFT_TAPS-1:0][11:0]  window_shift;
 
   assign window_chain = run_chain ? win[1] : win[0];
 
   always_comb begin
     window_padded = '0;
-    window_padded[LEAD +: WINDOW_TAPS] = window_chain;
+    window_padded[12*LEAD +: 12*WINDOW_TAPS] = window_chain;
   end
 
   always_comb begin
     window_load = '0;
     for (int pass = 0; pass < PASSES; pass++) begin
       if (run_pass == 3'(pass)) begin
-        window_load = window_padded[pass * CORR_LANES +: SHIFT_TAPS];
+        window_load = window_padded[12 * pass * CORR_LANES +: 12 * SHIFT_TAPS];
       end
     end
   end
@@ -232,6 +232,9 @@ module dbd_corr
   logic        broadcast_valid;
   logic        broadcast_first;
   logic [15:0] broadcast_weights;                // {w[2s+1], w[2s]}
+  logic [31:0] broadcast_word;
+
+  assign broadcast_word = template_words[{active_buffer, run_step[2:1]}];
 
   always_ff @(posedge clk) begin
     broadcast_valid <= rst ? 1'b0 : run_active;
@@ -240,7 +243,7 @@ module dbd_corr
   always_ff @(posedge clk) begin
     if (run_active) begin
       broadcast_first <= run_step == 3'd0;
-      broadcast_weights <= template_words[active_buffer][run_step[2:1]][16 * run_step[0] +: 16];
+      broadcast_weights <= run_step[0] ? broadcast_word[31:16] : broadcast_word[15:0];
     end
   end
 
@@ -278,13 +281,6 @@ module dbd_corr
       .weight_odd  (group_weights[l/4][15:8]),
       .sum         (lane_sum[l])
     );
-  end
-
-  // Mirrors the two lane stages behind the group registers for the clock enable.
-  logic [1:0] lane_stage_valid;
-
-  always_ff @(posedge clk) begin
-    lane_stage_valid <= rst ? 2'd0 : {lane_stage_valid[0], group_valid[0]};
   end
 
   // PASS MARKER
@@ -368,13 +364,11 @@ module dbd_corr
   marker_t                   group_best_marker;
   marker_t                   pass_best_marker;
 
-  always_comb begin
-    for (int l = 0; l < 4 * GROUPS; l++) begin
-      lane_candidate[l].value = MOST_NEGATIVE;
-      lane_candidate[l].lane = 4'(l);
-      if (l < CORR_LANES && 7'(marker.base) + 7'(l) < 7'(WINDOW_TAPS)) begin
-        lane_candidate[l].value = lane_sum[l];
-      end
+  for (genvar l = 0; l < 4 * GROUPS; l++) begin : g_candidate
+    if (l < CORR_LANES) begin : g_used
+      assign lane_candidate[l] = {7'(marker.base) + 7'(l) < 7'(WINDOW_TAPS) ? lane_sum[l] : MOST_NEGATIVE, 4'(l)};
+    end else begin : g_unused
+      assign lane_candidate[l] = {MOST_NEGATIVE, 4'(l)};
     end
   end
 
@@ -396,13 +390,11 @@ module dbd_corr
     end
   end
 
-  always_comb begin
-    for (int g = 0; g < 4; g++) begin
-      group_candidate[g].value = MOST_NEGATIVE;
-      group_candidate[g].lane = 4'd0;
-      if (g < GROUPS) begin
-        group_candidate[g] = group_best[g];
-      end
+  for (genvar g = 0; g < 4; g++) begin : g_group_candidate
+    if (g < GROUPS) begin : g_used
+      assign group_candidate[g] = group_best[g];
+    end else begin : g_unused
+      assign group_candidate[g] = {MOST_NEGATIVE, 4'd0};
     end
   end
 
@@ -438,9 +430,13 @@ module dbd_corr
   end
 
   always_ff @(posedge clk) begin
-    if (pass_result) begin
-      corr_max[pass_best_marker.chain] <= pass_higher ? pass_best.value : running_max;
-      corr_pos[pass_best_marker.chain] <= pass_higher ? pass_position : running_position;
+    if (pass_result && !pass_best_marker.chain) begin
+      corr_max[0] <= pass_higher ? pass_best.value : running_max;
+      corr_pos[0] <= pass_higher ? pass_position : running_position;
+    end
+    if (pass_result && pass_best_marker.chain) begin
+      corr_max[1] <= pass_higher ? pass_best.value : running_max;
+      corr_pos[1] <= pass_higher ? pass_position : running_position;
     end
   end
 
@@ -452,8 +448,11 @@ module dbd_corr
   // CLOCK ENABLE
   logic busy;
 
-  assign busy = fetch_req || run_active || broadcast_valid || group_valid[0] || lane_stage_valid != 2'd0
-             || marker_delay != 5'd0 || group_best_valid || pass_best_valid || corr_valid != 2'd0;
+  // The marker keeps the clock until the last step has left the lanes. A chain
+  // killed by an abort may leave steps in the lanes while the clock is off, and
+  // they drain before the next chain's first step reaches the accumulators.
+  assign busy = fetch_req || run_active || marker_delay != 5'd0 || group_best_valid || pass_best_valid
+             || corr_valid != 2'd0;
   assign clk_en = sb_start || sb_abort || win_ready != 2'd0 || fetch_valid || start_chain0 || start_chain1 || busy;
 
   // CHECKS

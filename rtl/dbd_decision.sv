@@ -134,7 +134,11 @@ module dbd_decision
   end
 
   always_ff @(posedge clk) begin
-    state <= rst ? IDLE : state_next;
+    if (rst) begin
+      state <= IDLE;
+    end else begin
+      state <= state_next;
+    end
   end
 
   always_ff @(posedge clk) begin
