@@ -1085,7 +1085,7 @@ RUNS = {
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument('runs', nargs='*', help='runs to write (default: all)')
-    parser.add_argument('--lanes', type=int, default=8, help='CORR_LANES for the expected ID register')
+    parser.add_argument('--lanes', type=int, default=7, help='CORR_LANES for the expected ID register')
     parser.add_argument('--out', default=str(ROOT / 'tests' / 'cases'))
     args = parser.parse_args()
     if not 7 <= args.lanes <= 12:

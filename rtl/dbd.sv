@@ -2,7 +2,7 @@
 module dbd
   import dbd_pkg::*;
 #(
-  parameter int CORR_LANES = 8
+  parameter int CORR_LANES = 7
 ) (
   input  logic         clk_core,
   input  logic         clk_reg,
