@@ -227,4 +227,19 @@ module dbd_ingest
   // CLOCK REQUEST
   assign clk_en = cir_valid || in_valid || receiving || (since_start != SPACING) || beat_valid || sb_start || sb_abort;
 
+  // START SPACING CHECK
+  // Counted apart from the admission logic, on the beat bus itself.
+  logic [7:0] start_gap;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_gap <= 8'hff;
+    end else begin
+      start_gap <= beat_first ? 8'd1 : ((start_gap == 8'hff) ? start_gap : start_gap + 8'd1);
+    end
+    if (!rst && beat_first) begin
+      assert (start_gap >= SPACING);
+    end
+  end
+
 endmodule
