@@ -159,7 +159,9 @@ module dbd_prepath
 
     always_ff @(posedge clk) begin
       if (history_load[c]) begin
-        history[c] <= aligned;
+        for (int x = 0; x < 56; x++) begin
+          history[c][x] <= aligned[x];
+        end
         low_three <= 15'(aligned[0]) + 15'(aligned[1]) + 15'(aligned[2]);
         high_three <= 15'(aligned[48]) + 15'(aligned[49]) + 15'(aligned[50]);
       end
@@ -251,7 +253,8 @@ module dbd_prepath
       edge_last <= tap_group == 5'd31;
       edge_in_range <= tap_in_range;
       edge_beat_sum <= beat_sum;
-      edge_quad <= peak_quad;
+      edge_quad[0] <= peak_quad[0];
+      edge_quad[1] <= peak_quad[1];
     end
   end
 
