@@ -21,16 +21,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "clk_reg", "period_ns": 1.882, "target_ns": 1.882}
+    {
+      "port": "clk_core",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 1.882,
+      "target_ns": 1.882
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "dbd_tb",
-    "files": ["tb/dbd_tb.sv"],
+    "files": [
+      "tb/dbd_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -38,8 +60,8 @@
       "+test=idle",
       "+test=long_segment",
       "+test=stream",
-      "+test=reset_core",
-      "+test=reset_reg",
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=reset_reg +verilator+rand+reset+2 +verilator+seed+4",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5",
       "+test=axi",
       "+test=parity",
@@ -48,9 +70,24 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/dbd_model.py",
-  "macros": ["fakeregfile_64x64", "fakeram7_256x32", "fakeram7_128x64"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeram7_256x32",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/dbd_func.sdc"]},
-  "goal": {"figure": "bench_max_verdict_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/dbd_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_verdict_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -456,13 +456,23 @@ module dbd_corr
   assign clk_en = sb_start || sb_abort || win_ready != 2'd0 || fetch_valid || start_chain0 || start_chain1 || busy;
 
   // CHECKS
+  // The checks start with the first reset, so that a random start state
+  // before it is never judged.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A window that arrives before the last one of its chain was taken means
   // starts closer than the sub-block spacing.
   always_ff @(posedge clk) begin
-    if (!rst && win_ready[0]) begin
+    if (checks_armed && !rst && win_ready[0]) begin
       assert (!win0_seen);
     end
-    if (!rst && win_ready[1]) begin
+    if (checks_armed && !rst && win_ready[1]) begin
       assert (!win1_seen);
     end
   end

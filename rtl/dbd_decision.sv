@@ -581,23 +581,33 @@ module dbd_decision
   assign clk_en = beat_last || win_ready[1] || corr_valid != 2'd0 || rb_valid != 8'd0 || log_clear || sb_abort || busy;
 
   // CHECKS
+  // The checks start with the first reset, so that a random start state
+  // before it is never judged.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst && beat_last) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst && beat_last) begin
       assert (state == IDLE);
     end
-    if (!rst && corr_valid != 2'd0) begin
+    if (checks_armed && !rst && corr_valid != 2'd0) begin
       assert (state != IDLE);
     end
-    if (!rst && corr_valid[0]) begin
+    if (checks_armed && !rst && corr_valid[0]) begin
       assert (corr_pos[0] < 6'd48);
     end
-    if (!rst && corr_valid[1]) begin
+    if (checks_armed && !rst && corr_valid[1]) begin
       assert (corr_pos[1] < 6'd48);
     end
-    if (!rst && issue && (operation == OP_COH0 || operation == OP_COH1)) begin
+    if (checks_armed && !rst && issue && (operation == OP_COH0 || operation == OP_COH1)) begin
       assert (product_valid && product_code == operation - 4'd3);
     end
-    if (!rst && sb_start) begin
+    if (checks_armed && !rst && sb_start) begin
       assert (state != WAIT && state != READ);
     end
   end

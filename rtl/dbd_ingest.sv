@@ -228,16 +228,19 @@ module dbd_ingest
   assign clk_en = cir_valid || in_valid || receiving || (since_start != SPACING) || beat_valid || sb_start || sb_abort;
 
   // START SPACING CHECK
-  // Counted apart from the admission logic, on the beat bus itself.
+  // Counted apart from the admission logic, on the beat bus itself, and
+  // judged only after the first reset, so that a random start is not.
   logic [7:0] start_gap;
+  logic       checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       start_gap <= 8'hff;
+      checks_armed <= 1'b1;
     end else begin
       start_gap <= beat_first ? 8'd1 : ((start_gap == 8'hff) ? start_gap : start_gap + 8'd1);
     end
-    if (!rst && beat_first) begin
+    if (checks_armed && !rst && beat_first) begin
       assert (start_gap >= SPACING);
     end
   end

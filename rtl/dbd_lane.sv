@@ -300,8 +300,18 @@ module dbd_lane (
                         || (align_valid && align_addr == read_addr_q)
                         || (write_valid && write_addr == read_addr_q);
 
+  // The checks start with the first reset, so that a random start state
+  // before it is never judged.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst && read_enable_q) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst && read_enable_q) begin
       assert (!write_hazard);
     end
   end

@@ -304,10 +304,20 @@ module dbd_prepath
   // read the window, so the history must not move.
   logic [1:0] window_held;
 
+  // The checks start with the first reset, so that a random start state
+  // before it is never judged.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   for (genvar c = 0; c < 2; c++) begin : g_hold
     always_ff @(posedge clk) begin
       window_held[c] <= rst ? 1'b0 : win_ready[c] || (window_held[c] && !(chain_start && beat_chain == c));
-      if (!rst && window_held[c]) begin
+      if (checks_armed && !rst && window_held[c]) begin
         assert (!history_load[c]);
       end
     end
