@@ -30,7 +30,7 @@ export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 941
 
 # Logic is mapped to LVT alone. ABC would take SLVT wherever it is faster,
-# which leaves no room under the 25% cap, so SLVT comes from timing repair.
+# which leaves little room under the 25% cap, so SLVT comes from timing repair.
 export SYNTH_MAP_VT = LVT
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
 export CLOCK_GATE_TEST_PORT = test_mode
