@@ -1,0 +1,85 @@
+set flow_dir [file dirname [info script]]
+source [file join $flow_dir lib platform.tcl]
+source [file join $flow_dir lib supply.tcl]
+
+set build $::env(DBD_BUILD)
+set_thread_count $::env(DBD_THREADS)
+set step all
+if {[info exists ::env(DBD_PLACE_STEP)]} {
+  set step $::env(DBD_PLACE_STEP)
+}
+if {$step ni {global detail all}} {
+  error "DBD_PLACE_STEP must be global, detail or all, not '$step'"
+}
+
+read_db $::env(DBD_IN)
+read_platform_liberty
+read_sdc $::env(DBD_SDC)
+set_platform_rc
+set_platform_dont_use
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# GLOBAL PLACEMENT
+if {$step in {global all}} {
+  source [file join $flow_dir scan_swap.tcl]
+  global_connect
+
+  set density 0.68
+  if {[info exists ::env(DBD_PLACE_DENSITY)]} {
+    set density $::env(DBD_PLACE_DENSITY)
+  }
+  global_placement -timing_driven -routability_driven -density $density
+
+  source [file join $flow_dir scan_stitch.tcl]
+
+  # Legalize at once, so that the database after this step is legal too.
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  check_supply_connections
+
+  # Every endpoint must be constrained before the design goes further.
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops
+  set unconstrained [string trim [sta::redirect_string_end]]
+  if {$unconstrained ne ""} {
+    set report [open $build/place_check_setup.rpt w]
+    puts $report $unconstrained
+    close $report
+    puts $unconstrained
+    error "check_setup found unconstrained or unclocked endpoints, see $build/place_check_setup.rpt"
+  }
+}
+
+# REPAIR AND LEGALIZATION
+if {$step in {detail all}} {
+  estimate_parasitics -placement
+  buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
+  # The functional constraints may hold scan_en and test_mode constant, and
+  # repair leaves constant nets alone. Their trees are built with the case
+  # analysis lifted, and the constraints are read again afterwards.
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design
+  read_sdc $::env(DBD_SDC)
+  repair_timing -setup -setup_margin 20 -repair_tns 100
+  detailed_placement
+  global_connect
+  check_supply_connections
+  check_placement -verbose
+
+  estimate_parasitics -placement
+  set report $build/place.rpt
+  sta::redirect_file_begin $report
+  puts "Placed design, slow corner, placement parasitics"
+  report_wns
+  report_tns
+  report_worst_slack -max
+  report_design_area
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap input_pins} -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  sta::redirect_file_end
+  write_def [file rootname $::env(DBD_OUT)].def
+}
+
+write_db $::env(DBD_OUT)
