@@ -34,8 +34,7 @@ TEMPLATE_SPIKES = {
 }
 
 
-def template_words(spikes, positive=127, negative=-30):
-    weights = [positive if j in spikes else negative for j in range(16)]
+def template_from_weights(weights):
     words = []
     for u in range(4):
         word = 0
@@ -43,6 +42,10 @@ def template_words(spikes, positive=127, negative=-30):
             word |= (weights[4 * u + b] & 0xFF) << (8 * b)
         words.append(word)
     return words
+
+
+def template_words(spikes, positive=127, negative=-30):
+    return template_from_weights([positive if j in spikes else negative for j in range(16)])
 
 
 def clip(value):
@@ -191,6 +194,10 @@ class Case:
         result = model.DbdModel(self.lanes).run(self.cir, self.axi, self.resets, self.cycles)
         self.result = result
         return result
+
+    def axi_settled(self):
+        """Cycle by which every listed AXI operation has completed."""
+        return max((op.high for op in self.schedule_preview()), default=self.axi_cursor)
 
     def schedule_preview(self):
         previous = 0
@@ -1032,6 +1039,148 @@ def window_chains(case, floors, first_paths, spikes=None, tail=False, quiet_befo
     return channel.samples()
 
 
+# SIDELOBE EDGES
+# Every chain of these sub-blocks puts its sidelobe test on the edge, with
+# 64 x Cmax - SL_RATIO x early equal to 64 (flag set) or 0 (flag clear), so a
+# correlation one too low or one too high flips the flag. The threshold is
+# 3,071, so the window taps use all 12 bits.
+EDGE_TOP = 3071
+EDGE_RATIO = 16                 # SL_RATIO in whole units
+EDGE_TEMPLATES = 16
+EDGE_ROT_BASE = 56              # the rotation wraps from template 63 to 0
+
+
+def magnitude_sample(rng, magnitude):
+    """A sample of the given magnitude with random order and signs."""
+    small = rng.randint(max(0, 2 * (magnitude - 2048)), min(2048, 2 * magnitude // 3))
+    large = magnitude - (small >> 1)
+    pair = []
+    for value in (large, small):
+        negative = value == 2048 or (value != 0 and rng.random() < 0.5)
+        pair.append(-value if negative else value)
+    if rng.random() < 0.5:
+        pair.reverse()
+    if model.magnitude(*pair) != magnitude:
+        raise ValueError(f'no sample of magnitude {magnitude}')
+    return tuple(pair)
+
+
+def correlation_at(window, weights, position):
+    return sum(weights[j] * window[position + j - 15] for j in range(16) if 0 <= position + j - 15 < 48)
+
+
+def edge_window(rng, weights, position, target):
+    """Window whose correlation peaks only at position, with Cmax - EDGE_RATIO x early = target."""
+    span = [x for x in range(48) if 0 <= x - position + 15 < 16]
+    free = [x for x in range(48) if x not in span]
+    odd = [x for x in span if weights[x - position + 15] % 2]
+    if not odd:
+        return None
+    inverse = {w: pow(w, -1, EDGE_RATIO) for w in range(1, EDGE_RATIO, 2)}
+    for attempt in range(200):
+        level = rng.randint(EDGE_TOP // 4, EDGE_TOP)
+        window = [0] * 48
+        for x in span:
+            if weights[x - position + 15] > 0:
+                window[x] = rng.randint(level * 2 // 3, level)
+            else:
+                window[x] = rng.randint(0, level // 12)
+        peak = correlation_at(window, weights, position)
+        wanted = (peak - target) // EDGE_RATIO - sum(window)
+        if not 0 <= wanted <= len(free) * (EDGE_TOP - 40):
+            continue
+
+        # Free taps share the early energy that is still wanted.
+        shares = [rng.random() for x in free]
+        total = sum(shares)
+        for x, share in zip(free, shares):
+            window[x] = min(EDGE_TOP - 40, int(wanted * share / total))
+        for x in rng.sample(free, len(free)):
+            room = min(EDGE_TOP - 40 - window[x], wanted - sum(window[y] for y in free))
+            window[x] += max(room, 0)
+
+        # One odd-weight span tap and one free tap make the difference exact.
+        step_tap = rng.choice(odd)
+        weight = weights[step_tap - position + 15]
+        error = target - (correlation_at(window, weights, position) - EDGE_RATIO * sum(window))
+        step = error * inverse[weight % EDGE_RATIO] % EDGE_RATIO
+        if step >= EDGE_RATIO // 2:
+            step -= EDGE_RATIO
+        free_step = ((weight - EDGE_RATIO) * step - error) // EDGE_RATIO
+        window[step_tap] += step
+        fill = rng.choice(free)
+        window[fill] += free_step
+        if not all(0 <= value <= EDGE_TOP for value in window):
+            continue
+
+        peak = correlation_at(window, weights, position)
+        if peak - EDGE_RATIO * sum(window) != target:
+            raise ValueError('sidelobe edge arithmetic')
+        if peak <= 0:
+            continue
+        others = [correlation_at(window, weights, p) for p in range(48) if p != position]
+        if max(others) >= peak:
+            continue
+        return window
+    return None
+
+
+def edge_chain(rng, window):
+    """Chain samples with the given window ahead of a full-scale first path."""
+    fp = rng.randint(48, 200)
+    samples = [magnitude_sample(rng, rng.randint(0, 300)) for tap in range(fp - 48)]
+    samples += [magnitude_sample(rng, value) for value in window]
+    samples.append((-2048, -2048))
+    samples += [(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for tap in range(fp + 1, 248)]
+    samples += [magnitude_sample(rng, EDGE_TOP) for tap in range(248, 256)]
+    return samples
+
+
+def sidelobe_edges(case, count=48):
+    """A segment in which each chain sits on the edge of its sidelobe test."""
+    rng = case.rng
+    templates = []
+    for slot in range(EDGE_TEMPLATES):
+        # Half the weights positive, so that a window peaks at one position only.
+        signs = rng.sample([1] * 8 + [-1] * 8, 16)
+        weights = [sign * rng.randint(1, 127) for sign in signs]
+        weights[signs.index(1)] = 127
+        weights[signs.index(-1)] = -128
+        templates.append(weights)
+        number = (EDGE_ROT_BASE + slot) % 64
+        for u, word in enumerate(template_from_weights(weights)):
+            case.write(TEMPLATE_BASE + 4 * (4 * number + u), word)
+    # The noise range is beat 31, so a chain's floor comes from its own last taps.
+    case.configure(nf_start=31, nf_log2=0, nf_init=EDGE_TOP, le_mult=8, ee_ratio=0xFFFF,
+                   sl_ratio=64 * EDGE_RATIO, coh_thr=0, rot_base=EDGE_ROT_BASE, rot_len_m1=EDGE_TEMPLATES - 1)
+    t = case.axi_settled() + model.CONFIG_MARGIN + 10
+    t |= 1
+
+    # Each chain visits the positions in its own order, with the flag set and clear
+    # in turn. A position that the template cannot peak at is left for later.
+    positions = [rng.sample(range(48), 48), rng.sample(range(48), 48)]
+    edges = []
+    for index in range(count):
+        weights = templates[index % EDGE_TEMPLATES]
+        chains = []
+        for chain in (0, 1):
+            target = (index + chain) % 2
+            pending = positions[chain]
+            for position in pending + rng.sample(range(48), 48):
+                window = edge_window(rng, weights, position, target)
+                if window is not None:
+                    if position in pending:
+                        pending.remove(position)
+                    break
+            else:
+                raise ValueError(f'window: no sidelobe edge for sub-block {index} chain {chain}')
+            edges.append((index, chain, position, target))
+            chains.append(edge_chain(rng, window))
+        case.sub_block(t, index, first=int(index == 0), last=int(index == count - 1), chains=chains)
+        t += SPACING
+    return edges, t - SPACING + 63
+
+
 def run_window(lanes):
     case = Case('window', 1010, lanes)
     for template in range(4, 8):
@@ -1064,7 +1213,16 @@ def run_window(lanes):
     last_beat = t - SPACING + 63
     quiet = last_beat + model.LOG_SETTLE + 10
     readback(case, range(len(plan)), at=quiet)
+
+    edges, last_beat = sidelobe_edges(case)
+    quiet = last_beat + model.LOG_SETTLE + 10
+    readback(case, (len(plan), len(plan) + 21, len(plan) + 47), at=quiet)
     case.finish()
+
+    expect = case.result.expect[len(plan):]
+    for index, chain, position, target in edges:
+        if expect[index].verdict >> (21 + chain) & 1 != target:
+            raise ValueError(f'window: sidelobe edge of sub-block {index} chain {chain} is not on its side')
     return case
 
 
