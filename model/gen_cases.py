@@ -451,8 +451,92 @@ def run_long_segment(lanes):
     case.read(LOG_WPTR)
     case.read(LOG_OVF)
     case.read(STATUS)
+
+    checks = exponent_steps(case)
     case.finish()
+    verdicts = [line.verdict for line in case.result.expect[-3:]]
+    for index, chain, flag in checks:
+        if verdicts[index] >> (19 + chain) & 1 != flag:
+            raise ValueError(f'long_segment: coherence flag of step sub-block {index} chain {chain} is not {flag}')
     return case
+
+
+# EXPONENT STEPS
+# Three sub-blocks of one segment read back entries whose last update took a
+# rare path, each at a coherence test that a wrong field would flip:
+#   tap 150, chain 0 (lane 6): a negative full-scale Q steps the exponent by 2,
+#   then a positive one leaves Q at -1, whose upper bits are all set.
+#   tap 119, chain 1 (lane 7): a step of 1, then the opposite sample, so I is 0.
+#   tap 96, chain 0 (lane 0): steps of 2, 0 and 1, the last with a power whose
+#   shift by 6 falls just short of rounding up, and a COH_THR that leaves the
+#   test less than one unit of E from its threshold.
+STEP_FLOOR = 1000
+STEP_ROUNDING_TAP = 96
+STEP_TWO_TAP = 150
+STEP_ONE_TAP = 119
+
+
+def step_chain(samples):
+    chain = [(0, 0)] * 256
+    for tap, sample in samples.items():
+        chain[tap] = sample
+    for tap in range(248, 256):
+        chain[tap] = (STEP_FLOOR, 0)
+    return chain
+
+
+def rounding_step(rng, entry, count):
+    """Sample, sequence number and COH_THR that put an exponent step 2 to 3 on the edges."""
+    for attempt in range(200000):
+        i = rng.choice((-1, 1)) * rng.randint(1850, 2048)
+        q = rng.choice((-1, 1)) * rng.randint(1850, 2048)
+        if not (-2048 <= i <= 2047 and -2048 <= q <= 2047):
+            continue
+        remainder = (i * i + q * q) % 64
+        # The offset d must leave 32 x remainder + d just below 2,048 with its bit 6 clear.
+        offsets = [d for d in range(max(0, 1984 - 32 * remainder), min(2048, 2048 - 32 * remainder))
+                   if not d & 64]
+        if not offsets:
+            continue
+        seq = model.bit_reverse_11(rng.choice(offsets))
+        updated = model.update_entry(entry, i, q, seq, False)
+        if updated.exponent != 3:
+            continue
+        coherent = updated.coherent_i ** 2 + updated.coherent_q ** 2
+        threshold = 256 * coherent // (count * updated.energy)
+        if 1 <= threshold <= 255 and 256 * coherent < threshold * count * (updated.energy + 1):
+            return (i, q), seq, threshold
+    raise ValueError('long_segment: no sample for the rounding step')
+
+
+def exponent_steps(case):
+    rng = case.rng
+    case.configure(nf_start=31, nf_log2=0, nf_init=STEP_FLOOR, le_mult=8, ee_ratio=0xFFFF,
+                   sl_ratio=0xFFFF, coh_thr=32, at=case.axi_settled() + 20)
+    t = case.axi_settled() + model.CONFIG_MARGIN + 10
+
+    first = (-2048, -2048)
+    second = (600, -500)
+    entry = model.update_entry(None, *first, 0, True)
+    entry = model.update_entry(entry, *second, 1, False)
+    if entry.exponent != 2:
+        raise ValueError('long_segment: the second step sample changes the exponent')
+    third, seq, threshold = rounding_step(rng, entry, 3)
+
+    chains = [step_chain({STEP_ROUNDING_TAP: first, STEP_TWO_TAP: (0, -2048)}),
+              step_chain({STEP_ONE_TAP: (1200, 0)})]
+    case.sub_block(t, 0, first=1, chains=chains)
+    t += SPACING
+    chains = [step_chain({STEP_ROUNDING_TAP: second, STEP_TWO_TAP: (0, 2044)}),
+              step_chain({STEP_ONE_TAP: (-1200, 0)})]
+    case.sub_block(t, 1, chains=chains)
+
+    case.write(COH_THR, threshold, at=t + 63 + model.CONFIG_MARGIN)
+    t = case.axi_settled() + model.CONFIG_MARGIN + 10
+    chains = [step_chain({STEP_ROUNDING_TAP: third}), step_chain({STEP_ONE_TAP: (1200, 0)})]
+    case.sub_block(t, seq, last=1, chains=chains)
+    readback(case, range(3), at=t + 63 + model.LOG_SETTLE + 10)
+    return [(1, 0, 1), (1, 1, 1), (2, 0, 0)]
 
 
 def run_stream(lanes):
