@@ -122,6 +122,7 @@ class Case:
         self.resets = []
         self.keys = {}
         self.axi_cursor = 40
+        self.paired = set()
         self.noise = NOISE
 
     # AXI
@@ -137,6 +138,15 @@ class Case:
 
     def read(self, address, at=None, step=AXI_STEP, check=True):
         return self.op('R' if check else 'N', address, at=at, step=step)
+
+    # A pair is written to axi.txt as kind P, a write whose AW and W are presented
+    # at the same clk_reg edge as the AR of the next line, which has the same cycle.
+    # The model serves the write first.
+    def pair(self, write_address, data, read_address, at=None):
+        cycle = self.write(write_address, data, at=at, step=0)
+        self.paired.add(len(self.axi) - 1)
+        self.read(read_address, at=cycle, step=2 * AXI_STEP)
+        return cycle
 
     def configure(self, enable=1, flagged_only=0, nf_start=24, nf_log2=3, nf_init=10, le_mult=40,
                   ee_ratio=256, sl_ratio=1024, coh_thr=128, seg_ee_ratio=128, seg_flag_min=4,
@@ -213,8 +223,11 @@ class Case:
             for cycle in sorted(self.cir):
                 out.write(model.cir_line(cycle, self.cir[cycle]) + '\n')
         with open(folder / 'axi.txt', 'w') as out:
-            for op in result.axi:
-                out.write(model.axi_line(op) + '\n')
+            for index, op in enumerate(result.axi):
+                line = model.axi_line(op)
+                if index in self.paired:
+                    line = line.replace(' W ', ' P ', 1)
+                out.write(line + '\n')
         with open(folder / 'rst.txt', 'w') as out:
             for pulse in sorted(self.resets, key=lambda item: item.cycle):
                 out.write(f'{pulse.cycle} {pulse.which} {pulse.length}\n')
@@ -1032,6 +1045,42 @@ def run_axi(lanes):
     case.read(TEMPLATE_BASE + 4 * (4 * 1 + word))
     case.read(LOG_WPTR)
     case.read(STREAM_ERR)
+
+    # Words 72 and 73 share all address bits but bit 7 with words 200 and 201
+    case.write(TEMPLATE_BASE + 4 * 72, 0x72727272)
+    case.write(TEMPLATE_BASE + 4 * 73, 0x73737373)
+    case.read(TEMPLATE_BASE + 4 * 200)
+    case.read(TEMPLATE_BASE + 4 * 201)
+    case.read(TEMPLATE_BASE + 4 * 72)
+    case.read(TEMPLATE_BASE + 4 * 73)
+
+    # A write and a read that both need the core: the write is served first
+    case.pair(TEMPLATE_BASE + 4 * 202, 0x20220220, TEMPLATE_BASE + 4 * 202)
+    case.pair(TEMPLATE_BASE + 4 * 203, 0x20320330, LOG_BASE + 8)
+    case.pair(LOG_CLEAR, 1, TEMPLATE_BASE + 4 * 202)
+    case.read(LOG_WPTR)
+
+    # Writes to a template outside the rotation, one per start and each a cycle
+    # later than the last, so that some wait for the fetch. Half are paired with
+    # a read of the word written.
+    spare = 4 * 40
+    t = case.axi_settled() + 100
+    t |= 1
+    for index in range(20):
+        offset = index % 10 - 8
+        address = TEMPLATE_BASE + 4 * (spare + index % 4)
+        value = 0x40400000 | index << 8 | offset & 0xFF
+        if index < 10:
+            case.write(address, value, at=t + offset)
+        else:
+            case.pair(address, value, address, at=t + offset)
+        stream.send(t, index, first=int(index == 0), last=int(index == 19))
+        t += SPACING
+    last_beat = t - SPACING + 63
+    quiet = last_beat + model.LOG_SETTLE + 10
+    for u in range(4):
+        case.read(TEMPLATE_BASE + 4 * (spare + u), at=quiet if u == 0 else None)
+    case.read(LOG_WPTR)
     case.finish()
     if sum(1 for line in case.result.expect if line.flag == 'A') != 1:
         raise ValueError('axi: the fetch collision must give exactly one pair of alternatives')
