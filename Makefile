@@ -134,7 +134,7 @@ early: $(BUILD)/3_place.odb
 	signoff run signoff/dbd.toml --early $(BUILD)/3_place.odb --out $(BUILD)/signoff/early
 
 signoff-function:
-	signoff run signoff/dbd.toml --only lock,design,bench --out $(BUILD)/signoff/function
+	signoff run signoff/dbd.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 signoff: $(BUILD)/6_final.odb
 	signoff run signoff/dbd.toml --out $(BUILD)/signoff/full
@@ -150,7 +150,9 @@ test: test-flow
 ci:
 	$(MAKE) -j2 --output-sync=target signoff-function place
 	$(MAKE) -j3 --output-sync=target check-constraints early test-flow
-	DBD_IN=$(BUILD)/3_place.odb DBD_BUILD=$(BUILD) $(PYTHON) scripts/check_floorplan.py
+	$(PYTHON) scripts/check_floorplan.py --odb $(BUILD)/3_place.odb --build $(BUILD)
+	$(PYTHON) scripts/check_floorplan.py --selftest --odb $(BUILD)/3_place.odb --build $(BUILD) > $(BUILD)/logs/check_floorplan_selftest.log
+	@tail -1 $(BUILD)/logs/check_floorplan_selftest.log
 	@cat $(BUILD)/logs/times.txt
 
 clean:
