@@ -78,7 +78,7 @@ number and a pending stream-error bit. At a start it acts in this order:
 
 #. If a sub-block is being received, that sub-block is aborted (an early start).
 #. If ``ENABLE`` is 0, the start is discarded, no error is counted, and the open segment,
-   if any, is closed.
+   if any, is closed. Clearing ``ENABLE`` alone closes nothing until such a start comes.
 #. If the start comes less than 136 cycles after the last admitted start, it is rejected.
 #. If ``cir_seg_first`` is 0 and no segment is open, it is rejected.
 #. Otherwise it is admitted.
@@ -201,8 +201,8 @@ straight from flops. The square is split over two stages. The 192-bit tap bus is
 registered again at each lane pair.
 
 The decision unit reads back the entry at the first path of each chain after the last
-write of the sub-block and before the first read of the next one. The lanes stay busy
-until that read-back is done.
+write of the sub-block and before the first read of the next one. A lane's clock request
+covers the read-back in flight, so the lanes' clock runs until it is done.
 
 Pre-path checker
 ----------------
@@ -408,17 +408,17 @@ tap. The verdict must leave within 136 cycles of the last tap, by cycle 199.
    * - template fetched into the spare buffer
      - 1 to 8
    * - chain 0 window final
-     - 31 + pre-path depth (about 37)
+     - 31 + pre-path depth (about 39)
    * - chain 0 correlated
-     - about 38 to 92
+     - about 39 to 95
    * - last bank write of the sub-block
-     - about 73
+     - about 70
    * - read-back of both first-path entries
-     - about 74 to 80
+     - about 72 to 80
    * - chain 1 correlated
-     - about 92 to 146
+     - about 95 to 143
    * - verdict at the port
-     - about 165 (latency about 102)
+     - about 148 (latency about 85)
 
 A chain takes 8 x ceil(48 / L) cycles: 56 at 7 lanes, 48 at 8 and 32 at 12, plus the
 pipeline. At 7 lanes chain 1 ends near cycle 160, which leaves the decision unit and the
