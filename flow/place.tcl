@@ -28,7 +28,14 @@ if {$step in {global all}} {
   if {[info exists ::env(DBD_PLACE_DENSITY)]} {
     set density $::env(DBD_PLACE_DENSITY)
   }
-  global_placement -timing_driven -routability_driven -density $density
+
+  # Timing-driven placement took 13 minutes of the CI budget on the full
+  # netlist and gained 2 ps after repair, so it is left to DBD_PLACE_TIMING=1.
+  set mode -routability_driven
+  if {[info exists ::env(DBD_PLACE_TIMING)] && $::env(DBD_PLACE_TIMING)} {
+    lappend mode -timing_driven
+  }
+  global_placement {*}$mode -density $density
 
   source [file join $flow_dir scan_stitch.tcl]
 
