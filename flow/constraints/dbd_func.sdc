@@ -53,10 +53,10 @@ set_output_delay {*}$outside -max 420 $vrd_outputs
 set_output_delay {*}$outside -min 0 $vrd_outputs
 
 # SCAN PORTS
-# In this mode scan_in reaches only scan inputs that scan_en deselects, and
-# test_mode holds scan_out at 0. Half a core period keeps both timed.
-set_input_delay {*}$outside -max 470 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+# The scan inputs reach only scan pins that scan_en deselects here, so they
+# are held at 0 like the unused tester pins. test_mode holds scan_out at 0,
+# and half a core period keeps that output timed.
+set_case_analysis 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 470 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
