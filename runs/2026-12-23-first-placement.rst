@@ -3,7 +3,8 @@ First placement at CORR_LANES 7
 
 Run ``dbd-l7``: ``make place`` (4 threads) on the RTL at ``CORR_LANES`` 7, from the
 synthesized netlist through the floorplan, the power grid, global placement with the scan
-flop swap, chain stitching by location, repair and detailed placement. Stage times were
+flop swap, chain stitching by location, repair and detailed placement. Global placement
+was timing-driven in this run (now ``DBD_PLACE_TIMING=1``). Stage times were
 206 s (synthesis), 11 s (floorplan), 63 s (power grid) and 878 s (placement).
 
 Outline and density, from ``floorplan.rpt``:
@@ -43,3 +44,31 @@ are estimates until the clock tree and extraction.
 
 Not run here: the clock tree, routing, hold, congestion and DRC. The picture is
 ``place.png`` beside this record.
+
+The default placement is now routability-driven only, because timing-driven global
+placement took 805 s of the CI budget against 32 s. Run ``ci-default`` (``make place``
+in a clean checkout at commit 1c12f15, with the M5 straps at 2.7 um pitch) gave::
+
+    wns max 0.00
+    tns max 0.00
+    worst slack max 19.38
+    Design area 13553 um^2 58% utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Global placement
+     - Worst slack (ps)
+     - Area (um2)
+     - Placement stage (s)
+   * - ``dbd-l7``
+     - timing-driven
+     - +21.0
+     - 13,218
+     - 878
+   * - ``ci-default``
+     - routability-driven
+     - +19.4
+     - 13,553
+     - 144

@@ -37,6 +37,15 @@ stages that are not built yet.
      - not run
      - 13,218 um2 at 56%, 78,784 instances
      - first placement
+   * - ``ci-default``: ``make place`` in a clean checkout, default settings
+     - placement
+     - 0 (worst slack +19.4)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 13,553 um2 at 58%
+     - first placement
 
 Records:
 

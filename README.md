@@ -16,7 +16,7 @@ needs a clock tree, routing or a GDS is open in `signoff/pending`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 941 ps | worst slack +21.0 ps after placement (estimate, ideal clocks) | `dbd-l7` |
+| Core clock at SS | 941 ps | worst slack +19.4 ps after placement (estimate, ideal clocks) | `ci-default` |
 | Verdict latency | at most 136 cycles | 101 cycles (bench, all runs) | bench, CORR_LANES 7 |
 | Verdict interval, sustained | 136 cycles | 136 cycles | bench `workload` |
 | Placed cells | about 50,000 | 78,784 instances with taps and macros (77,901 synthesized), over the target at CORR_LANES 7 | `dbd-l7` |
