@@ -65,7 +65,9 @@
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5",
       "+test=axi",
       "+test=parity",
-      "+test=window"
+      "+test=window",
+      "+test=abort_first",
+      "+test=abort_power_up +verilator+rand+reset+2 +verilator+seed+6"
     ]
   },
   "spec": "doc/specification.rst",

@@ -160,3 +160,31 @@ Second reading
      - serious
      - While either domain is in reset the core's copy follows the toggle without acting.
      - ``reset_both`` sweep, after even and odd request counts
+
+After the RTL
+-------------
+
+This case was worked through the RTL and the reference model after the first full pass,
+in the same form as the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 29 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L-1
+     - A segment whose first sub-block is truncated, or whose first start is rejected
+       while the previous segment is open, adds its later sub-blocks to entries it never
+       overwrote: those of a segment of strong taps, or unknown SRAM contents after
+       power-up. Stale entries of a strong segment set COH on chain 1, and so the attack
+       bit, in the next verdict. The interface did not say which verdict bits then hold.
+     - minor
+     - No RTL change. Every abort and every rejection already clears segment valid, and it
+       stays 0 to the next segment start. The interface now gives the bits that are
+       defined in such a segment, and the bench checks only those, always with segment
+       valid 0.
+     - ``abort_first``, ``abort_power_up``

@@ -374,3 +374,70 @@ Where requests meet
        ``rst_core_n`` rises, or later. The AXI ready outputs rise at the third rising
        ``clk_reg`` edge after ``rst_reg_n`` rises, and a transfer held valid from earlier
        completes its handshake at the fourth.
+
+Segment that lost its first sub-block
+-------------------------------------
+
+The first sub-block of a segment overwrites the bank entries, and the later ones add to
+them. If that first sub-block is aborted, or its start is rejected while the previous
+segment is still open, the later sub-blocks of the segment are still admitted and add to
+entries that the segment never overwrote. These are entries of the previous segment, or
+unknown SRAM contents after power-up. A start rejected while no segment is open leaves
+none open, so the rest of that segment is rejected as well and gets no verdict.
+
+Every verdict of such a segment, and its segment verdict, reports segment valid as 0.
+Every abort and every rejected start clears the segment-valid bit, and only an admitted
+start with ``cir_seg_first`` and ``cir_seq`` 0 sets it again, so it stays 0 up to the
+next segment start. A core reset clears it too, and no start is admitted after the reset
+before a segment start, so no verdict leaves before one.
+
+The other bits of these verdicts are defined as follows. The first verdict of the segment
+means the first one after the lost sub-block. Instead of ``NF_INIT`` it uses the floor
+registers as the lost sub-block left them, which may still hold the floor of the previous
+segment, or an unknown value after power-up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Output
+     - Bits
+     - In a segment that lost its first sub-block
+   * - ``vrd_data``
+     - 30, 28, 27, 10:0
+     - defined as usual
+   * - ``vrd_data``
+     - 29
+     - 0
+   * - ``vrd_data``
+     - 20:19 (COH)
+     - unspecified
+   * - ``vrd_data``
+     - 26:21, 18:11
+     - unspecified in the first verdict of the segment, defined from the second on
+   * - ``vrd_data``
+     - 31 (attack)
+     - 1 if one of bits 24:21 is defined and 1, otherwise unspecified
+   * - ``vrd_seg_data``
+     - 30
+     - 0
+   * - ``vrd_seg_data``
+     - 31, 29:16
+     - unspecified
+   * - ``vrd_seg_data``
+     - 15:4 (N)
+     - defined after an aborted first sub-block, which counts in N; unspecified after a
+       rejected first start, because the later sub-blocks continue the count of the
+       previous segment
+   * - ``vrd_seg_data``
+     - 3:0
+     - 0
+   * - log record
+     - 63:24
+     - as ``vrd_data``, with the first path tap of chain 1 (31:24) treated as bits 18:11
+   * - log record
+     - 23:0
+     - defined (the peak magnitudes of the sub-block)
+
+With ``LOG_FLAGGED_ONLY`` set, whether such a verdict is logged follows its attack bit,
+so it is unspecified unless bit 30 is 1 or bit 31 is defined and 1.

@@ -23,6 +23,20 @@ FETCH_LAST = 12            # template words are fetched by cycle 8 of the sub-bl
 CROSS_LAG = 6              # a core level is seen by the register port within 6 cycles
 BANK_PIPELINE = 8          # beats this close to an abort may or may not reach the bank
 
+# VERDICT BITS
+# A segment that lost its first sub-block (aborted, or its start rejected while the
+# previous segment is open) accumulates onto entries it never overwrote. The
+# interface leaves these bits of its verdicts unspecified, and the bench skips them.
+ALL_BITS = 0xFFFFFFFF
+VERDICT_ALWAYS = 0x780007FF       # stream error, segment valid, first, last, cir_seq
+ATTACK_BIT = 1 << 31
+COH_BITS = 0x00180000
+PREPATH_BITS = 0x07E7F800         # no first path, EE, SL, first path tap of chain 0
+TEST_BITS = 0x01E00000            # EE and SL
+SEGMENT_ALWAYS = 0x4000000F       # segment valid and the zero bits
+SEGMENT_TESTS = 0xBFFF0000        # attack, SEG_EE, SEG_CNT and F
+SEGMENT_COUNT = 0x0000FFF0
+
 # REGISTER MAP
 CTRL = 0x000
 STATUS = 0x004
@@ -314,6 +328,8 @@ class ExpectLine:
     seg_data: int
     flag: str
     beat63: int
+    mask: int = ALL_BITS       # verdict bits that the interface defines
+    seg_mask: int = ALL_BITS
 
 
 @dataclass
@@ -323,6 +339,9 @@ class Segment:
     sum_early: int = 0
     sum_path: int = 0
     attacks: int = 0
+    lost_first: bool = False   # entries of this segment were never overwritten
+    own_floor: bool = True     # the floor registers were loaded within the segment
+    own_count: bool = True     # N counts from this segment's own first start
 
 
 @dataclass
@@ -704,6 +723,9 @@ class DbdModel:
         sub_block = self.receiving
         self.receiving = None
         sub_block.outcome = 'aborted'
+        if sub_block.first:
+            sub_block.segment.lost_first = True
+            sub_block.segment.own_floor = False
         self._count_error(c)
         received = len(sub_block.beats)
         self._apply_beats(sub_block, received)
@@ -728,6 +750,11 @@ class DbdModel:
             self.starts.append((c, 'discarded'))
             return
         if self.last_admitted is not None and c - self.last_admitted < SUB_BLOCK_SPACING:
+            if line.first and self.segment_open:
+                # Later sub-blocks of the new segment continue the open one.
+                self.segment.lost_first = True
+                self.segment.own_floor = False
+                self.segment.own_count = False
             self._count_error(c)
             self.starts.append((c, 'rejected'))
             return
@@ -828,21 +855,29 @@ class DbdModel:
         config = sub_block.config
         self._apply_beats(sub_block, BEATS)
         sub_block.seg_valid = sub_block.segment.valid
+        stale_entries = sub_block.segment.lost_first
+        stale_floor = stale_entries and not sub_block.segment.own_floor
 
+        # Unknown state behind unspecified bits is replaced by zeros.
         chains = []
         for chain in (0, 1):
             taps = self._chain_taps(sub_block.beats, chain)
             mags = [magnitude(i, q) for i, q in taps]
             floor = config.nf_init if sub_block.first else self.floors[chain]
+            if floor is None and stale_floor:
+                floor = 0
             if floor is None:
                 raise AmbiguousCase(f'noise floor of chain {chain} at {sub_block.start} is not known')
             chains.append(prepath(mags, floor, config.le_mult))
             self.floors[chain] = noise_floor(mags, config.nf_start, config.nf_log2)
         sub_block.chains = chains
+        sub_block.segment.own_floor = True
 
         entries = []
         for chain, result in enumerate(chains):
             entry = self.banks.get((chain, result.first_path)) if result.found else BankEntry()
+            if entry is None and stale_entries:
+                entry = BankEntry()
             if entry is None:
                 raise AmbiguousCase(f'bank entry of chain {chain} tap {result.first_path} '
                                     f'at {sub_block.start} is not known')
@@ -871,6 +906,13 @@ class DbdModel:
             return
 
         segment = sub_block.segment
+        mask = ALL_BITS
+        if stale_entries:
+            mask &= ~COH_BITS
+            if stale_floor or not verdicts[0] & TEST_BITS:
+                mask &= ~ATTACK_BIT
+        if stale_floor:
+            mask &= ~PREPATH_BITS
         attack = verdicts[0] >> 31
         for result in chains:
             if result.found:
@@ -887,18 +929,30 @@ class DbdModel:
             seg_data = ((int(seg_ee or seg_cnt) << 31) | (int(sub_block.seg_valid) << 30)
                         | (int(seg_ee) << 29) | (int(seg_cnt) << 28)
                         | (segment.attacks << 16) | (sub_block.count << 4))
+        seg_mask = ALL_BITS
+        if seg_valid and segment.lost_first:
+            seg_mask &= ~SEGMENT_TESTS
+            if not segment.own_count:
+                seg_mask &= ~SEGMENT_COUNT
 
         flag = 'R' if outcome == 'required' else 'D'
+        seg_data &= seg_mask
         if len(verdicts) == 1:
-            self.expect.append(ExpectLine(verdicts[0], seg_valid, seg_data, flag, sub_block.beat63))
+            self.expect.append(ExpectLine(verdicts[0] & mask, seg_valid, seg_data, flag, sub_block.beat63,
+                                          mask, seg_mask))
         else:
             if flag != 'R':
                 raise AmbiguousCase(f'alternatives at {sub_block.start} meet a reset')
-            self.expect.append(ExpectLine(verdicts[0], seg_valid, seg_data, 'A', sub_block.beat63))
-            self.expect.append(ExpectLine(verdicts[1], seg_valid, seg_data, 'B', sub_block.beat63))
+            self.expect.append(ExpectLine(verdicts[0] & mask, seg_valid, seg_data, 'A', sub_block.beat63,
+                                          mask, seg_mask))
+            self.expect.append(ExpectLine(verdicts[1] & mask, seg_valid, seg_data, 'B', sub_block.beat63,
+                                          mask, seg_mask))
 
         records = [self._record(verdict, chains) for verdict in verdicts]
-        sub_block.record = records[0] if len(set(records)) == 1 else None
+        sub_block.record = records[0] if len(set(records)) == 1 and mask == ALL_BITS else None
+        if config.log_flagged_only and not mask & ATTACK_BIT and not sub_block.stream_flag:
+            raise AmbiguousCase(f'whether the sub-block at {sub_block.start} is logged rests on an '
+                                f'unspecified attack bit')
         if config.log_flagged_only and not verdicts[0] >> 30 & 3:
             return
         if config.log_flagged_only and len({verdict >> 30 & 3 != 0 for verdict in verdicts}) != 1:
@@ -996,4 +1050,7 @@ def axi_line(op):
 
 
 def expect_line(line):
-    return f'{line.verdict:08x} {line.seg_valid} {line.seg_data:08x} {line.flag} {line.beat63}'
+    text = f'{line.verdict:08x} {line.seg_valid} {line.seg_data:08x} {line.flag} {line.beat63}'
+    if line.mask != ALL_BITS or line.seg_mask != ALL_BITS:
+        text += f' {line.mask:08x} {line.seg_mask:08x}'
+    return text

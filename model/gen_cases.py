@@ -1359,6 +1359,116 @@ def run_window(lanes):
     return case
 
 
+# LOST FIRST SUB-BLOCKS
+# A segment whose first sub-block is aborted, or whose first start is rejected
+# while the previous segment is open, accumulates onto entries it never
+# overwrote. Its verdicts carry masks, and each must report segment valid 0.
+
+def check_lost_first(case, affected):
+    expect = case.result.expect
+    masked = [index for index, line in enumerate(expect) if line.mask != model.ALL_BITS]
+    if masked != affected:
+        raise ValueError(f'{case.name}: verdicts {masked} are masked, expected {affected}')
+    for index in affected:
+        line = expect[index]
+        if line.mask & model.VERDICT_ALWAYS != model.VERDICT_ALWAYS or \
+                line.seg_mask & model.SEGMENT_ALWAYS != model.SEGMENT_ALWAYS:
+            raise ValueError(f'{case.name}: verdict {index} leaves out a bit that every verdict defines')
+        if line.verdict >> 29 & 1 or line.seg_data >> 30 & 1:
+            raise ValueError(f'{case.name}: verdict {index} of a segment without its first sub-block is valid')
+
+
+def run_abort_first(lanes):
+    case = Case('abort_first', 1111, lanes)
+    rng = case.rng
+    case.load_template(0, TEMPLATE_SPIKES[0])
+    case.configure()
+    strong = channel_state(rng, (60, 68))
+    for chain in (0, 1):
+        strong[chain]['fullscale'] = True
+    weak = channel_state(rng, (100, 104))
+    t = case.axi_cursor + 200
+
+    def segment(stream, seqs, first=True, last=True):
+        nonlocal t
+        for index, seq in enumerate(seqs):
+            stream.send(t, seq, first=int(first and index == 0), last=int(last and index == len(seqs) - 1))
+            t += SPACING
+
+    # Strong taps, then a first sub-block that loses beat 20 of chain 0
+    segment(Stream(case, strong), range(5))
+    stream = Stream(case, weak)
+    stream.send(t, 0, first=1, beats=20, admitted=False)
+    t += SPACING
+    segment(stream, range(1, 5), first=False)
+    segment(Stream(case, weak), range(3))
+
+    # First sub-block losing beat 45 of chain 1, so chain 0 loaded its floor
+    segment(Stream(case, strong), range(4))
+    stream = Stream(case, weak)
+    stream.send(t, 0, first=1, missing=(45,), admitted=False)
+    t += SPACING
+    segment(stream, range(1, 4), first=False)
+
+    # First sub-block cut by a start that repeats it, which is rejected
+    stream = Stream(case, strong)
+    stream.send(t, 0, first=1, beats=32, admitted=False)
+    stream.send(t + 32, 0, first=1, admitted=False)
+    t += 32 + SPACING
+    segment(stream, range(1, 4), first=False)
+
+    # A strong sub-block left open, then a first start 100 cycles after it. The
+    # next numbers follow on, so only the rejection clears segment valid.
+    segment(Stream(case, strong), range(1), last=False)
+    t -= SPACING - 100
+    stream = Stream(case, weak)
+    stream.send(t, 0, first=1, admitted=False)
+    t += SPACING
+    segment(stream, range(1, 4), first=False)
+
+    # With no segment open, the rest of that segment is rejected too
+    t -= SPACING - 100
+    stream.send(t, 0, first=1, admitted=False)
+    t += SPACING
+    for seq in (1, 2):
+        stream.send(t, seq, admitted=False)
+        t += SPACING
+    segment(Stream(case, weak), range(3))
+
+    last_beat = t - SPACING + 63
+    readback(case, range(26, 29), at=last_beat + model.LOG_SETTLE + 10)
+    case.finish()
+    check_lost_first(case, [5, 6, 7, 8, 16, 17, 18, 19, 20, 21, 23, 24, 25])
+    return case
+
+
+def run_abort_power_up(lanes):
+    case = Case('abort_power_up', 1212, lanes)
+    rng = case.rng
+    case.load_template(0, TEMPLATE_SPIKES[0])
+    case.configure()
+    stream = Stream(case, channel_state(rng, (90, 96)))
+    t = case.axi_cursor + 200
+
+    # Before any segment start a start is rejected, then the first one loses beat 10
+    stream.send(t, 3, admitted=False)
+    t += SPACING
+    stream.send(t, 0, first=1, beats=10, admitted=False)
+    t += SPACING
+    for seq in range(1, 6):
+        stream.send(t, seq, last=int(seq == 5))
+        t += SPACING
+    for seq in range(3):
+        stream.send(t, seq, first=int(seq == 0), last=int(seq == 2))
+        t += SPACING
+
+    last_beat = t - SPACING + 63
+    readback(case, range(5, 8), at=last_beat + model.LOG_SETTLE + 10)
+    case.finish()
+    check_lost_first(case, [0, 1, 2, 3, 4])
+    return case
+
+
 RUNS = {
     'workload': run_workload,
     'idle': run_idle,
@@ -1370,6 +1480,8 @@ RUNS = {
     'axi': run_axi,
     'parity': run_parity,
     'window': run_window,
+    'abort_first': run_abort_first,
+    'abort_power_up': run_abort_power_up,
 }
 
 
