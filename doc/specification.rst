@@ -598,6 +598,104 @@ that follows it names that reason.
 Sizing
 ------
 
-The size parameter is ``CORR_LANES``, accepted from 7 to 12. It is set at the first
-synthesis to bring the placed design nearest 50,000 cells. The record of that choice is in
-the runs.
+The size parameter is ``CORR_LANES``, accepted from 7 to 12. The requirements give about
+50,000 placed cells as an estimate. The first synthesis gave 78,960 cells at 8 lanes and
+77,889 at 7, the bound nearest the estimate, so ``CORR_LANES`` is 7 and the planned size
+is about 78,000 synthesized cells.
+
+The excess over the estimate sits in two units, both of which the function needs:
+
+* The statistics lanes. Each of the eight lanes squares two 12-bit values over two
+  stages, aligns a block floating point entry and rounds it with dither, and registers the
+  192-bit tap bus again at each lane pair.
+* The pre-path windows. Each chain keeps a history of 56 taps of 12 bits, which is
+  shifted by one, three or eight taps a cycle and frozen at the first path (1,344
+  flops with their shift muxes).
+
+Nothing is padded or cut to reach a count. The placed count adds the clock tree, the
+port buffers and the timing repair, hold buffers among them, to the synthesized count.
+The figure of the frozen database, with its run, is in the README. The record of the
+choice of ``CORR_LANES`` is in the runs.
+
+Kit update
+----------
+
+The kit owner's update is applied by a Python script at build time. It writes an updated
+copy of the ASAP7 platform under the build folder, which the flow reads through
+``DBD_PLATFORM``, and it never writes the installed kit. Every entry of the copy is a link
+to the installed platform except the layer RC script and the OpenRCX extraction rules,
+which are rewritten.
+
+Wire capacitance
+~~~~~~~~~~~~~~~~
+
+The platform's technology LEF carries no resistance or capacitance, so the LEF-level RC
+that the flow uses before extraction is the layer RC script. The script multiplies
+capacitance per unit length by 1.12 in these places:
+
+- the ``set_layer_rc`` line of each layer from M1 to M7
+- both ``set_wire_rc`` lines (``-signal`` and ``-clock``)
+- the coupling and fringe columns of every OVER, UNDER, DIAGUNDER and OVERUNDER table of
+  metals 1 to 7 in the extraction rules
+
+Resistance, vias, M8 and M9 are left as they are. M1's capacitance in the kit is a
+placeholder of 1e-10, and it is scaled to 1.12e-10 like the others. In the rules a table
+belongs to the metal of the wire it describes, so a metal 8 table that couples down to M7
+is not scaled. The RESOVER tables hold spacings and resistance only and are not changed.
+The script stops with an error on any line it cannot parse and when one of M1 to M7 is
+missing from either file.
+
+We extracted the frozen routed database once with the kit's rules and once with the
+updated rules. The total net capacitance rose from 82.76 pF to 92.69 pF, a ratio of
+1.1200, and all 731,525 resistances in the two SPEF files were identical.
+
+Banned cells
+~~~~~~~~~~~~
+
+The banned cells are found by pattern in the cell names of every Liberty file of the kit,
+at all three corners. SRAM-Vt cells are left out because the flow never reads them. Some
+cells fall under two rules, and the list names each cell once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Rule
+     - Cells
+     - Cells banned
+   * - ``xp33``
+     - 90
+     - every xp33 drive in LVT, RVT and SLVT (30 cell types)
+   * - ``slvt_icg``
+     - 10
+     - every SLVT ICG
+   * - ``slvt_aoi_oai_3``
+     - 20
+     - every SLVT AOI or OAI with a 3 among the digits of its input groups (for example
+       AOI31xp67, AOI322xp5 and OAI333xp33). 17 of them are xp33 cells as well.
+   * - all rules
+     - 103
+     -
+
+The script writes the list as ``banned_cells.txt``, one cell and its first rule per line,
+and a ``set_dont_use`` command on the same cells for the ECO.
+
+ECO checks
+~~~~~~~~~~
+
+The ECO database must hold no instance of a banned cell, which a check counts per rule.
+
+A second check compares the ECO database with the frozen one by instance name. Its base is
+the number of standard-cell instances of the frozen database, without fill, tap and decap
+cells, which the ECO refills as it likes. An instance counts once, as added, removed,
+resized (its master changed) or moved (its location or orientation changed). These
+changes are banned replacements and are not counted:
+
+- an instance whose frozen master is banned and whose new master is allowed, of the same
+  cell family and with the same pins
+- a removed instance whose frozen master is banned
+- a new instance whose name begins with ``eco_banned_``, the prefix that the ECO gives to
+  the cells of a decomposed banned cell, provided that banned instances were removed
+
+Cells that legalization moves out of the way of a replacement are counted. The sum of the
+counted changes must be at most 10% of the base.

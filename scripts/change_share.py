@@ -1,0 +1,253 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+import tempfile
+from collections import Counter
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CHANGE_LIMIT_PCT = 10.0
+PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+DECOMPOSED_PREFIX = "eco_banned_"
+DRIVE_AND_VT = re.compile(r"^(\w+?)(x\d+(p\d+)?|xp\d+)([A-Za-z]*)_ASAP7_75t_(L|R|SL)$")
+KINDS = ("added", "removed", "resized", "moved")
+
+
+# DATABASE READ
+# This part runs inside openroad -python and writes every instance with its
+# master, location and orientation, and the pins of every master, as JSON.
+
+def extract(odb_path, json_path):
+    import odb
+
+    db = odb.dbDatabase.create()
+    if odb.read_db(db, odb_path) is None or db.getChip() is None:
+        raise RuntimeError(f"{odb_path} holds no design")
+    block = db.getChip().getBlock()
+    instances = {}
+    macros = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        x, y = inst.getLocation()
+        record = [master.getName(), x, y, inst.getOrient()]
+        (macros if master.isBlock() else instances)[inst.getName()] = record
+    pins = {master.getName(): sorted(mterm.getName() for mterm in master.getMTerms())
+            for lib in db.getLibs() for master in lib.getMasters()}
+    Path(json_path).write_text(json.dumps({"instances": instances, "macros": macros, "pins": pins}))
+
+
+def read_database(odb_path):
+    if not odb_path.exists():
+        raise RuntimeError(f"{odb_path} is missing")
+    with tempfile.TemporaryDirectory() as scratch:
+        facts_path = Path(scratch) / "instances.json"
+        environment = dict(os.environ, DBD_CHANGE_EXTRACT=str(facts_path), DBD_CHANGE_ODB=str(odb_path))
+        command = ["openroad", "-python", "-exit", str(Path(__file__).resolve())]
+        print(f"ran: {' '.join(command)} on {odb_path}")
+        result = subprocess.run(command, env=environment, capture_output=True, text=True, timeout=600)
+        if result.returncode != 0 or not facts_path.exists():
+            print(result.stdout[-2000:] + result.stderr[-2000:])
+            raise RuntimeError(f"could not read {odb_path} (openroad exit {result.returncode})")
+        return json.loads(facts_path.read_text())
+
+
+def read_banned(banned_path):
+    banned = set()
+    for number, line in enumerate(banned_path.read_text().splitlines(), 1):
+        fields = line.split()
+        if len(fields) != 2:
+            raise ValueError(f"{banned_path} line {number}: {line!r} is not 'CELL RULE'")
+        banned.add(fields[0])
+    if not banned:
+        raise ValueError(f"{banned_path} lists no cell")
+    return banned
+
+
+# CHANGE COUNT
+
+def same_function(old, new, pins):
+    old_name = DRIVE_AND_VT.match(old)
+    new_name = DRIVE_AND_VT.match(new)
+    return (old_name is not None and new_name is not None and old_name[1] == new_name[1]
+            and pins.get(old) is not None and pins.get(old) == pins.get(new))
+
+
+def check(frozen, eco, banned):
+    pins = dict(frozen["pins"], **eco["pins"])
+
+    def split(instances):
+        logic = {name: record for name, record in instances.items() if not PHYSICAL_ONLY.match(record[0])}
+        return logic, len(instances) - len(logic)
+
+    before, before_physical = split(frozen["instances"])
+    after, after_physical = split(eco["instances"])
+    if not before:
+        raise ValueError("the frozen database holds no standard cell")
+
+    changed = Counter()
+    replaced = Counter()
+    examples = {kind: [] for kind in KINDS}
+    banned_removed = 0
+    for name, record in before.items():
+        if name not in after:
+            if record[0] in banned:
+                replaced["removed"] += 1
+                banned_removed += 1
+            else:
+                changed["removed"] += 1
+                examples["removed"].append(name)
+            continue
+        new = after[name]
+        if new[0] != record[0]:
+            if record[0] in banned and new[0] not in banned and same_function(record[0], new[0], pins):
+                replaced["resized"] += 1
+            else:
+                changed["resized"] += 1
+                examples["resized"].append(f"{name} ({record[0]} -> {new[0]})")
+        elif new[1:] != record[1:]:
+            changed["moved"] += 1
+            examples["moved"].append(name)
+    for name in after:
+        if name in before:
+            continue
+        if name.startswith(DECOMPOSED_PREFIX) and banned_removed > 0:
+            replaced["added"] += 1
+        else:
+            changed["added"] += 1
+            examples["added"].append(name)
+
+    print(f"frozen: {len(before)} standard-cell instances, {before_physical} fill, tap and decap cells"
+          f" and {len(frozen['macros'])} macros left out")
+    print(f"ECO:    {len(after)} standard-cell instances, {after_physical} fill, tap and decap cells"
+          f" and {len(eco['macros'])} macros left out")
+    print("an instance counts once, as resized where its master changed, else as moved where its location or"
+          " orientation changed")
+    print("banned replacement: a banned master changed to an allowed one of the same family and pins, a removed"
+          f" banned instance, or a new {DECOMPOSED_PREFIX}* instance where banned instances were removed")
+    print(f"{'change':8} {'counted':>8} {'banned replacement':>19}")
+    for kind in KINDS:
+        print(f"{kind:8} {changed[kind]:8d} {replaced[kind]:19d}" +
+              (f"  e.g. {', '.join(sorted(examples[kind])[:3])}" if examples[kind] else ""))
+    total = sum(changed.values())
+    share = 100.0 * total / len(before)
+    passed = share <= CHANGE_LIMIT_PCT
+    print(f"{'PASS' if passed else 'FAIL'} change share: {total} of {len(before)} standard cells, {share:.2f}%"
+          f" against at most {CHANGE_LIMIT_PCT}% ({sum(replaced.values())} banned replacements not counted)")
+    return passed
+
+
+def run(frozen_path, eco_path, banned_path):
+    banned = read_banned(banned_path)
+    return 0 if check(read_database(frozen_path), read_database(eco_path), banned) else 1
+
+
+# SELF-TEST
+# The frozen database is compared with planted copies of its own instance
+# list. Banned masters are planted in the frozen copy so that their
+# replacements can be told apart from counted changes.
+
+def plant(frozen, banned, counted_pct, replacements):
+    instances = dict(frozen["instances"])
+    pins = frozen["pins"]
+    before = json.loads(json.dumps(frozen))
+    names = sorted(name for name, record in instances.items() if not PHYSICAL_ONLY.match(record[0]))
+    banned_by_stem = {}
+    for cell in sorted(banned):
+        stem = DRIVE_AND_VT.match(cell)
+        if stem and cell in pins:
+            banned_by_stem.setdefault((stem[1], stem[5]), cell)
+
+    # Banned replacements, swapped and decomposed
+    swapped = decomposed = 0
+    position = 0
+    while swapped < replacements and position < len(names):
+        name = names[position]
+        position += 1
+        stem = DRIVE_AND_VT.match(instances[name][0])
+        cell = stem and banned_by_stem.get((stem[1], stem[5]))
+        if cell and cell != instances[name][0] and same_function(cell, instances[name][0], pins):
+            before["instances"][name][0] = cell
+            instances[name] = list(instances[name])
+            instances[name][1] += 54
+            swapped += 1
+    for index in range(replacements // 4):
+        name = names[-1 - index]
+        before["instances"][name][0] = sorted(banned)[0]
+        del instances[name]
+        instances[f"{DECOMPOSED_PREFIX}{index}_a"] = ["INVx1_ASAP7_75t_L", 0, 0, "R0"]
+        instances[f"{DECOMPOSED_PREFIX}{index}_b"] = ["NAND2x1_ASAP7_75t_L", 0, 0, "R0"]
+        decomposed += 1
+    if swapped < replacements:
+        raise RuntimeError(f"only {swapped} banned replacements could be planted")
+
+    # Counted changes, spread over the four kinds
+    wanted = int(counted_pct / 100.0 * len(names)) + 1
+    free = names[position:len(names) - replacements // 4]
+    for index in range(wanted):
+        name = free[index]
+        kind = KINDS[index % 4]
+        if kind == "added":
+            instances[f"planted_buffer_{index}"] = ["BUFx2_ASAP7_75t_L", 0, 0, "R0"]
+        elif kind == "removed":
+            del instances[name]
+        elif kind == "resized":
+            instances[name] = [instances[name][0].replace("_ASAP7_75t_L", "_ASAP7_75t_R")
+                               if instances[name][0].endswith("_L") else "BUFx3_ASAP7_75t_L"] + instances[name][1:]
+        else:
+            master, x, y, orient = instances[name]
+            instances[name] = [master, x, y + 270, orient]
+    eco = {"instances": instances, "macros": frozen["macros"], "pins": pins}
+    print(f"selftest: {swapped} swapped and {decomposed} decomposed banned cells, {wanted} counted changes")
+    return before, eco
+
+
+def selftest(frozen_path, banned_path):
+    banned = read_banned(banned_path)
+    frozen = read_database(frozen_path)
+    count = sum(1 for record in frozen["instances"].values() if not PHYSICAL_ONLY.match(record[0]))
+    results = []
+
+    print("selftest: frozen database against itself")
+    results.append(check(frozen, frozen, banned))
+
+    print("selftest: 9.5% counted changes and 5% banned replacements")
+    results.append(check(*plant(frozen, banned, 9.5, count // 20), banned))
+
+    print("selftest: 10.5% counted changes and 5% banned replacements")
+    results.append(not check(*plant(frozen, banned, 10.5, count // 20), banned))
+
+    if not all(results):
+        print("selftest FAIL: a planted change set was judged wrongly")
+        return 1
+    print("selftest PASS: the change set over the limit failed and the two others passed")
+    return 0
+
+
+def main():
+    if "DBD_CHANGE_EXTRACT" in os.environ:
+        extract(os.environ["DBD_CHANGE_ODB"], os.environ["DBD_CHANGE_EXTRACT"])
+        return 0
+    parser = argparse.ArgumentParser(description="Counts the standard cells that the ECO changed or moved.")
+    parser.add_argument("--frozen", type=Path, default=ROOT / "build" / "dbd" / "6_final.odb",
+                        help="frozen routed database")
+    parser.add_argument("--eco", type=Path, help="ECO database")
+    parser.add_argument("--banned", type=Path, required=True, help="banned_cells.txt of the kit update")
+    parser.add_argument("--selftest", action="store_true", help="plant change sets and expect a FAIL over the limit")
+    args = parser.parse_args()
+    try:
+        if args.selftest:
+            return selftest(args.frozen, args.banned)
+        if args.eco is None:
+            raise ValueError("--eco is needed")
+        return run(args.frozen, args.eco, args.banned)
+    except (OSError, ValueError, KeyError, RuntimeError, subprocess.TimeoutExpired) as error:
+        print(f"FAIL cannot check: {error}")
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
