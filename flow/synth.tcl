@@ -87,6 +87,21 @@ proc connect_test_enable {cell port top} {
 read_checkpoint $results/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $top
 
+# REGISTER ARRAYS
+# Equal flops are kept apart, so registered copies stay separate and every
+# flop keeps its RTL name.
+yosys proc
+setattr -set keep 1 {t:$*dff*}
+opt -nodffe -nosdff
+
+# Arrays of flops are split into one register per word before the coarse
+# memory passes, which would widen or merge the words under the name of the
+# first one. The opt above folds their write enables first, which saves about
+# 1,300 muxes in the prepath history.
+memory_collect
+memory_map
+setattr -set keep 1 {t:$*dff*}
+
 # COARSE SYNTHESIS
 set synth_args [concat $::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -run :fine
@@ -108,6 +123,7 @@ puts "Inserted clock gates: $gates"
 hierarchy -check -top $top
 
 # FLOPS
+setattr -unset keep {t:$_*DFF*}
 yosys rename -wire {t:$_*DFF*}
 dfflibmap -liberty $flop_lib {*}$dont_use_args
 opt
