@@ -97,6 +97,34 @@ if {$step in {detail all}} {
   estimate_parasitics -placement
   buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
+  # INPUT BUFFERS UNDER CASE ANALYSIS
+  # buffer_ports passes over inputs that the constraints hold constant, the
+  # scan and test ports among them. Each gets its buffer beside its pin.
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk_core clk_reg} || $net eq "NULL"} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max([$box xCenter], [$core xMin] + 1000), [$core xMax] - 1000) / $dbu}]
+    set y [expr {min(max([$box yCenter], [$core yMin] + 1000), [$core yMax] - 1000) / $dbu}]
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L -location [list $x $y] \
+      -buffer_name input_case_$added -net_name input_case_net_$added
+    incr added
+  }
+  puts "place: $added input ports under case analysis buffered"
+
   # The functional constraints may hold scan_en and test_mode constant, and
   # repair leaves constant nets alone. Their trees are built with the case
   # analysis lifted, and the constraints are read again afterwards.
