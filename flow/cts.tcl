@@ -41,19 +41,25 @@ clock_tree_synthesis \
   -buf_list $clock_buffers \
   -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable \
+  -sink_clustering_max_diameter 40 \
   -dont_use_dummy_load \
   -repair_clock_nets
 
 # LEAF GATES
 # Below a leaf gate the tree builder puts one root buffer that only drives
-# the next level. The gate, upsized, drives that level itself.
-puts "cts: [flatten_gate_roots ICGx4_ASAP7_75t_L] leaf gate root buffers removed"
+# the next level. The gate, upsized, drives that level itself. An ICGx4 with
+# 16 children took 60 ps and passed a 90 ps slew to the next level in the
+# first full pass, so a gate with more than six takes the ICGx8DC.
+puts "cts: [flatten_gate_roots ICGx4_ASAP7_75t_L ICGx8DC_ASAP7_75t_L 6] leaf gate root buffers removed"
 
 # ROOT GATES FROM THE PORT
 # The tree builder buffers the port's net as if its eight sinks were spread
-# out, which costs two stages on every path. The root gates sit beside the
-# port, so they are taken off those buffers and keep only their own padding.
-# Their enables lose the same time, and timing repair buffers them.
+# out, which costs two stages on every path, and pads the gates of the
+# shallow units at the root. In the first full pass that pad (46 ps) sat
+# ahead of the ingest and decision gates, whose latest leaves were then the
+# latest of the block. The root gates sit beside the port, so each is driven
+# from it directly. The shallow units' early leaves are padded below.
+# The enables lose the same time, and timing repair buffers them.
 set port_net [[$block findBTerm clk_core] getNet]
 foreach inst [$block getInsts] {
   if {![string match u_clock_ctrl/* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} {
@@ -64,50 +70,88 @@ foreach inst [$block getInsts] {
   if {$top ne $port_net} {
     continue
   }
-  set pin $clock_pin
-  foreach buffer $buffers {
-    if {![string match *delaybuf* [$buffer getName]]} {
-      break
-    }
-    set pin [$buffer findITerm A]
-  }
-  $pin disconnect
-  $pin connect $port_net
+  $clock_pin disconnect
+  $clock_pin connect $port_net
   puts "cts: [$inst getName] driven from the port"
 }
+set removed 1
+set unloaded 0
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set out_net [[$inst findITerm Y] getNet]
+    if {$out_net ne "NULL" && [$out_net getSigType] eq "CLOCK" && [llength [$out_net getITerms]] == 1 && [llength [$out_net getBTerms]] == 0} {
+      [$inst findITerm A] disconnect
+      [$inst findITerm Y] disconnect
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out_net
+      set removed 1
+      incr unloaded
+    }
+  }
+}
+puts "cts: $unloaded clock buffers left without loads removed"
+
+# FAR SINKS
+# A small gated group can have its flops at both ends of the die, and the
+# tree builder then drives them from one buffer over a long wire. In the
+# first full pass such a leaf put 114 ps of slew on 11 clock pins at TT.
+# Sinks over 30 um from their leaf buffer get a buffer of their own, fed
+# one level higher.
+puts "cts: [split_long_leaves 30.0 15.0 BUFx4_ASAP7_75t_L] buffers added for far sinks"
+detailed_placement
 
 # PADDING
 # The tree builder pads branches to its own estimate of the latest one, and
 # overshoots. Padding buffers are removed where the sinks below them arrive
-# later than the median of the unpadded sinks. Leaf nets that arrive more
-# than 20 ps early get a buffer at their head.
+# later than a target 10 ps ahead of the median of the unpadded sinks, by a
+# quarter of a buffer or more. The lead and the low bar keep the latest sinks
+# under the insertion aim, since the tails of the deep branches outlast their
+# means: the lane tree kept three pads at its root (about 90 ps) under a bar
+# of half a buffer, and its banks were the latest sinks. Leaf nets that
+# arrive more than 20 ps before the target get a buffer at their head, up to
+# three deep.
 set ::clock_tree_built 1
 read_sdc $::env(DBD_SDC)
 estimate_parasitics -placement
-lassign [trim_clock_pads [clock_sink_arrivals SS] 29.0] target removed
+lassign [trim_clock_pads [clock_sink_arrivals SS] 29.0 10.0] target removed
 puts [format "cts: %d padding buffers removed, aiming at %.1f ps" $removed $target]
 estimate_parasitics -placement
-puts "cts: [pad_early_leaves [clock_sink_arrivals SS] $target 20.0 BUFx4_ASAP7_75t_L] early leaf nets padded"
-estimate_parasitics -placement
+for {set round 0} {$round < 3} {incr round} {
+  set padded [pad_early_leaves [clock_sink_arrivals SS] $target 20.0 BUFx4_ASAP7_75t_L]
+  puts "cts: $padded early leaf nets padded"
+  estimate_parasitics -placement
+  if {$padded == 0} {
+    break
+  }
+}
 
 # MACRO CLOCK PINS
-# Each macro gets its own buffer beside its clock pins, on the net at or
-# above the nearest leaf whose arrival, with about 40 ps for that buffer and
-# its 25 fF pins, comes nearest the target.
+# Each macro gets its own buffer beside its clock pins, fed from the net
+# that drives its nearest leaf net, so that it arrives with the flops
+# around it and the buffer's input wire stays short. Feeding the banks from
+# the lane tree's root net put eight long wires on it, which clocked the
+# banks and every lane flop 30 ps later.
 set macro_pins {}
 foreach pair $sram_pins {
   lassign $pair iterm net
   dict lappend macro_pins [$iterm getInst] $pair
 }
 set index 0
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 dict for {inst pairs} $macro_pins {
   lassign [lindex $pairs 0] iterm net
   set box [$iterm getBBox]
   set leaf [nearest_leaf_net $net $box]
-  set parent [net_for_arrival $leaf $target 40.0]
-  set driver [net_driver $parent]
-  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-  set buffer [odb::dbInst_create $block $master clkbuf_macro_$index]
+  set parent $leaf
+  set driver [net_driver $leaf]
+  if {$driver ne "NULL" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+    set parent [[$driver findITerm A] getNet]
+  }
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
   set clock_net [odb::dbNet_create $block clknet_macro_$index]
   $clock_net setSigType CLOCK
   [$buffer findITerm A] connect $parent
@@ -123,9 +167,10 @@ dict for {inst pairs} $macro_pins {
   foreach pair $pairs {
     [lindex $pair 0] connect $clock_net
   }
-  puts "cts: [$inst getName] clocked from [$parent getName], at or above [$leaf getName]"
+  puts "cts: [$inst getName] clocked from [$parent getName], above [$leaf getName]"
   incr index
 }
+estimate_parasitics -placement
 global_connect
 
 # CONSTRAINTS WITH THE TREE
@@ -135,17 +180,21 @@ estimate_parasitics -placement
 
 # REGISTER CLOCK BALANCE
 # The register tree is small and arrives early. Buffers at its root bring
-# its mean arrival to within 10 ps of the core clock's.
+# its mean arrival to 15 ps ahead of the core clock's on placement
+# estimates. Extraction in the first full pass moved the core clock's mean
+# 25 ps earlier than its estimate and the register clock's only 8 ps, so
+# the two end up about level on the routed database.
+set reg_lead 15.0
 set port_location [[[lindex [[$block findBTerm clk_reg] getBPins] 0] getBBox] ll]
 set delay_index 0
 for {set round 0} {$round < 4} {incr round} {
   set summary [clock_sink_summary SS]
   set gap [expr {[lindex [dict get $summary clk_core] 3] - [lindex [dict get $summary clk_reg] 3]}]
   puts [format "cts: clk_reg mean arrival %.1f ps before clk_core" $gap]
-  if {$gap < 10} {
+  set count [expr {round(($gap - $reg_lead) / 30.0)}]
+  if {$count < 1} {
     break
   }
-  set count [expr {max(1, round($gap / 30.0))}]
   for {set i 0} {$i < $count} {incr i} {
     set root_net [[$block findBTerm clk_reg] getNet]
     insert_buffer -net [$root_net getName] -buffer_cell BUFx4_ASAP7_75t_L \
@@ -156,6 +205,10 @@ for {set round 0} {$round < 4} {incr round} {
   detailed_placement
   estimate_parasitics -placement
 }
+
+# SCAN CHAINS
+source [file join $flow_dir scan_restitch.tcl]
+detailed_placement
 
 dict for {clock figures} [clock_sink_summary SS $build/cts_tree_sinks.rpt] {
   lassign $figures count earliest latest mean

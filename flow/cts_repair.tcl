@@ -2,6 +2,7 @@ set flow_dir [file dirname [info script]]
 source [file join $flow_dir lib platform.tcl]
 source [file join $flow_dir lib supply.tcl]
 source [file join $flow_dir lib clock.tcl]
+source [file join $flow_dir lib netlist.tcl]
 
 set build $::env(DBD_BUILD)
 set_thread_count $::env(DBD_THREADS)
@@ -14,6 +15,13 @@ set_platform_rc
 set_platform_dont_use
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_wire_rc -clock -layer M5
+
+# DEAD CELLS
+# Cells that drive nothing, left by synthesis or by the tree edits, go
+# before the parasitics are estimated, since an edit after the estimate
+# stops the repairs (EST-0104).
+puts "cts repair: [remove_dead_cells] cells without loads removed"
+
 estimate_parasitics -placement
 
 # TIMING REPAIR
@@ -22,8 +30,8 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
 set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports scan_in*]
 repair_design
-repair_timing -setup -setup_margin 20 -repair_tns 100
-repair_timing -hold -hold_margin 15
+repair_timing -setup -setup_margin 30 -repair_tns 100
+repair_timing -hold -hold_margin 10
 detailed_placement
 global_connect
 check_supply_connections

@@ -194,9 +194,10 @@ proc clock_sink_arrivals {corner} {
 }
 
 # Removes the tree builder's padding buffers where the sinks below them
-# arrive later on average than the median of the sinks without padding.
-# Each removal is taken to save step ps. Returns the target and the count.
-proc trim_clock_pads {arrivals step} {
+# arrive later on average than a target, lead ps ahead of the median of the
+# sinks without padding, by more than a quarter step. Each removal is taken
+# to save step ps. Returns the target and the count.
+proc trim_clock_pads {arrivals step lead} {
   set block [ord::get_db_block]
   set below {}
   set unpadded {}
@@ -223,7 +224,7 @@ proc trim_clock_pads {arrivals step} {
     }
   }
   set unpadded [lsort -real $unpadded]
-  set target [lindex $unpadded [expr {[llength $unpadded] / 2}]]
+  set target [expr {[lindex $unpadded [expr {[llength $unpadded] / 2}]] - $lead}]
   set removed 0
   while {1} {
     set worst ""
@@ -239,7 +240,7 @@ proc trim_clock_pads {arrivals step} {
         set worst_excess $excess
       }
     }
-    if {$worst eq "" || $worst_excess < $step / 2.0} {
+    if {$worst eq "" || $worst_excess < $step / 4.0} {
       break
     }
     foreach sink [dict get $below $worst] {
@@ -253,10 +254,12 @@ proc trim_clock_pads {arrivals step} {
 }
 
 # Under each leaf clock gate, takes out a root buffer that only drives other
-# buffers, so that the gate drives them itself. Returns the count.
-proc flatten_gate_roots {gate_master} {
+# buffers, so that the gate drives them itself. A gate with more than
+# small_limit children takes the large master. Returns the count.
+proc flatten_gate_roots {small_master large_master small_limit} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $gate_master]
+  set small [[ord::get_db] findMaster $small_master]
+  set large [[ord::get_db] findMaster $large_master]
   set count 0
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]] || [string match u_clock_ctrl/* [$inst getName]]} {
@@ -290,7 +293,11 @@ proc flatten_gate_roots {gate_master} {
       continue
     }
     remove_clock_buffer $root
-    $inst swapMaster $master
+    if {$children > $small_limit} {
+      $inst swapMaster $large
+    } else {
+      $inst swapMaster $small
+    }
     incr count
   }
   return $count
@@ -327,33 +334,78 @@ proc pad_early_leaves {arrivals target margin buffer_cell} {
   return $count
 }
 
-# Of the nets from a leaf up to its clock gate, the one whose driver's
-# arrival plus lead ps comes nearest to target.
-proc net_for_arrival {leaf target lead} {
-  set best $leaf
-  set best_error ""
-  set net $leaf
-  while {$net ne "NULL"} {
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} {
-      break
+# Gives the far sinks of each leaf net their own buffer. Sinks more than
+# reach um from the net's driver are grouped, each group within span um of
+# its first sink, and each group gets a buffer at its centre, fed from the
+# net above the driver. Returns the number of buffers added.
+proc split_long_leaves {reach span buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
     }
-    set output ""
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set output [string map {\\ {} [ \\[ ] \\]} [$driver getName]]/[[$iterm getMTerm] getName]
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend sinks $iterm
       }
     }
-    set arrival [expr {[get_property [get_pins $output] arrival_max_rise] + $lead}]
-    set error [expr {abs($arrival - $target)}]
-    if {$best_error eq "" || $error < $best_error} {
-      set best $net
-      set best_error $error
+    if {[llength $sinks]} {
+      lappend leaves [list $net $driver $sinks]
     }
-    if {![regexp {^BUF} [[$driver getMaster] getName]]} {
-      break
-    }
-    set net [[$driver findITerm A] getNet]
   }
-  return $best
+  set added 0
+  foreach leaf $leaves {
+    lassign $leaf net driver sinks
+    lassign [$driver getLocation] driver_x driver_y
+    set far {}
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $reach * $dbu} {
+        lappend far [list $iterm $x $y]
+      }
+    }
+    set parent [[$driver findITerm A] getNet]
+    while {[llength $far]} {
+      lassign [lindex $far 0] first first_x first_y
+      set group {}
+      set rest {}
+      foreach sink $far {
+        lassign $sink iterm x y
+        if {abs($x - $first_x) + abs($y - $first_y) <= $span * $dbu} {
+          lappend group $sink
+        } else {
+          lappend rest $sink
+        }
+      }
+      set far $rest
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        incr sum_x [lindex $sink 1]
+        incr sum_y [lindex $sink 2]
+      }
+      set buffer [odb::dbInst_create $block $master clkbuf_far_$added]
+      set group_net [odb::dbNet_create $block clknet_far_$added]
+      $group_net setSigType CLOCK
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm Y] connect $group_net
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $group_net
+      }
+      incr added
+    }
+  }
+  return $added
 }
