@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 ORFS_RESULTS = $(BUILD)/orfs/results/asap7/dbd/base
 ORFS_REPORTS = $(BUILD)/orfs/reports/asap7/dbd/base
 
-.PHONY: all synth floorplan pdn place cts route finish
+.PHONY: all synth floorplan pdn place cts route route_repair finish
 .PHONY: check-constraints early signoff-function test test-flow ci signoff selftest clean FORCE
 
 all: place
@@ -90,7 +90,7 @@ $(BUILD)/2_pdn.odb: $(BUILD)/2_pdn.md5 | $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/2_pdn.odb
 
 # PLACEMENT AND SCAN
-$(eval $(call stamp,3_place,$(BUILD)/2_pdn.md5 flow/place.tcl $(wildcard flow/scan*.tcl) $(PLACE_LIB),$(DBD_PLATFORM),$(BUILD)/2_pdn.odb))
+$(eval $(call stamp,3_place,$(BUILD)/2_pdn.md5 flow/place.tcl flow/scan_stitch.tcl flow/scan_swap.tcl $(PLACE_LIB),$(DBD_PLATFORM),$(BUILD)/2_pdn.odb))
 
 $(BUILD)/3_place.odb: $(BUILD)/3_place.md5 | $(BUILD)/2_pdn.odb
 	$(call run_stage,$(BUILD)/2_pdn.odb,flow/place.tcl)
@@ -100,7 +100,7 @@ place: $(BUILD)/3_place.odb
 # CLOCK TREE
 # The repairs run in a session of their own, because the resizer's view of
 # the netlist is not kept up to date by the tree edits.
-$(eval $(call stamp,4_cts,$(BUILD)/3_place.md5 flow/cts.tcl flow/cts_repair.tcl $(FLOW_LIB),$(DBD_PLATFORM),$(BUILD)/3_place.odb))
+$(eval $(call stamp,4_cts,$(BUILD)/3_place.md5 flow/cts.tcl flow/scan_restitch.tcl flow/cts_repair.tcl $(FLOW_LIB),$(DBD_PLATFORM),$(BUILD)/3_place.odb))
 
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.md5 | $(BUILD)/3_place.odb
 	$(call run_stage,$(BUILD)/3_place.odb,flow/cts.tcl,$(BUILD)/4_1_tree.odb)
@@ -116,11 +116,21 @@ $(BUILD)/5_route.odb: $(BUILD)/5_route.md5 | $(BUILD)/4_cts.odb
 
 route: $(BUILD)/5_route.odb
 
-# FINISHING
-$(eval $(call stamp,6_final,$(BUILD)/5_route.md5 flow/finish.tcl $(FLOW_LIB),$(DBD_PLATFORM),$(BUILD)/5_route.odb))
+# REPAIR ON THE ROUTED DATABASE
+# The last misses are repaired on extracted parasitics and routed again in
+# place.
+$(eval $(call stamp,5_2_route_repair,$(BUILD)/5_route.md5 flow/route_repair.tcl $(FLOW_LIB),$(DBD_PLATFORM),$(BUILD)/5_route.odb))
 
-$(BUILD)/6_final.odb: $(BUILD)/6_final.md5 | $(BUILD)/5_route.odb
-	$(call run_stage,$(BUILD)/5_route.odb,flow/finish.tcl)
+$(BUILD)/5_2_route_repair.odb: $(BUILD)/5_2_route_repair.md5 | $(BUILD)/5_route.odb
+	$(call run_stage,$(BUILD)/5_route.odb,flow/route_repair.tcl)
+
+route_repair: $(BUILD)/5_2_route_repair.odb
+
+# FINISHING
+$(eval $(call stamp,6_final,$(BUILD)/5_2_route_repair.md5 flow/finish.tcl $(FLOW_LIB),$(DBD_PLATFORM),$(BUILD)/5_2_route_repair.odb))
+
+$(BUILD)/6_final.odb: $(BUILD)/6_final.md5 | $(BUILD)/5_2_route_repair.odb
+	$(call run_stage,$(BUILD)/5_2_route_repair.odb,flow/finish.tcl)
 
 finish: $(BUILD)/6_final.gds
 

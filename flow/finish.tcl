@@ -26,7 +26,9 @@ write_db $final.tmp.odb
 # EXTRACTION
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $final.spef
-read_spef $final.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $final.spef
+}
 
 set report $build/final.rpt
 sta::redirect_file_begin $report

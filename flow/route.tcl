@@ -66,13 +66,13 @@ global_route -congestion_iterations 100 -congestion_report_file $build/route_con
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
 set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports scan_in*]
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 15 -repair_tns 100
+repair_timing -setup -setup_margin 30 -repair_tns 100
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
@@ -120,3 +120,9 @@ detailed_route \
   -verbose 1
 
 write_db $::env(DBD_OUT)
+
+# EXTRACTION
+# After the database is written, because extraction drops the router's
+# patches. The repair stage reads these parasitics.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef [file rootname $::env(DBD_OUT)].spef
