@@ -184,6 +184,7 @@ signoff: $(BUILD)/6_final.gds
 	status=0; \
 	signoff run signoff/dbd.toml --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) -k $(addprefix check-,$(OWN_CHECKS)) || status=1; \
+	$(MAKE) signoff-eco || status=1; \
 	exit $$status
 
 FINAL_ODB = $(BUILD)/6_final.odb
@@ -239,3 +240,7 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# ECO AND HAND-OFF VIEWS
+include flow/eco.mk
+include flow/views.mk
