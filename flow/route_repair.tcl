@@ -31,7 +31,6 @@ proc set_parasitics {} {
   estimate_parasitics -placement
   read_spef [file rootname $::env(DBD_IN)].spef
 }
-remove_fillers
 set_parasitics
 
 proc report_stage {title} {
@@ -48,6 +47,20 @@ proc report_stage {title} {
 }
 
 report_stage "routed database, extracted"
+
+# A database that already meets setup with the kit update's 20 ps, hold
+# and the slew and capacitance limits is passed on as it is. The router
+# stopped on a pin without an access point (DRT-1231) when it was run again
+# on the routed database of run full-2, on nets that had kept their wires.
+if {[sta::worst_slack -max -corner SS] >= 20.0 && [sta::worst_slack -min -corner SS] >= 0.0 &&
+    [sta::worst_slack -min -corner FF] >= 0.0 && [sta::max_slew_violation_count] == 0 &&
+    [sta::max_capacitance_violation_count] == 0} {
+  puts "route repair: nothing to repair, the routed database is passed on"
+  write_db $::env(DBD_OUT)
+  exit
+}
+remove_fillers
+set_parasitics
 
 # CELLS BEFORE REPAIR
 set before {}
