@@ -74,13 +74,14 @@ First review
      - The kit update would scale capacitance in a file that has none.
      - serious
      - The update scales the layer RC script and the extraction rules.
-     - ECO run (not built yet)
+     - the kit update script's per-layer counts; run ``eco-1`` (setup +22.1 to -11.9 ps)
    * - DR-10
      - The latency goal bound only the workload run.
      - serious
      - The goal is on the maximum over all runs; skew and insertion are measured by a
        project script over every sink.
-     - limits file; clock-tree run (not built yet)
+     - limits file; the clock skew check on the routed database (runs ``full-1`` and
+       ``full-2``)
    * - DR-11
      - The 128-record log laps in long segments.
      - minor
@@ -105,7 +106,8 @@ First review
      - The insertion budget kept nothing for the kit update.
      - minor
      - The baseline aims at 330 ps.
-     - clock-tree run (not built yet)
+     - clock-tree record and run ``full-2`` (352.2 ps, aim missed); the ECO run measured
+       363.5 ps under the update
    * - DR-16
      - The log macro's pins faced the template macro's back.
      - minor

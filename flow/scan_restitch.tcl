@@ -239,7 +239,12 @@ foreach inst [$block getInsts] {
     continue
   }
   set port ""
-  foreach bterm [[[$inst findITerm D] getNet] getBTerms] {
+  set net [[$inst findITerm D] getNet]
+  set driver [net_driver $net]
+  if {$driver ne "NULL" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+    set net [[$driver findITerm A] getNet]
+  }
+  foreach bterm [$net getBTerms] {
     set port [$bterm getName]
   }
   puts $report "exempt [$inst getName] first stage behind $port"

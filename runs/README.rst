@@ -72,6 +72,33 @@ on the SRAMs' typical-only Liberty, so it is an estimate.
      - 0 beyond the stock classes
      - 12,017 um2 of cells, 62.8%
      - first full pass
+   * - ``full-2``: ``make finish``, closure pass, finishing report (extracted)
+     - GDS
+     - 0 (worst slack +22.1)
+     - 0
+     - +1.9
+     - 0 at global route
+     - 0 router markers
+     - 14,255 um2 at 61%, 87,319 cells
+     - closure
+   * - ``so-3``: ``signoff run signoff/dbd.toml --record`` on ``full-2``
+     - sign-off
+     - 0 (setup met at SS)
+     - 0
+     - met in func and shift
+     - 0 at global route
+     - 0 beyond the stock classes
+     - 87,319 standard cells
+     - closure
+   * - ``eco-1``: ``make eco`` on ``full-2``, updated RC
+     - stopped at detailed route (DRT-1231)
+     - -11.9 before repair
+     - -32.3 before repair
+     - +3.8
+     - not reached
+     - not reached
+     - 31 cells changed (0.04%)
+     - closure
 
 Records:
 
@@ -79,3 +106,4 @@ Records:
 * first placement: ``2026-12-23-first-placement.rst``
 * clock tree structure (runs ``t0`` to ``g2``): ``2026-12-23-clock-tree.rst``
 * first full pass and sign-off: ``2026-12-23-first-full-pass.rst``
+* closure of the first full pass, sign-off and the first ECO attempt: ``2026-12-24-closure.rst``

@@ -10,36 +10,42 @@ block in ASAP7 at 1.0625 GHz (941 ps) with ten SRAM macros and an AXI4-Lite regi
 ![Routed layout](runs/route.png)
 
 The design is not signed off. The RTL is frozen, and the outline with it: die 192.942 x
-128.520 um (24,797 um2), core 188.622 x 124.200 um. The first full pass reached a routed
-database and a GDS, and every miss of the sign-off run and of the project's own checks is
-listed in `signoff/pending`.
+128.520 um (24,797 um2), core 188.622 x 124.200 um. The closure pass (run `full-2`, built
+from commit 53d0e7b and the chain list correction of the following commit) reached a
+routed database and a GDS, and its sign-off run `so-3` ended SIGNOFF OPEN with 27 checks
+passed and one item open. Every miss stands in `signoff/pending`. The kit-update ECO
+stopped at its detailed route, so there is no ECO database and no release yet.
 
 ## Targets and results
 
-Figures of the routed database are from runs `full-1` and `so-1`; all timing and power
-rest on the SRAMs' typical-only models and are estimates.
+Figures are from runs `full-2` and `so-3` unless a run is named; all timing and power rest
+on the SRAMs' typical-only models and are estimates.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 941 ps | worst slack +6.4 ps | `so-1` |
-| Hold at SS, TT and FF | no miss | +6.9 ps in func; -2.4 ps on one scan input in shift (open) | `so-1` |
+| Core clock, setup at SS | 941 ps (aim +20 ps for the kit update) | worst slack +22.1 ps | `so-3` |
+| Hold at SS, TT and FF | no miss | +1.9 ps in func, +1.7 ps in shift | `so-3` |
 | Verdict latency | at most 136 cycles | 101 cycles (bench, all runs) | bench, CORR_LANES 7 |
 | Verdict interval, sustained | 136 cycles | 136 cycles, every interval | bench `workload` |
-| Placed cells | about 50,000 | 91,881 (77,889 synthesized, about 11,000 hold buffers), over the target | `so-1` |
-| Outline | 1.5:1 at 53% | 192.942 x 128.520 um die, 53.06% starting utilization, frozen | `full-1` |
-| Core clock skew | at most 80 ps | 74.4 ps over every flop and SRAM clock pin | `full-1` |
-| Core insertion delay | at most 350 ps (aim 330) | 351.9 ps (open) | `full-1` |
-| clk_reg against clk_core | mean within 20 ps | 28.0 ps (open) | `full-1` |
-| SLVT share | at most 25% | 0.99% | `full-1` |
-| Idle power | at most 15% of full load | 2.13% (0.473 against 22.17 mW of standard cells) | `full-1` |
-| Flops behind clock gates | at least 90% | 99.78% | `full-1` |
-| Static IR drop | 3% per rail, M9 ends fed | 2.27% VDD, 2.43% VSS | `so-1` |
-| DRC, LVS, routing | clean | 0 markers beyond the stock classes, LVS pass, 0 router markers | `so-1` |
-| Signals M1 to M7, power M8 and M9 | | met | `so-1` |
+| Placed cells | about 50,000 (estimate) | 87,319 (77,435 synthesized, planned about 78,000 at CORR_LANES 7; 5,772 hold buffers) | `full-2` |
+| Outline | 1.5:1 at 53% | 192.942 x 128.520 um die, 52.79% starting utilization, frozen | `full-2` |
+| Core clock skew | at most 80 ps | 98.7 ps over every flop and SRAM clock pin (open) | `full-2` |
+| Core insertion delay | at most 350 ps (aim 330) | 352.2 ps (open) | `full-2` |
+| clk_reg against clk_core | mean within 20 ps | 20.7 ps ahead (open) | `full-2` |
+| Clock-pin slew at TT | 60 ps | 49.3 ps | `so-3` |
+| SLVT share | at most 25% | 0.71% | `full-2` |
+| Idle power | at most 15% of full load | 1.79% (0.391 against 21.89 mW of standard cells) | `full-2` |
+| Flops behind clock gates | at least 90% | 99.78% | `full-2` |
+| Static IR drop | 3% per rail, M9 ends fed | 2.27% VDD, 2.43% VSS | `so-3` |
+| Power, sustained workload | | 49.76 mW at TT | `so-3` |
+| DRC, LVS, routing | clean | 0 markers beyond the stock classes, LVS pass, 0 router markers | `so-3` |
+| Port buffers | every port | 16 `scan_out` ports driven by their gates (open) | `so-3` |
+| Kit update, ECO | 0 banned, at most 10% changed, every target | 0 banned, 31 cells (0.04%) changed before routing; detailed route stopped (DRT-1231) | `eco-1` |
 
-The open items (the `rtl` register comparison, one shift hold path, clock-pin slew,
-seven slew pins and 22 unbuffered ports, insertion delay and the `clk_reg` balance) are
-listed with their figures in `signoff/pending`.
+The size estimate of the requirements and the cause of the planned size are given in the
+specification (Sizing). The open items are listed with their figures and causes in
+`signoff/pending`; the ECO and the hand-off views (`make eco`, `make views`) are built by
+the Makefile but were not completed on `full-2`.
 
 ## Layout of the repository
 
@@ -70,7 +76,9 @@ Debian packages that the scripts use.
 | `make test` | the model tests, the unit tests and the RTL at 7 and 12 lanes against the model |
 | `make place` | synthesis, floorplan, power grid and placement with scan, into `build/dbd/` |
 | `make finish` | the clock tree, routing, finishing and the GDS, after `make place` |
-| `make signoff` | the whole flow to GDS, `signoff run signoff/dbd.toml`, and the project's own checks |
+| `make signoff` | the whole flow to GDS, `signoff run signoff/dbd.toml` and the own checks, then the ECO database, `signoff/dbd_eco.toml` and the own checks on it |
+| `make eco` | the kit update (`scripts/kit_update.py`) and the ECO database from the frozen one |
+| `make views` / `make views-eco` | GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC, each read back |
 | `make selftest` | each own check once against its planted fault |
 
 The project's own checks cover what the sign-off command does not measure. Each prints
