@@ -28,12 +28,12 @@ start = "build/dbd/6_final.odb"
 keep = ["pins", "pin_order", "outline"]
 reason = "the kit update ECO keeps the outline, pins and macro placement of the frozen database"
 
-# At most 10% of the 91,881 standard cells of the frozen database may be
+# At most 10% of the 87,319 standard cells of the frozen database (run full-2) may be
 # added, removed, resized or moved.
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 9188
+max = 8731
 
 [[mode]]
 name = "func"
