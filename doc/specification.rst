@@ -571,7 +571,8 @@ Clock tree
 
 The clock ports enter at the centre of the south edge, and the seven root gates (ICGx8DC,
 LVT) stand in a row beside them, driven straight from the port. Below each root gate the
-tree builder makes a buffered tree of LVT BUFx4 to BUFx12 with M5 wire estimates. Each
+tree builder makes a buffered tree of LVT BUFx4 to BUFx12 with M5 wire estimates, which
+lie above what the routed tree gives. Each
 leaf gate is upsized to ICGx4 where it drives the next level itself. The builder's
 padding buffers are kept only where the sinks below them would otherwise arrive early, and
 leaf nets that still arrive more than 20 ps early get a buffer at their head. Each SRAM
@@ -579,8 +580,19 @@ has its own buffer beside its clock pins, on the net whose arrival fits the flop
 ``clk_reg`` gets buffers at its root until its mean arrival is within 10 ps of
 ``clk_core``'s.
 
-Trunk nets, which drive only buffers, gates and macros, route on M5 to M7 at double width
-and spacing. Leaf nets route on M5 to M7 with the default rule.
+Clock nets route on M6 and M7. Trunk nets, which drive only buffers, gates and macros,
+take double spacing there; leaf nets take the default rule. Double width is not used:
+M5 to M7 accept only the widths of their width tables (on M5, 0.024 um and then 0.12 um).
+M6 and M7 carry less capacitance per um than M5, which has a power strap every 2.7 um,
+and the tree's delay follows its wire capacitance.
+
+The tree is balanced again on the routed database, on extracted parasitics, since
+extraction moves its branches by different amounts. Leaf nets whose earliest sink
+arrives more than 72 ps before the latest ``clk_core`` sink get a buffer at their head,
+unless that would make their latest sink the block's latest, and ``clk_reg`` gets buffers
+at its root until its mean is within 8 ps of ``clk_core``'s. The aims keep 8 ps of the
+skew limit and 12 ps of the mean limit for the estimates that stand in for the changed
+nets until the final extraction.
 
 The budget is 350 ps of insertion delay and 80 ps of skew at SS over every flop and SRAM
 clock pin, and the baseline aims at 330 ps, keeping 20 ps for the kit update. A root gate

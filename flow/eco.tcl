@@ -2,6 +2,7 @@ set flow_dir [file dirname [info script]]
 source [file join $flow_dir lib platform.tcl]
 source [file join $flow_dir lib supply.tcl]
 source [file join $flow_dir lib clock.tcl]
+source [file join $flow_dir lib reroute.tcl]
 
 set kit $::env(DBD_KIT)
 if {[file normalize $platform_dir] ne [file normalize $kit/platform]} {
@@ -18,11 +19,11 @@ read_sdc $::env(DBD_SDC)
 set_platform_rc
 set_platform_dont_use
 source $kit/dont_use_banned.tcl
-set_routing_layers -signal M2-M7 -clock M5-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.15
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M6
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -457,14 +458,34 @@ foreach net [$block getNets] {
     dict set rerouted $name 1
   }
 }
-puts "eco: [dict size $rerouted] nets lose their wires"
+set changed_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  if {![dict exists $frozen $name] || [list [$master getName] {*}[$inst getLocation] [$inst getOrient]] ne [dict get $frozen $name]} {
+    lappend changed_insts $inst
+  }
+}
+set neighbours 0
+foreach net [neighbour_nets $changed_insts 0.0] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    dict set rerouted [$net getName] 1
+    incr neighbours
+  }
+}
+puts "eco: [dict size $rerouted] nets lose their wires, $neighbours of them on neighbouring cells"
 global_route -end_incremental -congestion_report_file $eco_dir/eco_congestion.rpt
 write_db $eco_dir/6_eco_legalized.odb
 
-detailed_route \
+set attempts [detailed_route_again 3 \
   -output_drc $eco_dir/eco_route_drc.rpt \
   -droute_end_iter 64 \
-  -verbose 1
+  -verbose 1]
+puts "eco: detailed routing finished in attempt $attempts"
 
 # FILL
 set fill_cells {}

@@ -19,24 +19,29 @@ set ::clock_tree_built 1
 read_sdc $::env(DBD_SDC)
 set_platform_rc
 set_platform_dont_use
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M6
 
 set block [ord::get_db_block]
 
 # LAYERS
 # Signals use M2 to M7, with M1 left to the cells' pins and rails. Clock
-# nets are kept on M5 to M7.
-set_routing_layers -signal M2-M7 -clock M5-M7
+# nets are kept on M6 and M7. The tree's delay follows its wire
+# capacitance: on the routed database of run full-2, placement estimates at
+# M7's resistance and capacitance per um put the latest clock sink 26 ps
+# earlier than at M5's (329 against 355 ps), and in that run M5 carried 9%
+# of its capacity and M7 0.1%, with a power strap every 2.7 um on M5.
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.15
 
 # CLOCK NETS
 # Trunk nets, which drive only buffers, clock gates and macros, get double
-# spacing on M5 to M7. Leaf nets to the flops keep the default rule, because
+# spacing on M6 and M7. Leaf nets to the flops keep the default rule, because
 # their pins sit in the dense rows. Double width as well left 7,295 rect-only
-# markers on M5 after the first detailed routing pass.
-create_ndr -name clock_2s -spacing {M5 *2 M6 *2 M7 *2}
+# markers on M5 after the first detailed routing pass: M5 to M7 take only
+# the widths of their width tables (M5 0.024 um, then 0.12 um).
+create_ndr -name clock_2s -spacing {M6 *2 M7 *2}
 set trunks 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {

@@ -3,6 +3,7 @@ source [file join $flow_dir lib platform.tcl]
 source [file join $flow_dir lib supply.tcl]
 source [file join $flow_dir lib clock.tcl]
 source [file join $flow_dir lib netlist.tcl]
+source [file join $flow_dir lib reroute.tcl]
 
 set build $::env(DBD_BUILD)
 set_thread_count $::env(DBD_THREADS)
@@ -13,11 +14,11 @@ set ::clock_tree_built 1
 read_sdc $::env(DBD_SDC)
 set_platform_rc
 set_platform_dont_use
-set_routing_layers -signal M2-M7 -clock M5-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.15
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M6
 
 set block [ord::get_db_block]
 
@@ -48,13 +49,61 @@ proc report_stage {title} {
 
 report_stage "routed database, extracted"
 
-# A database that already meets setup with the kit update's 20 ps, hold
-# and the slew and capacitance limits is passed on as it is. The router
-# stopped on a pin without an access point (DRT-1231) when it was run again
-# on the routed database of run full-2, on nets that had kept their wires.
+# AIMS
+# The clock tree was balanced on placement estimates. Extraction moves its
+# branches by different amounts (run full-2: the early units 15 to 26 ps
+# earlier, lanes 0 to 3 not at all), so it is balanced again here, on the
+# extracted parasitics: leaf nets whose earliest sink arrives more than
+# skew_aim before the latest clk_core sink get a buffer at their head. The
+# aim keeps 8 ps of the 80 ps limit for the estimate that stands in for the
+# padded nets until the final extraction. The register clock's root then
+# takes buffers until its mean is within reg_gap_aim of the core clock's
+# (limit 20 ps).
+set skew_aim 72.0
+set reg_gap_aim 8.0
+set pad_delay 35.0
+set pad_cell BUFx4_ASAP7_75t_L
+
+# Output ports that meet logic with no buffer between. buffer_ports in the
+# placement stage passes over outputs that the functional constraints hold
+# constant (scan_out).
+proc unbuffered_outputs {} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    if {![regexp {^BUF} [[$driver getMaster] getName]] || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 1} {
+      lappend ports $bterm
+    }
+  }
+  return $ports
+}
+
+proc clock_balance {} {
+  set summary [clock_sink_summary SS]
+  lassign [dict get $summary clk_core] count earliest latest mean
+  lassign [dict get $summary clk_reg] reg_count reg_earliest reg_latest reg_mean
+  return [list [expr {$latest - $earliest}] $latest [expr {$mean - $reg_mean}]]
+}
+
+set outputs [unbuffered_outputs]
+lassign [clock_balance] skew latest reg_gap
+puts [format "route repair: %d unbuffered outputs, clk_core skew %.1f ps (aim %.0f), clk_reg mean %.1f ps ahead (aim %.0f)" \
+  [llength $outputs] $skew $skew_aim $reg_gap $reg_gap_aim]
+
+# A database that already meets setup with the kit update's 20 ps, hold,
+# the slew and capacitance limits and the clock aims, with every output
+# buffered, is passed on as it is.
 if {[sta::worst_slack -max -corner SS] >= 20.0 && [sta::worst_slack -min -corner SS] >= 0.0 &&
     [sta::worst_slack -min -corner FF] >= 0.0 && [sta::max_slew_violation_count] == 0 &&
-    [sta::max_capacitance_violation_count] == 0} {
+    [sta::max_capacitance_violation_count] == 0 && [llength $outputs] == 0 &&
+    $skew <= $skew_aim && abs($reg_gap) <= $reg_gap_aim} {
   puts "route repair: nothing to repair, the routed database is passed on"
   write_db $::env(DBD_OUT)
   exit
@@ -81,11 +130,54 @@ foreach net [$block getNets] {
   }
 }
 
-# REPAIRS
-# The last slew, setup and hold misses of the routed database are repaired
-# on extracted parasitics, with the scan ports released as in the routing
-# stage. Setup keeps 20 ps for the kit update's wire capacitance.
+# Incremental global routing follows every edit from here on.
 global_route -start_incremental
+
+# OUTPUT BUFFERS
+# Each unbuffered output gets a buffer beside its pin.
+set core [$block getCoreArea]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set index 0
+foreach bterm $outputs {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max([$box xCenter], [$core xMin] + 1000), [$core xMax] - 1000) / $dbu}]
+  set y [expr {min(max([$box yCenter], [$core yMin] + 1000), [$core yMax] - 1000) / $dbu}]
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx2_ASAP7_75t_L -location [list $x $y] \
+    -buffer_name output_route_$index -net_name output_route_net_$index
+  incr index
+}
+puts "route repair: $index output ports buffered"
+set_parasitics
+
+# CLOCK BALANCE
+set floor [expr {$latest - $skew_aim}]
+for {set round 0} {$round < 2} {incr round} {
+  set padded [pad_leaves_to_floor clk_core $floor $latest $pad_delay $pad_cell clkbuf_route_pad]
+  set_parasitics
+  puts "route repair: $padded clk_core leaf nets padded, floor [format %.1f $floor] ps"
+  if {$padded == 0} {
+    break
+  }
+}
+set port_box [[lindex [[$block findBTerm clk_reg] getBPins] 0] getBBox]
+for {set round 0} {$round < 3} {incr round} {
+  lassign [clock_balance] skew latest reg_gap
+  if {$reg_gap <= $reg_gap_aim} {
+    break
+  }
+  set root_net [[$block findBTerm clk_reg] getNet]
+  insert_buffer -net [$root_net getName] -buffer_cell $pad_cell \
+    -location [list [expr {[$port_box xCenter] / $dbu + 1.0}] [expr {[$core yMin] / $dbu + 1.5 + $round * 0.27}]] \
+    -buffer_name clkbuf_reg_route_pad_$round -net_name clknet_reg_route_pad_$round
+  set_parasitics
+  puts [format "route repair: clk_reg mean %.1f ps ahead, a buffer added at its root" $reg_gap]
+}
+report_stage "after clock balance and output buffers, placement estimates on the changed nets"
+
+# REPAIRS
+# The last slew, setup and hold misses are repaired on extracted
+# parasitics, with the scan ports released as in the routing stage. Setup
+# keeps 20 ps for the kit update's wire capacitance.
 unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
 set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports scan_in*]
 repair_design -slew_margin 10 -cap_margin 10
@@ -142,6 +234,21 @@ foreach net [$block getNets] {
     dict set rerouted $name $net
   }
 }
+set changed_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] ne [dict get $before $name]} {
+    lappend changed_insts $inst
+  }
+}
+set neighbours 0
+foreach net [neighbour_nets $changed_insts 0.0] {
+  if {![dict exists $rerouted [$net getName]]} {
+    dict set rerouted [$net getName] $net
+    incr neighbours
+  }
+}
+puts "route repair: $neighbours nets of neighbouring cells routed again too"
 dict for {name net} $rerouted {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -162,10 +269,11 @@ global_connect
 check_supply_connections
 
 # DETAILED ROUTE
-detailed_route \
+set attempts [detailed_route_again 3 \
   -output_drc $build/route_repair_drc.rpt \
   -droute_end_iter 64 \
-  -verbose 1
+  -verbose 1]
+puts "route repair: detailed routing finished in attempt $attempts"
 
 report_stage "after repair, placement estimates on the changed nets"
 write_db $::env(DBD_OUT)

@@ -409,3 +409,50 @@ proc split_long_leaves {reach span buffer_cell} {
   }
   return $added
 }
+
+# Pads each leaf net of clock whose earliest sink arrives before floor ps
+# with one buffer at its head, unless its latest sink would then pass
+# ceiling ps, taking pad ps for the buffer. The net that keeps the old name
+# is renamed, so that parasitics read later by name do not stand for it.
+# Returns the count.
+proc pad_leaves_to_floor {clock floor ceiling pad buffer_cell prefix} {
+  set block [ord::get_db_block]
+  sta::worst_slack_cmd max
+  set leaves {}
+  foreach pin [clock_sink_pins] {
+    lassign [sink_arrival $pin SS] found time
+    if {$found ne $clock} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict lappend leaves [$net getName] $time
+  }
+  set count 0
+  foreach name [lsort [dict keys $leaves]] {
+    set times [dict get $leaves $name]
+    set early [tcl::mathfunc::min {*}$times]
+    set late [tcl::mathfunc::max {*}$times]
+    if {$early >= $floor || $late + $pad > $ceiling} {
+      continue
+    }
+    set net [$block findNet $name]
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    set index 0
+    while {[$block findInst ${prefix}_$index] ne "NULL"} {
+      incr index
+    }
+    insert_buffer -net $name -buffer_cell $buffer_cell \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+    set old [$block findNet $name]
+    if {$old ne "NULL"} {
+      $old rename ${prefix}_leaf_$index
+    }
+    incr count
+  }
+  return $count
+}
