@@ -136,6 +136,9 @@ proc change_line {changes} {
 # again before each.
 proc set_parasitics {} {
   global eco_dir
+  if {[info exists ::frozen_nets]} {
+    puts "eco: [rename_changed_nets $::frozen_nets] changed nets left to placement estimates"
+  }
   estimate_parasitics -placement
   read_spef $eco_dir/6_eco_frozen.spef
 }
@@ -173,6 +176,17 @@ sta::redirect_file_end
 
 # Incremental global routing follows every edit from here on.
 global_route -start_incremental
+
+# NET PINS
+# Each net's pins are recorded here, so that only nets whose pins changed
+# or moved lose their wires before routing, and changed nets are left to
+# placement estimates.
+set frozen_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set frozen_nets [$net getName] [net_pins $net]
+  }
+}
 
 # BANNED CELLS
 # A banned cell is swapped for the same cell in LVT, or for the same
@@ -344,24 +358,6 @@ dict for {pair count} $swaps {
 dict for {rule count} $banned_after {
   if {$count > 0} {
     error "eco: $count instances of rule $rule are still in the design"
-  }
-}
-
-# NET PINS
-# Each net's pins are recorded here, so that only nets whose pins changed
-# or moved lose their wires before routing.
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  return [lsort $pins]
-}
-
-set frozen_nets {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set frozen_nets [$net getName] [net_pins $net]
   }
 }
 

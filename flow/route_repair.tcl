@@ -28,7 +28,12 @@ set block [ord::get_db_block]
 # this session would drop the router's patches from the wires kept.
 # Each repair leaves the estimator with nets to update, which stops the next
 # one (EST-0104), so the parasitics are set again before each.
+# Nets that the repairs change are renamed first, so that the routed
+# parasitics are read only for nets that are still as routed.
 proc set_parasitics {} {
+  if {[info exists ::net_before]} {
+    puts "route repair: [rename_changed_nets $::net_before] changed nets left to placement estimates"
+  }
   estimate_parasitics -placement
   read_spef [file rootname $::env(DBD_IN)].spef
 }
@@ -92,7 +97,50 @@ proc clock_balance {} {
   return [list [expr {$latest - $earliest}] $latest [expr {$mean - $reg_mean}]]
 }
 
+# ROOT GATES
+# The clk_core port drives the six root gates of the core clock, and the
+# port's driver, the SDC's driving cell, slows with their load: an ICGx8DC
+# has 5.7 fF of clock pin, an ICGx5 2.1 fF. Only the gate above the latest
+# sink needs the strong drive. On the routed database of run full-3, with
+# the other five at ICGx5 the latest sink arrived 18.9 ps earlier (346.4 to
+# 327.5 ps, extracted), with setup unchanged.
+set root_small ICGx5_ASAP7_75t_L
+proc oversized_root_gates {} {
+  global root_small
+  set block [ord::get_db_block]
+  sta::worst_slack_cmd max
+  set latest_pin ""
+  set latest ""
+  foreach pin [clock_sink_pins] {
+    lassign [sink_arrival $pin SS] clock time
+    if {$clock eq "clk_core" && ($latest eq "" || $time > $latest)} {
+      set latest $time
+      set latest_pin $pin
+    }
+  }
+  set keep ""
+  foreach cell [clock_path_cells [sta::sta_to_db_pin $latest_pin]] {
+    if {[string match u_clock_ctrl/* [$cell getName]]} {
+      set keep $cell
+    }
+  }
+  if {$keep eq ""} {
+    error "no root gate above the latest clk_core sink [get_full_name $latest_pin]"
+  }
+  set gates {}
+  foreach iterm [[[$block findBTerm clk_core] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match u_clock_ctrl/* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]] &&
+        $inst ne $keep && [[$inst getMaster] getName] ne $root_small} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
 set outputs [unbuffered_outputs]
+set root_gates [oversized_root_gates]
+puts "route repair: [llength $root_gates] root gates to take $root_small: [lmap g $root_gates {$g getName}]"
 lassign [clock_balance] skew latest reg_gap
 puts [format "route repair: %d unbuffered outputs, clk_core skew %.1f ps (aim %.0f), clk_reg mean %.1f ps ahead (aim %.0f)" \
   [llength $outputs] $skew $skew_aim $reg_gap $reg_gap_aim]
@@ -102,7 +150,7 @@ puts [format "route repair: %d unbuffered outputs, clk_core skew %.1f ps (aim %.
 # buffered, is passed on as it is.
 if {[sta::worst_slack -max -corner SS] >= 20.0 && [sta::worst_slack -min -corner SS] >= 0.0 &&
     [sta::worst_slack -min -corner FF] >= 0.0 && [sta::max_slew_violation_count] == 0 &&
-    [sta::max_capacitance_violation_count] == 0 && [llength $outputs] == 0 &&
+    [sta::max_capacitance_violation_count] == 0 && [llength $outputs] == 0 && [llength $root_gates] == 0 &&
     $skew <= $skew_aim && abs($reg_gap) <= $reg_gap_aim} {
   puts "route repair: nothing to repair, the routed database is passed on"
   write_db $::env(DBD_OUT)
@@ -115,13 +163,6 @@ set_parasitics
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  return [lsort $pins]
 }
 set net_before {}
 foreach net [$block getNets] {
@@ -148,6 +189,15 @@ foreach bterm $outputs {
 }
 puts "route repair: $index output ports buffered"
 set_parasitics
+
+# The root gates keep their place.
+set small_master [[ord::get_db] findMaster $root_small]
+foreach inst $root_gates {
+  $inst swapMaster $small_master
+}
+set_parasitics
+lassign [clock_balance] skew latest reg_gap
+puts [format "route repair: root gates resized, clk_core skew %.1f ps, latest %.1f ps, clk_reg mean %.1f ps ahead" $skew $latest $reg_gap]
 
 # CLOCK BALANCE
 set floor [expr {$latest - $skew_aim}]
@@ -184,7 +234,7 @@ repair_design -slew_margin 10 -cap_margin 10
 set_parasitics
 repair_timing -setup -setup_margin 22 -repair_tns 100 -max_buffer_percent 2
 set_parasitics
-repair_timing -hold -hold_margin 4 -max_buffer_percent 2
+repair_timing -hold -hold_margin 6 -max_buffer_percent 2
 read_sdc $::env(DBD_SDC)
 
 # LEGALIZATION

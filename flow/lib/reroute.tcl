@@ -82,3 +82,40 @@ proc detailed_route_again {attempts args} {
   }
   error "detailed routing still stopped on pins without access point after $attempts attempts"
 }
+
+# Pins of a net, as sorted instance/pin names.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+
+# Nets whose pins differ from those in pins_before, a dict of net name to
+# net_pins, take a new name (NAME_eN), so that parasitics read by name from
+# the routed database no longer stand for them and placement estimates do.
+# A net split by a repair buffer kept its routed parasitics otherwise: on
+# run full-3 such stale values showed a hold slack of +5.6 ps at FF where
+# the final extraction gave -21.0 ps. Nets on ports keep their names.
+# Returns the count.
+proc rename_changed_nets {pins_before} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] eq [net_pins $net]} {
+      continue
+    }
+    set index 0
+    while {[$block findNet ${name}_e$index] ne "NULL"} {
+      incr index
+    }
+    $net rename ${name}_e$index
+    incr count
+  }
+  return $count
+}
