@@ -80,8 +80,8 @@ First review
      - serious
      - The goal is on the maximum over all runs; skew and insertion are measured by a
        project script over every sink.
-     - limits file; the clock skew check on the routed database (runs ``full-1`` and
-       ``full-2``)
+     - limits file; the clock skew check on the routed database (runs ``full-1``,
+       ``full-2`` and ``full-3b``, which passes)
    * - DR-11
      - The 128-record log laps in long segments.
      - minor
@@ -106,8 +106,8 @@ First review
      - The insertion budget kept nothing for the kit update.
      - minor
      - The baseline aims at 330 ps.
-     - clock-tree record and run ``full-2`` (352.2 ps, aim missed); the ECO run measured
-       363.5 ps under the update
+     - clock-balance record and run ``full-3b`` (327.3 ps, aim met); the ECO run on
+       ``full-2`` measured 363.5 ps under the update, and none has run on ``full-3b`` yet
    * - DR-16
      - The log macro's pins faced the template macro's back.
      - minor

@@ -569,14 +569,16 @@ fed only at both ends of each M9 strap at the block edge.
 Clock tree
 ----------
 
-The clock ports enter at the centre of the south edge, and the seven root gates (ICGx8DC,
-LVT) stand in a row beside them, driven straight from the port. Below each root gate the
-tree builder makes a buffered tree of LVT BUFx4 to BUFx12 with M5 wire estimates, which
-lie above what the routed tree gives. Each
-leaf gate is upsized to ICGx4 where it drives the next level itself. The builder's
-padding buffers are kept only where the sinks below them would otherwise arrive early, and
-leaf nets that still arrive more than 20 ps early get a buffer at their head. Each SRAM
-has its own buffer beside its clock pins, on the net whose arrival fits the flops' mean.
+The clock ports enter at the centre of the south edge, and the seven root gates (LVT)
+stand in a row beside them, driven straight from the port. They are placed as ICGx8DC;
+after routing, every ``clk_core`` root gate but the one above the latest sink takes
+ICGx5, whose clock pin (2.1 fF against 5.7 fF) loads the port's driver less. Below each
+root gate the tree builder makes a buffered tree of LVT BUFx4 to BUFx12 with M5 wire
+estimates, which lie above what the routed tree gives. Each leaf gate is upsized to ICGx4
+where it drives the next level itself. The builder's padding buffers are kept only where
+the sinks below them would otherwise arrive early, and leaf nets that still arrive more
+than 20 ps early get a buffer at their head. Each SRAM has its own buffer beside its
+clock pins, on the net whose arrival fits the flops' mean.
 ``clk_reg`` gets buffers at its root until its mean arrival is within 10 ps of
 ``clk_core``'s.
 

@@ -109,3 +109,86 @@ two hold endpoints (-21.0 ps at FF, -0.6 ps at TT) and on one slew pin
 (``u_mem_port/_806_/SE``, 320.8 ps against 320 ps), and confirmed the clock targets
 (final report: ``clk_core`` 256.1 to 327.3 ps, skew 71.2 ps, ``clk_reg`` mean 6.9 ps
 ahead). The stage now renames changed nets, and ``full-3b`` repeats it.
+
+The repair stage of ``full-3b`` renamed 11 nets after ``repair_design`` (18 buffers in
+11 nets) and 2 after setup repair, found 5 hold endpoints under its 6 ps margin and added
+5 hold buffers; it added 49 cells, resized or moved 9, and routed 230 nets again (116 of
+them on neighbouring cells). Detailed routing ended with 0 markers in its first attempt
+(652, 59, then 0 violations). The stage took 3,651 s for ``full-3a`` and 3,813 s for
+``full-3b`` on 8 threads, finishing 151 s.
+
+Frozen database
+---------------
+
+``full-3b`` is the frozen sign-off database, built by ``make finish`` from commit
+``2f07a21`` (the stage scripts; the simulation model of the ICGx5 root gate that the own
+checks need came after it).
+
+.. list-table:: ``full-2`` against ``full-3b``, SS on extracted parasitics
+   :header-rows: 1
+
+   * - Figure
+     - ``full-2`` (``so-3``)
+     - ``full-3b`` (``so-6``)
+   * - ``clk_core`` arrival (ps)
+     - 253.5 to 352.2
+     - 256.1 to 327.3
+   * - ``clk_core`` skew (ps, limit 80)
+     - 98.7
+     - 71.2
+   * - ``clk_core`` insertion (ps, limit 350, aim 330)
+     - 352.2
+     - 327.3
+   * - ``clk_reg`` mean against ``clk_core``'s (ps, limit 20)
+     - 20.7 ahead
+     - 6.8 ahead
+   * - setup, worst slack at SS (ps)
+     - +22.1
+     - +22.5
+   * - hold, worst slack at FF (ps)
+     - +1.9
+     - +5.9
+   * - clock-pin slew at TT (ps, limit 60)
+     - 49.3
+     - 48.5
+   * - port buffers
+     - 16 ``scan_out`` without
+     - all ports
+   * - IR drop VDD / VSS (%)
+     - 2.27 / 2.43
+     - 2.27 / 2.43
+   * - power at TT (mW)
+     - 49.76
+     - 49.72
+
+``signoff run signoff/dbd.toml --record`` on ``full-3b`` (``so-6``)::
+
+    PASS  slack        36 of 36 items passed
+    PASS  electrical   14 of 14 items passed (worst slew u_mem_port/_806_/SE 0.3132 ns at TT)
+    PASS  clocks       16 of 16 items passed (48.491 ps at u_prepath/win[887]$_DFF_P_/CLK)
+    SIGNOFF PASS dbd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's checks on the same database (``make -k check-...`` and, for the two
+simulations, a second run once the ICGx5 model was in ``tb/models``)::
+
+    PASS scan shift: 16 of 16 chains (234 s)
+    PASS reset four-state: 1_synth.v clean, netlist.v clean (44 s)
+    clk_core skew 71.2 ps (limit 80): PASS
+    clk_core insertion 327.3 ps (limit 350, aim 330): PASS
+    clk_reg mean against clk_core mean 6.8 ps (limit 20): PASS
+    PASS idle standard-cell power: 0.3863 mW against 21.8257 mW at full load, 1.77% against at most 15.0%
+    PASS flops behind clock gates: 9617 of 9638, 99.78% against at least 90.0%
+    PASS SLVT share: 610 of 86965 cells, 0.70% against at most 25.0%
+    all checks passed (floorplan)
+
+The first run of the two simulations stopped on the missing model (``iverilog`` could
+not elaborate ``ICGx5_ASAP7_75t_L``); a check that cannot run fails, and so they did.
+
+Open
+----
+
+* The kit-update ECO has not run on ``full-3b``. The insertion of 327.3 ps leaves 22.7 ps
+  for the update; on ``full-2`` the update added 11.3 ps.
+* The retry after DRT-1231 is not yet exercised: the repair stage of ``full-3`` routed in
+  its first attempt, and a trial of the retry on ``full-2`` ended when the machine ran out
+  of memory beside the routing of ``full-3``.

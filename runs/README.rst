@@ -99,6 +99,44 @@ on the SRAMs' typical-only Liberty, so it is an estimate.
      - not reached
      - 31 cells changed (0.04%)
      - closure
+   * - ``full-3a``: ``make finish`` from the ``full-2`` tree, clocks on M6 and M7, repair
+       stage with root gates, leaf pads and port buffers (finishing report, extracted)
+     - GDS
+     - 0 (worst slack +23.0)
+     - 0
+     - -21.0 at FF (2 SRAM inputs)
+     - 0 at global route
+     - 0 router markers
+     - 14,230 um2 at 61%
+     - clock balance
+   * - ``so-5``: ``signoff run signoff/dbd.toml`` on ``full-3a``
+     - sign-off
+     - 0 (setup +23.0 at SS)
+     - 0
+     - -21.0 at FF, -0.6 at TT (2 endpoints)
+     - 0 at global route
+     - 0 beyond the stock classes
+     - 1 slew pin over by 0.8 ps
+     - clock balance
+   * - ``full-3b``: repair stage again, changed nets left to estimates (finishing report,
+       extracted)
+     - GDS
+     - 0 (worst slack +22.5)
+     - 0
+     - +5.9
+     - 0 at global route
+     - 0 router markers
+     - 14,231 um2 at 61%, 86,965 cells
+     - clock balance
+   * - ``so-6``: ``signoff run signoff/dbd.toml --record`` on ``full-3b``
+     - sign-off, SIGNOFF PASS
+     - 0 (setup +22.5 at SS)
+     - 0
+     - +5.9 in func and shift
+     - 0 at global route
+     - 0 beyond the stock classes
+     - 11,541 um2 of cells
+     - clock balance
 
 Records:
 
@@ -107,3 +145,4 @@ Records:
 * clock tree structure (runs ``t0`` to ``g2``): ``2026-12-23-clock-tree.rst``
 * first full pass and sign-off: ``2026-12-23-first-full-pass.rst``
 * closure of the first full pass, sign-off and the first ECO attempt: ``2026-12-24-closure.rst``
+* clock balance on the routed database, the frozen database and its sign-off: ``2026-12-24-clock-balance.rst``

@@ -9,43 +9,45 @@ block in ASAP7 at 1.0625 GHz (941 ps) with ten SRAM macros and an AXI4-Lite regi
 
 ![Routed layout](runs/route.png)
 
-The design is not signed off. The RTL is frozen, and the outline with it: die 192.942 x
-128.520 um (24,797 um2), core 188.622 x 124.200 um. The closure pass (run `full-2`, built
-from commit 53d0e7b and the chain list correction of the following commit) reached a
-routed database and a GDS, and its sign-off run `so-3` ended SIGNOFF OPEN with 27 checks
-passed and one item open. Every miss stands in `signoff/pending`. The kit-update ECO
-stopped at its detailed route, so there is no ECO database and no release yet.
+The frozen design is signed off: run `full-3b` gave SIGNOFF PASS for `signoff/dbd.toml`
+(run `so-6`, 28 checks passed, the rest not applicable), and every project check passes
+on the same database. It is built by `make finish` from commit 2f07a21 (the tree stage
+rebuilt from that commit gave a byte-identical clock tree database); the simulation model
+of the ICGx5 root gate that the own checks need was added after it. The RTL and the
+outline are frozen: die 192.942 x 128.520 um (24,797 um2), core 188.622 x 124.200 um.
+The kit-update ECO has not run on this database yet, so there is no ECO database and no
+release; `signoff/pending` lists it.
 
 ## Targets and results
 
-Figures are from runs `full-2` and `so-3` unless a run is named; all timing and power rest
+Figures are from runs `full-3b` and `so-6` unless a run is named; all timing and power rest
 on the SRAMs' typical-only models and are estimates.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 941 ps (aim +20 ps for the kit update) | worst slack +22.1 ps | `so-3` |
-| Hold at SS, TT and FF | no miss | +1.9 ps in func, +1.7 ps in shift | `so-3` |
+| Core clock, setup at SS | 941 ps (aim +20 ps for the kit update) | worst slack +22.5 ps | `so-6` |
+| Hold at SS, TT and FF | no miss | +5.9 ps in func and shift (FF) | `so-6` |
 | Verdict latency | at most 136 cycles | 101 cycles (bench, all runs) | bench, CORR_LANES 7 |
 | Verdict interval, sustained | 136 cycles | 136 cycles, every interval | bench `workload` |
-| Placed cells | about 50,000 (estimate) | 87,319 (77,435 synthesized, planned about 78,000 at CORR_LANES 7; 5,772 hold buffers) | `full-2` |
-| Outline | 1.5:1 at 53% | 192.942 x 128.520 um die, 52.79% starting utilization, frozen | `full-2` |
-| Core clock skew | at most 80 ps | 98.7 ps over every flop and SRAM clock pin (open) | `full-2` |
-| Core insertion delay | at most 350 ps (aim 330) | 352.2 ps (open) | `full-2` |
-| clk_reg against clk_core | mean within 20 ps | 20.7 ps ahead (open) | `full-2` |
-| Clock-pin slew at TT | 60 ps | 49.3 ps | `so-3` |
-| SLVT share | at most 25% | 0.71% | `full-2` |
-| Idle power | at most 15% of full load | 1.79% (0.391 against 21.89 mW of standard cells) | `full-2` |
-| Flops behind clock gates | at least 90% | 99.78% | `full-2` |
-| Static IR drop | 3% per rail, M9 ends fed | 2.27% VDD, 2.43% VSS | `so-3` |
-| Power, sustained workload | | 49.76 mW at TT | `so-3` |
-| DRC, LVS, routing | clean | 0 markers beyond the stock classes, LVS pass, 0 router markers | `so-3` |
-| Port buffers | every port | 16 `scan_out` ports driven by their gates (open) | `so-3` |
-| Kit update, ECO | 0 banned, at most 10% changed, every target | 0 banned, 31 cells (0.04%) changed before routing; detailed route stopped (DRT-1231) | `eco-1` |
+| Placed cells | about 50,000 (estimate) | 86,965 (77,425 synthesized, planned about 78,000 at CORR_LANES 7) | `full-3b` |
+| Outline | 1.5:1 at 53% | 192.942 x 128.520 um die, 52.79% starting utilization, frozen | `full-3b` |
+| Core clock skew | at most 80 ps | 71.2 ps over every flop and SRAM clock pin | `full-3b` |
+| Core insertion delay | at most 350 ps (aim 330) | 327.3 ps | `full-3b` |
+| clk_reg against clk_core | mean within 20 ps | 6.8 ps ahead | `full-3b` |
+| Clock-pin slew at TT | 60 ps | 48.5 ps | `so-6` |
+| SLVT share | at most 25% | 0.70% | `full-3b` |
+| Idle power | at most 15% of full load | 1.77% (0.386 against 21.83 mW of standard cells) | `full-3b` |
+| Flops behind clock gates | at least 90% | 99.78% | `full-3b` |
+| Static IR drop | 3% per rail, M9 ends fed | 2.27% VDD, 2.43% VSS | `so-6` |
+| Power, sustained workload | | 49.72 mW at TT | `so-6` |
+| DRC, LVS, routing | clean | 0 markers beyond the stock classes, LVS pass, 0 router markers | `so-6` |
+| Port buffers | every port | every port buffered | `so-6` |
+| Kit update, ECO | 0 banned, at most 10% changed, every target | not run on `full-3b`; on `full-2` 0 banned and 31 cells (0.04%) changed before its detailed route stopped (DRT-1231) | `eco-1` |
 
 The size estimate of the requirements and the cause of the planned size are given in the
 specification (Sizing). The open items are listed with their figures and causes in
 `signoff/pending`; the ECO and the hand-off views (`make eco`, `make views`) are built by
-the Makefile but were not completed on `full-2`.
+the Makefile but were not run on `full-3b`.
 
 ## Layout of the repository
 
