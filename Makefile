@@ -6,7 +6,7 @@ SHELL := bash
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build/dbd
-THREADS ?= 4
+THREADS ?= 8
 
 DESIGN_JSON ?= design.json
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')

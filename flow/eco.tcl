@@ -404,10 +404,11 @@ if {[under_budget "VT swaps and sizing"]} {
   set_parasitics
   repair_design -max_utilization 75
 }
+set slow_buffers 0
 if {[under_budget "repair_design"]} {
   set_parasitics
-  set split [split_slow_loads 320 290 15 BUFx12f_ASAP7_75t_L]
-  puts "eco: $split buffers for slow loads"
+  set slow_buffers [split_slow_loads 320 290 15 BUFx12f_ASAP7_75t_L]
+  puts "eco: $slow_buffers buffers for slow loads"
 }
 if {[under_budget "slow loads"] && [worst_setup] < 5} {
   set_parasitics
@@ -579,6 +580,7 @@ foreach rule $rules {
 }
 puts ""
 puts "banned cells swapped $swapped, decomposed $split into $decomposed eco_banned_ cells"
+puts "buffers added for slow loads $slow_buffers"
 puts "changes beyond the banned cells: [change_line $changes]"
 puts "nets rerouted [dict size $rerouted], detailed-route markers $markers"
 puts ""

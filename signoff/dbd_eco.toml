@@ -25,8 +25,8 @@ rcx = "build/dbd_eco/kit/platform/rcx_patterns.rules"
 
 [frozen]
 start = "build/dbd/6_final.odb"
-keep = ["pins", "pin_order", "outline"]
-reason = "the kit update ECO keeps the outline, pins and macro placement of the frozen database"
+keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "the kit update ECO swaps, sizes and adds cells on data and scan-enable nets only, and moves or removes no cell, so the ports, the logic, the clock tree, every placed cell and macro, the pins and the outline of the frozen database are kept"
 
 # At most 10% of the 86,965 standard cells of the frozen database (run
 # full-3b) may be added, removed, resized or moved. The command's count
