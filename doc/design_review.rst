@@ -106,8 +106,9 @@ First review
      - The insertion budget kept nothing for the kit update.
      - minor
      - The baseline aims at 330 ps.
-     - clock-balance record and run ``full-3b`` (327.3 ps, aim met); the ECO run on
-       ``full-2`` measured 363.5 ps under the update, and none has run on ``full-3b`` yet
+     - clock-balance record and run ``full-3b`` (327.3 ps, aim met); the kit-update ECO
+       ``eco-3`` on ``full-3b`` measured 337.3 ps under the update, 12.7 ps inside the
+       350 ps limit (an earlier ECO on ``full-2`` measured 363.5 ps)
    * - DR-16
      - The log macro's pins faced the template macro's back.
      - minor
