@@ -191,3 +191,61 @@ in the same form as the review.
        defined in such a segment, and the bench checks only those, always with segment
        valid 0.
      - ``abort_first``, ``abort_power_up``
+
+Release 1.1
+-----------
+
+The change that makes an untrusted segment report an attack was reviewed in the same form,
+against the specification and the project as it stood at release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 29 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-18
+     - In the stream run's sequence-jump segment with ``LOG_FLAGGED_ONLY`` set nothing is
+       detected. An OR in front of ``vrd_data[31]`` alone emits 0x80023005, while the log
+       takes the verdict word with bit 31 at 0 and ``log_wr`` stays 0, so the forced
+       verdicts are neither recorded as emitted nor logged. ORing into ``attack`` raises
+       F and SEG_CNT instead, and a gate after the reset term makes bit 31 read 1 or X in
+       and after reset, because the decision unit's copy of segment valid has no reset.
+     - serious
+     - Bit 31 of the verdict word is ``attack || !seg_valid``, so ``vrd_data[31]`` and log
+       bit 63 take it. ``vrd_seg_data[31]`` takes ``!seg_valid``, ``log_wr`` takes the new
+       filter, ``attack`` is unchanged, and every new term sits inside the reset term.
+     - decision unit test; ``stream`` with ``LOG_FLAGGED_ONLY`` over the sequence-jump
+       segment; four-state reset check and ``equiv`` of ``signoff/dbd_failsafe.toml``
+   * - DR-19
+     - A copy of the ECO configuration would check the release 1.1 database against the
+       release 1.0 RTL, netlist and cases, so ``rtl``, ``equiv``, ``bench`` and
+       ``gatesim`` fail on bit 31. Regenerating the cases in place breaks release 1.0.
+     - serious
+     - The patch in ``eco/`` carries RTL, model, cases, bench and unit test. Make applies
+       it to a copy and writes a design description for the copy, whose runs give the
+       bench the copy's case folder. ``signoff/dbd_failsafe.toml`` names that
+       description and the resynthesized netlist.
+     - ``make ci``: ``signoff/dbd.toml`` design and bench on the release 1.0 sources
+       after the patch is applied, and the copy's design and bench;
+       ``signoff/dbd_failsafe.toml``
+   * - DR-20
+     - With ``LOG_FLAGGED_ONLY`` set, a segment of 150 sub-blocks that loses a beat of its
+       first one logs 149 forced verdicts, laps the log and overwrites the three detected
+       attacks of the trusted segment before it.
+     - minor
+     - With ``LOG_FLAGGED_ONLY`` set, a verdict is logged for a stream error, a detected
+       attack with bit 29 at 1, or the first verdict of a segment with bit 29 at 0 (one
+       flop, cleared by the segment's first verdict).
+     - ``long_segment``: log pointer, overflow count and slots 0 to 2
+   * - DR-21
+     - In the aborted-first-sub-block run the next verdict reads chain 1's stale entry,
+       so its COH flag (bit 20) is 1. Under release 1.1 the record has bits 31 and 20 set
+       and bit 29 clear, which reads as a detected coherence attack.
+     - minor
+     - The interface states that where bit 29 is 0 the unspecified flags are no evidence
+       of detection, and that bit 29 at 0 is then the cause of bit 31.
+     - ``abort_first`` (its expected record is checked)
