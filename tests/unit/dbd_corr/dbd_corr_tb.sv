@@ -196,6 +196,19 @@ module dbd_corr_tb;
     end
   end
 
+  // IDLE AFTER AN ABORT
+  // An abort after cycle 40 leaves no work of an older sub-block, so the
+  // correlator must drop the sub-block at once and keep its clock stopped
+  // from the next cycle until the next start.
+  bit must_idle = 1'b0;
+
+  always @(posedge clk) begin
+    if (must_idle && clk_en !== 1'b0) begin
+      $display("ERROR cycle %0d: clk_en is %b after an abort", cycle, clk_en);
+      errors++;
+    end
+  end
+
   // WINDOWS
   function automatic logic [575:0] packed_window(input int chain);
     logic [575:0] value;
@@ -267,6 +280,10 @@ module dbd_corr_tb;
       choice = $urandom_range(9, 0);
       spacing = choice < 6 ? 136 : (choice < 9 ? $urandom_range(300, 137) : 1000);
       abort_cycle = block > 6 && $urandom_range(7, 0) == 0 ? $urandom_range(62, 1) : -1;
+      // Two aborts in a row inside chain 0's correlation, one of each sub-block tag
+      if (block == 7 || block == 8) begin
+        abort_cycle = 50;
+      end
       if (abort_cycle == WINDOW_CYCLE_0) begin
         abort_cycle = WINDOW_CYCLE_0 + 1;
       end
@@ -280,6 +297,7 @@ module dbd_corr_tb;
         sb_template = 6'(template_number);
         sb_abort = offset == abort_cycle && !dropped;
         win_ready = 2'd0;
+        must_idle = abort_cycle >= 40 && offset > abort_cycle && !dropped;
 
         // core reset in the middle of chain 1's beats
         if (block == RESET_BLOCK && offset == 50) begin

@@ -74,6 +74,25 @@ module dbd_lane_tb;
     end
   end
 
+  // GATE ENABLE
+  // A beat keeps busy and the clock for its five stages up to the bank write, a
+  // read-back request keeps the clock for its three up to rb_valid, and the clock
+  // must be stopped at every other cycle.
+  logic [5:0] beat_history = '0;
+  logic [3:0] request_history = '0;
+
+  always @(posedge clk) begin
+    beat_history = {beat_history[4:0], beat_valid};
+    request_history = {request_history[2:0], rb_req};
+    if (!rst && (busy !== (beat_history != '0) || clk_en !== (beat_history != '0 || request_history != '0))) begin
+      if (errors < 10) begin
+        $display("ERROR cycle %0d: busy %b and clk_en %b after beats %b and read-back requests %b", cycle, busy, clk_en,
+                 beat_history, request_history);
+      end
+      errors++;
+    end
+  end
+
   task automatic send_beat(int n, int k);
     @(negedge clk);
     beat_valid = 1'b1;

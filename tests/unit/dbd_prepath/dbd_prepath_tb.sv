@@ -63,10 +63,30 @@ module dbd_prepath_tb;
     return {1'b1, found[c], first_path[c], path_mag[c], early[c], peak[c], win[c]};
   endfunction
 
+  // The clock must run for every beat and while a window is due, and must be
+  // stopped from the cycle after win_ready, 7 cycles after the last beat, until
+  // the next beat.
+  int since_beat = 0;
+
   always @(posedge clk) begin
     cycle++;
     if (!u_gate.u_icg.enable_latch) begin
       gated++;
+    end
+    if (!rst) begin
+      since_beat = beat_valid ? 0 : since_beat + 1;
+      if ((beat_valid || waiting[0] >= 0 || waiting[1] >= 0) && clk_en !== 1'b1) begin
+        if (errors < 10) begin
+          $display("ERROR cycle %0d: clk_en is %b with a beat or a window due", cycle, clk_en);
+        end
+        errors++;
+      end
+      if (since_beat >= 7 && clk_en !== 1'b0) begin
+        if (errors < 10) begin
+          $display("ERROR cycle %0d: clk_en is %b %0d cycles after the last beat", cycle, clk_en, since_beat);
+        end
+        errors++;
+      end
     end
     for (int c = 0; c < 2; c++) begin
       if (waiting[c] >= 0 && cycle > last_beat_cycle[c] + 6) begin
