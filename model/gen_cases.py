@@ -1350,6 +1350,15 @@ def run_window(lanes):
     edges, last_beat = sidelobe_edges(case)
     quiet = last_beat + model.LOG_SETTLE + 10
     readback(case, (len(plan), len(plan) + 21, len(plan) + 47), at=quiet)
+
+    # Two admitted sub-blocks in a row lose beat 50, inside the correlation of
+    # chain 0. They carry opposite sub-block tags in the correlator, and each
+    # chain 0 must be dropped, so no result reaches the idle decision unit.
+    t = case.axi_settled() + 20
+    for index in range(2):
+        case.sub_block(t, index, first=int(index == 0), missing=(50,))
+        t += SPACING
+    case.read(STREAM_ERR, at=t + model.LOG_SETTLE)
     case.finish()
 
     expect = case.result.expect[len(plan):]
