@@ -190,3 +190,98 @@ in the same form as the review.
        defined in such a segment, and the bench checks only those, always with segment
        valid 0.
      - ``abort_first``, ``abort_power_up``
+
+Mutant survivors
+----------------
+
+The mutants check of ``signoff/dbd.toml`` draws 30 mutants over all modules and 20 more
+in control logic. The top-level bench catches 26 of 30 and 18 of 20, with two mutants of
+the first draw proved equivalent and two set aside, and one of the second proved
+equivalent. Six survive, numbered below as in the check's ``mutants.csv``. We applied
+each by hand to a copy of the RTL and ran the twelve bench runs and the unit test of its
+module on it, and the 12-lane workload on mutant 108. None changes a port of ``dbd`` at
+7 lanes, so the command still counts all six as survivors, and the figures stay at 26 of
+30 and 18 of 20 with the tests below. Four are caught by unit tests, and two can be told
+apart from the design by no test at all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 28 37 28
+
+   * - Mutant
+     - Change
+     - Why no port shows it
+     - Caught by
+   * - 24
+     - ``rtl/dbd_prepath.sv`` line 300: bit 1 of ``align_left[1]`` stuck at 1 in
+       ``align_left[1] != 3'd0``, so the pre-path clock enable is always 1.
+     - The pre-path clock never stops. Every register of the unit has its own enable or
+       is a valid bit that stays 0 while the gate would be closed, so a free-running
+       clock costs power only.
+     - Pre-path unit test: the enable must be 1 with every beat and while a window is
+       due, and 0 from the cycle after ``win_ready`` (7 cycles after the chain's last
+       beat) until the next beat.
+   * - 25
+     - ``rtl/dbd_lane.sv`` line 266, lane 7: bit 1 of ``align_exponent`` inverted in
+       ``align_exponent == 4'd14``, so the term holds at e = 12 instead of 14.
+     - Equivalent. The term acts only when step 1 does not fit, and from e = 1 on step 1
+       always fits. Half of a stored I or Q lies within 4,096 of 0 and the sample adds at
+       most 512 after its shift by e + 1, while a quarter of E and the power shifted by
+       2e + 2 stay below 2\ :sup:`18` + 2\ :sup:`19`. Step 2 is therefore taken only at
+       e = 0, and the term itself never decides a step.
+     - None possible. The lane unit test passes with the mutant in the lane.
+   * - 29
+     - ``rtl/dbd_lane.sv`` line 291, lane 6: ``busy || rb_req || readback_issue ||
+       readback_read`` stuck at 1, so the lane always requests the clock and the lanes'
+       root gate never closes.
+     - Power only, as for mutant 24.
+     - Lane unit test: ``busy`` must cover exactly a beat and its five stages up to the
+       bank write, and ``clk_en`` also a read-back request and its three stages up to
+       ``rb_valid``. Both are checked at every cycle.
+   * - 30
+     - ``rtl/dbd_corr.sv`` line 197: ``sb_tag`` stuck at 0 in ``start_chain1 ? armed_tag
+       : sb_tag``, so chain 0 always runs with tag 0.
+     - A sub-block of tag 1 that is aborted while chain 0 is correlated keeps
+       correlating, and its ``corr_valid[0]`` comes near cycle 100 of the sub-block. No beat 63
+       came, so the decision unit is idle and ignores it, and the next admitted start is
+       at least 136 cycles after the aborted one, so no verdict or register changes.
+     - Correlator unit test: two aborts in a row at cycle 50, one of each tag, no result
+       for an aborted sub-block, and the enable 0 from the cycle after a late abort until
+       the next start. The ``window`` run ends with two admitted sub-blocks in a row that
+       lose beat 50, and on the RTL the decision unit's assertion (no correlator result
+       while idle) fails it. The mutants check simulates without assertions.
+   * - 100
+     - ``rtl/dbd_corr.sv`` line 389: ``marker_delay[4]`` inverted as the load condition
+       of ``group_best_marker``.
+     - Equivalent in every state that a reset leads to. The marker changes only at the
+       end of a pass, and pass ends are 8 cycles apart, because a chain start restarts
+       the step count. The mutant loads the marker one cycle earlier than the design and
+       holds it through the cycle of use, which only a second pass end 4 cycles after the
+       first could show.
+     - None possible. The correlator unit test passes on the mutant at 7 to 12 lanes.
+   * - 108
+     - ``rtl/dbd_corr.sv`` line 433: the load condition of ``corr_max[0]`` and
+       ``corr_pos[0]`` stuck at 1, so they follow the running maximum in every cycle.
+     - At 7 lanes the decision unit reaches its SL0 operation before chain 0 ends, so it
+       takes ``corr_max[0]`` three cycles after ``corr_valid[0]`` (at all 528 SL0
+       operations of the twelve runs). The running maximum moves 8 or 9 cycles after
+       ``corr_valid[0]``, when chain 1's first pass reaches it. The bench may not change
+       ``CORR_LANES``.
+     - Correlator unit test (a result must hold until the next ``corr_valid`` of its
+       chain), and the 12-lane workload of ``make test``, where chain 0 ends earlier and
+       the mutant loses sidelobe flags.
+
+The survivors showed these weaknesses of the tests:
+
+- The pre-path and lane unit tests judged a clock enable only by one gated cycle in a
+  whole run, so an enable that stayed on in most idle cycles, or fell while the unit
+  still worked, passed. They now check it at every cycle.
+- The stream run's two aborts inside chain 0's correlation (63 beats, and a missing beat
+  40) fall on sub-blocks of the same correlator tag, so the other tag was never aborted
+  there. The ``window`` run now covers both.
+- The top-level bench sees neither a clock enable nor a correlator result, and runs at
+  7 lanes only. Mutants of enables, and of correlator results that the decision unit
+  reads at once at 7 lanes, are caught only by the unit tests and the 12-lane run, which
+  the command's mutants check does not run.
+- The assertions in the RTL count in the bench check but not in the mutants check, which
+  simulates the RTL without them.
