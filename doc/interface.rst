@@ -182,7 +182,7 @@ Registers
      - 1
      - rw
      - 0
-     - ``LOG_FLAGGED_ONLY``: log only verdicts with bit 31 or 30 set
+     - ``LOG_FLAGGED_ONLY``: log only stream errors, detected attacks with bit 29 at 1 and the first verdict with bit 29 at 0 in each segment
    * -
      -
      - 4
@@ -417,12 +417,15 @@ segment, or an unknown value after power-up.
      - unspecified in the first verdict of the segment, defined from the second on
    * - ``vrd_data``
      - 31 (attack)
-     - 1 if one of bits 24:21 is defined and 1, otherwise unspecified
+     - 1
    * - ``vrd_seg_data``
      - 30
      - 0
    * - ``vrd_seg_data``
-     - 31, 29:16
+     - 31 (segment attack)
+     - 1
+   * - ``vrd_seg_data``
+     - 29:16
      - unspecified
    * - ``vrd_seg_data``
      - 15:4 (N)
@@ -439,5 +442,36 @@ segment, or an unknown value after power-up.
      - 23:0
      - defined (the peak magnitudes of the sub-block)
 
-With ``LOG_FLAGGED_ONLY`` set, whether such a verdict is logged follows its attack bit,
-so it is unspecified unless bit 30 is 1 or bit 31 is defined and 1.
+Bit 31 of these verdicts is 1 because bit 29 is 0, and a reader takes bit 29 at 0 as its
+cause. The flags that the table leaves unspecified are no evidence of detection, even
+where they read 1. The segment count F and SEG_CNT count detected attacks only, and a
+forced attack is not one.
+
+With ``LOG_FLAGGED_ONLY`` set, such a segment logs its first verdict and every verdict
+with the stream-error bit set, and no other. Here the first verdict is also the first
+with bit 29 at 0. The records are exactly the emitted
+verdicts, so bit 63 of each is 1.
+
+Release 1.0
+-----------
+
+This document describes release 1.1. Release 1.0 has the same ports, registers and
+timing, and differs in three rules:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Output
+     - Release 1.0
+     - Release 1.1
+   * - ``vrd_data[31]`` and log bit 63
+     - detected attack only, unspecified where bit 29 is 0
+     - detected attack, or bit 29 is 0
+   * - ``vrd_seg_data[31]``
+     - SEG_EE or SEG_CNT, unspecified where bit 30 is 0
+     - SEG_EE or SEG_CNT, or bit 30 is 0
+   * - ``log_wr`` with ``LOG_FLAGGED_ONLY`` set
+     - verdicts with bit 31 or bit 30 set
+     - verdicts with bit 30 set, detected attacks with bit 29 at 1, and the first verdict
+       with bit 29 at 0 in each segment

@@ -283,8 +283,8 @@ For each chain c, with found\ :sub:`c` true if the chain has a first path, and t
      - found\ :sub:`c` and (I² + Q²) x 256 < ``COH_THR`` x N x E
 
 Each flag is ANDed with its enable (``EN_EE``, ``EN_SL``, ``EN_COH``), and the verdict
-reports the flags after that AND. The sub-block is an attack if any of them is set. No first path is reported but is not an attack by
-itself. All products are exact. The ratios are tested by cross-multiplication on one
+reports the flags after that AND. The sub-block is a detected attack if any of them is set.
+No first path is reported but is not an attack by itself. All products are exact. The ratios are tested by cross-multiplication on one
 shared, sequenced 32x16 multiplier, never by division.
 
 The coherent-to-noncoherent ratio (I² + Q²) / (N x E) is 1 for a path that keeps its phase
@@ -296,7 +296,8 @@ Segment tests
 
 Over the verdicts of a segment the decision unit sums early and path of every chain with
 a first path (S\ :sub:`early`, 30 bits, and S\ :sub:`path`, 24 bits) and counts the
-sub-blocks that were attacks (F, saturating at 4,095). At the verdict of the sub-block that
+sub-blocks that were detected attacks (F, saturating at 4,095). A sub-block whose verdict
+reports an attack only because its segment is not valid is not counted. At the verdict of the sub-block that
 closes the segment:
 
 * SEG_EE: ``EN_SEG`` and S\ :sub:`early` x 64 > ``SEG_EE_RATIO`` x S\ :sub:`path`
@@ -317,7 +318,7 @@ the next verdict and is 0 after reset.
    * - Bits
      - Field
    * - 31
-     - attack
+     - attack: a detected attack, or segment valid (bit 29) is 0
    * - 30
      - stream error: a start was rejected or a sub-block aborted since the previous
        admitted start
@@ -353,7 +354,7 @@ segment. If that sub-block is aborted, the segment gets no segment verdict.
    * - Bits
      - Field
    * - 31
-     - segment attack
+     - segment attack: SEG_EE or SEG_CNT, or segment valid (bit 30) is 0
    * - 30
      - segment valid
    * - 29
@@ -361,7 +362,7 @@ segment. If that sub-block is aborted, the segment gets no segment verdict.
    * - 28
      - SEG_CNT
    * - 27:16
-     - F, attack sub-blocks in the segment
+     - F, detected attack sub-blocks in the segment
    * - 15:4
      - N, sub-blocks in the segment
    * - 3:0
@@ -370,9 +371,19 @@ segment. If that sub-block is aborted, the segment gets no segment verdict.
 Log
 ~~~
 
-Each verdict writes a 64-bit record to the log memory, or, with ``LOG_FLAGGED_ONLY`` set,
-only a verdict with bit 31 or bit 30 set. ``LOG_FLAGGED_ONLY`` is taken from the
-sub-block's own configuration, so a long segment need not lap the log.
+Each verdict writes a 64-bit record to the log memory. With ``LOG_FLAGGED_ONLY`` set, only
+these verdicts are logged:
+
+* a verdict with the stream-error bit (30) set
+* a detected attack with segment valid (bit 29) at 1
+* the first verdict with bit 29 at 0 in its segment, which need not be the segment's
+  first verdict (a sequence jump clears segment valid in mid-segment).
+
+The last rule needs one flop, which is set by every verdict with bit 29 at 0, cleared by
+the first verdict of each segment and by a core reset. An untrusted segment therefore adds
+one record beyond its stream-error verdicts, so it cannot lap the log however long it is.
+``LOG_FLAGGED_ONLY`` is taken from the sub-block's own configuration, so a long segment
+need not lap the log.
 
 .. list-table::
    :header-rows: 1
@@ -737,3 +748,22 @@ It works in this order:
 Only new, resized and moved cells are legalized. The nets of cells that changed their
 outline or pins, and those of the cells that abut them, are routed again, and every
 other wire is kept.
+
+Release 1.1
+-----------
+
+Release 1.1 makes a segment that is not valid fail closed. In release 1.0 bit 31 of the
+verdict was the detected attack alone, so a verdict computed from another segment's bank
+entries, or from unknown SRAM contents after power-up, could read as clean. Release 1.1
+changes four registers of the decision unit and adds one flop, all in the ``clk_core``
+domain:
+
+- ``vrd_data[31]`` and log bit 63 take the detected attack ORed with segment valid at 0
+- ``vrd_seg_data[31]`` takes SEG_EE or SEG_CNT ORed with segment valid at 0
+- ``log_wr`` takes the logging rule of the Log section, with ``LOG_FLAGGED_ONLY`` set
+- the new flop marks that a verdict of the open segment had bit 29 at 0.
+
+Each new term sits inside the reset term of its register, because the decision unit's
+copy of segment valid has no reset and every output must read 0 in and after reset. F,
+SEG_CNT and the flags keep their meaning. In release 1.0 ``LOG_FLAGGED_ONLY`` logged
+every verdict with bit 31 or bit 30 set.
