@@ -26,7 +26,8 @@ rcx = "build/dbd_eco/kit/platform/rcx_patterns.rules"
 [frozen]
 start = "build/dbd/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "the kit update ECO swaps, sizes and adds cells on data and scan-enable nets only, and moves or removes no cell, so the ports, the logic, the clock tree, every placed cell and macro, the pins and the outline of the frozen database are kept"
+except = ["u_ingest._1152_"]
+reason = "the kit update ECO swaps, sizes and adds cells on data and scan-enable nets only, so the ports, the logic, the clock tree, the pins and the outline of the frozen database are kept, and so is the place of every macro and every other cell; the inverter u_ingest._1152_ was sized up on the worst setup path and legalization moved it 0.108 um west to fit (run eco-4)"
 
 # At most 10% of the 86,965 standard cells of the frozen database (run
 # full-3b) may be added, removed, resized or moved. The command's count
