@@ -180,11 +180,32 @@ signoff-function:
 OWN_CHECKS = scan_shift reset_four_state clock_skew idle_power gating_share slvt_share floorplan
 .PHONY: $(addprefix check-,$(OWN_CHECKS))
 
-signoff: $(BUILD)/6_final.gds
+# The three databases are built in order: frozen, kit-update ECO and
+# release 1.1. Each one's sign-off and checks run beside the build of the
+# next, and -k lets every database finish when one check fails.
+signoff: | release-threads
+	$(MAKE) -k -j3 signoff-frozen signoff-eco signoff-failsafe
+
+signoff-frozen: $(BUILD)/6_final.gds
 	status=0; \
 	signoff run signoff/dbd.toml --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) -k $(addprefix check-,$(OWN_CHECKS)) || status=1; \
-	$(MAKE) signoff-eco || status=1; \
+	exit $$status
+
+# The released databases were routed on 8 threads, and the detailed router
+# gives another database on another count.
+RELEASE_THREADS = 8
+
+.PHONY: release-threads release signoff-frozen
+release-threads:
+	@test "$(THREADS)" = "$(RELEASE_THREADS)" || { echo "make signoff: THREADS=$(THREADS), but the released databases are routed on $(RELEASE_THREADS) threads"; exit 1; }
+
+# The release bars, after make signoff and a committed record of its figures.
+release:
+	status=0; \
+	signoff run signoff/dbd.toml --release --out $(BUILD)/signoff/release || status=1; \
+	signoff run signoff/dbd_eco.toml --release --out $(BUILD_ECO)/signoff/release || status=1; \
+	signoff run signoff/dbd_failsafe.toml --release --out $(BUILD_FS)/signoff/release || status=1; \
 	exit $$status
 
 FINAL_ODB = $(BUILD)/6_final.odb
