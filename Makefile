@@ -243,4 +243,5 @@ FORCE:
 
 # ECO AND HAND-OFF VIEWS
 include flow/eco.mk
+include flow/failsafe.mk
 include flow/views.mk
