@@ -127,8 +127,10 @@ $(BUILD_FS)/6_failsafe.gds: $(FS_ODB) $(BUILD_FS)/klayout.lyt
 FS_TIMING = DBD_THREADS=$(THREADS) DBD_PLATFORM=$(ECO_PLATFORM) DBD_EDIT=$(FS_EDIT) DBD_SUMMARY=$(BUILD_FS)/failsafe_edit.txt \
   openroad -no_init -no_splash -threads $(THREADS) -exit flow/failsafe_timing.tcl
 
+# Each database's parasitics are written with it, so the database stands
+# for them here.
 define fs_timing
-$(BUILD_FS)/timing_$(1)_$(2).txt: $(3) $(4) $(FS_ODB) flow/failsafe_timing.tcl $(PLACE_LIB) flow/constraints/dbd_$(1).sdc
+$(BUILD_FS)/timing_$(1)_$(2).txt: $(3) $(FS_ODB) $(BUILD_FS)/6_failsafe.spef flow/failsafe_timing.tcl $(PLACE_LIB) flow/constraints/dbd_$(1).sdc
 	DBD_IN=$(3) DBD_SPEF=$(4) DBD_SDC=flow/constraints/dbd_$(1).sdc DBD_MODE=$(1) DBD_OUT=$$@.tmp $$(FS_TIMING) \
 	  > $(BUILD_FS)/logs/timing_$(1)_$(2).log 2>&1 || { tail -20 $(BUILD_FS)/logs/timing_$(1)_$(2).log; exit 1; }
 	mv $$@.tmp $$@
@@ -177,8 +179,8 @@ check-failsafe-slvt_share: $(FS_ODB)
 	$(PYTHON) scripts/slvt_share.py --odb $(FS_ODB)
 
 # The floorplan check reads the chain list beside the floorplan report.
-$(BUILD_FS)/floorplan.rpt: $(BUILD)/floorplan.rpt
-	cp $< $@
+$(BUILD_FS)/floorplan.rpt: $(FS_ODB)
+	cp $(BUILD)/floorplan.rpt $@
 
 check-failsafe-floorplan: $(FS_ODB) $(BUILD_FS)/floorplan.rpt
 	$(PYTHON) scripts/check_floorplan.py --odb $(FS_ODB) --build $(BUILD_FS)
