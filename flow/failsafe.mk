@@ -32,10 +32,12 @@ $(FS_DESIGN): $(BUILD_FS)/src.md5
 failsafe-src: $(FS_DESIGN)
 
 # SYNTHESIS
-# The frozen synthesis script and settings, on the copy's RTL. The file list
-# is read from the copy's description once it exists; a new list changes
-# the description, which is hashed too.
-FS_RTL := $(shell test -f $(FS_DESIGN) && $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(FS_DESIGN)"))["files"]))')
+# The frozen synthesis script and settings, on the copy's RTL. The patch
+# changes no file list, so the copy's sources are the tracked ones under
+# the copy. The list must not come from the copy's description, which a
+# clean build does not have when make reads this file, or the stamp would
+# change between the first make and its sub-makes.
+FS_RTL := $(addprefix $(FS_SRC)/,$(RTL))
 FS_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
   DESIGN_JSON=$(FS_DESIGN) WORK_HOME=$(BUILD_FS)/orfs NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 FS_ORFS_RESULTS = $(BUILD_FS)/orfs/results/asap7/dbd/base

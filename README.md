@@ -9,56 +9,63 @@ block in ASAP7 at 1.0625 GHz (941 ps) with ten SRAM macros and an AXI4-Lite regi
 
 ![Routed layout](runs/route.png)
 
-Release 1.0 is the build of commit d4734f2, whose scripts made every figure below. One
-`make signoff` in a clean checkout (run `full-4`) rebuilt the frozen database byte for
-byte as run `full-3b` and gave SIGNOFF PASS for `signoff/dbd.toml` (run `so-7`). That
-checkout ran the frozen stages at commit 8940e29 and was brought to d4734f2, whose frozen
-stages are the same, before its ECO stage. Its kit-update ECO (run `eco-3`) passed every
-check of `signoff/dbd_eco.toml` at the same limits but the record of its figures, which
-had none yet (run `so-eco-1`). The recording run `so-eco-2` passed, and `signoff run
---release` passed on both configurations (runs `rel-1` and `rel-eco-1`). Every project
-check passes on both databases, and the ECO database holds no banned instance. The
-hand-off views of both databases build and read back (`make views`, `make views-eco`).
-The RTL and the outline are frozen: die 192.942 x 128.520 um (24,797 um2), core 188.622
-x 124.200 um.
+Release 1.0 holds two signed-off databases: the frozen database and its kit-update ECO.
+Release 1.1 is a functional ECO on the kit-update ECO database, in which every verdict of
+an untrusted segment reports an attack (specification, Release 1.1). The RTL and the
+outline are frozen: die 192.942 x 128.520 um (24,797 um2), core 188.622 x 124.200 um.
+
+## How the figures are made
+
+Every figure comes from one `make signoff` in a clean checkout, on 8 threads. The
+detailed router gives another database on another thread count, so 8 is the Makefile's
+default and `make signoff` stops on any other. Detailed routing peaks at about 30 GB
+resident (30.1 GB in the routing repair of run `full-5`, 29.8 GB in the kit-update ECO
+`eco-4`), so two such builds do not fit beside each other on a 47 GB machine. The frozen
+stages take about 3 h 10 min and the kit-update ECO about 1 h.
+
+Run `full-5` is a clean checkout of commit 71b7a28 built with `make signoff THREADS=8`.
+Its frozen database gave the figures of release 1.0 exactly (`signoff/dbd.toml`, run
+`so-8`: SIGNOFF PASS, 29 checks, setup +22.479 ps, hold +5.891 ps, as recorded), and
+its kit-update ECO (`eco-4`) gave the same 236 changed cells and +3.1 ps. The checks of
+`signoff/dbd_eco.toml` in run `so-eco-4` all passed but `frozen`, whose new `placement`
+keep found one inverter that the ECO had sized up and legalization had moved by
+0.108 um. The configuration now excepts that cell, and `frozen` passes on the same
+database (run `so-eco-5`, `--only frozen`). RELEASE11_STATUS
 
 ## Targets and results
 
-The frozen figures are from runs `full-3b`/`full-4` (the same database) and `so-7`, the
-ECO figures from runs `eco-3` and `so-eco-1`, under the updated RC. All timing and power
-rest on the SRAMs' typical-only models and are estimates.
+The frozen figures are from runs `full-5` and `so-8`, the kit-update ECO figures from
+`eco-4` and `so-eco-4`, under the updated RC, and the release 1.1 figures from
+RELEASE11_RUNS. All timing and power rest on the SRAMs' typical-only models and are
+estimates.
 
-| Target | Requirement | Frozen database | ECO database |
-|---|---|---|---|
-| Core clock, setup at SS | 941 ps (frozen aim +20 ps for the kit update) | worst slack +22.5 ps | +3.1 ps (-20.9 ps before the ECO) |
-| Hold at SS, TT and FF | no miss | +5.9 ps in func and shift (FF) | +6.4 ps in shift, +6.5 ps in func (FF) |
-| Verdict latency | at most 136 cycles | 101 cycles (bench, all runs) | same RTL |
-| Verdict interval, sustained | 136 cycles | 136 cycles, every interval | same RTL |
-| Placed cells | about 50,000 (estimate) | 86,965 (77,425 synthesized, planned about 78,000 at CORR_LANES 7) | 86,972 (7 buffers added, 226 cells to SLVT, 3 larger drives) |
-| Outline | 1.5:1 at 53% | 192.942 x 128.520 um die, 52.79% starting utilization, frozen | kept |
-| Core clock skew | at most 80 ps | 71.2 ps over every flop and SRAM clock pin | 74.1 ps |
-| Core insertion delay | at most 350 ps (frozen aim 330) | 327.3 ps | 337.3 ps |
-| clk_reg against clk_core | mean within 20 ps | 6.8 ps ahead | 11.6 ps ahead |
-| Clock-pin slew at TT | 60 ps | 48.5 ps | 50.6 ps |
-| Slew, all pins | 320 ps | 319.3 ps at SS | 315.4 ps at SS |
-| SLVT share | at most 25% | 0.70% | 0.96% (836 of 86,972) |
-| Idle power | at most 15% of full load | 1.77% (0.386 against 21.83 mW of standard cells) | 1.77% (0.392 against 22.19 mW of standard cells) |
-| Flops behind clock gates | at least 90% | 99.78% | 99.78% |
-| Static IR drop | 3% per rail, M9 ends fed | 2.27% VDD, 2.43% VSS | 2.27% VDD, 2.43% VSS |
-| Power, sustained workload | | 49.72 mW at TT | 49.95 mW at TT |
-| DRC, LVS, routing | clean | 0 markers beyond the stock classes, LVS pass, 0 router markers | 0 markers beyond the stock classes, LVS pass, 0 router markers |
-| Banned cells of the kit update | 0 | 0 (the flow never uses them) | 0 |
-| ECO change share | at most 10% beyond banned replacements | | 236 of 86,965 standard cells, 0.27% (237 by the command's count) |
+| Target | Requirement | Frozen database | Kit-update ECO | Release 1.1 |
+|---|---|---|---|---|
+| Core clock, setup at SS | 941 ps (frozen aim +20 ps for the kit update) | worst slack +22.5 ps | +3.1 ps (-20.9 ps before the ECO) | FS_SETUP |
+| Hold at SS, TT and FF | no miss | +5.9 ps in func and shift (FF) | +6.4 ps in shift, +6.5 ps in func (FF) | FS_HOLD |
+| Verdict latency | at most 136 cycles | 101 cycles (bench, all runs) | same RTL | FS_LATENCY |
+| Verdict interval, sustained | 136 cycles | 136 cycles, every interval | same RTL | FS_INTERVAL |
+| Placed cells | about 50,000 (estimate) | 86,965 (77,425 synthesized, planned about 78,000 at CORR_LANES 7) | 86,972 (7 buffers added, 226 cells to SLVT, 3 larger drives) | FS_CELLS |
+| Outline | 1.5:1 at 53% | 192.942 x 128.520 um die, 52.79% starting utilization, frozen | kept | kept |
+| Core clock skew | at most 80 ps | 71.2 ps over every flop and SRAM clock pin | 74.1 ps | FS_SKEW |
+| Core insertion delay | at most 350 ps (frozen aim 330) | 327.3 ps | 337.3 ps | FS_INSERTION |
+| clk_reg against clk_core | mean within 20 ps | 6.8 ps ahead | 11.6 ps ahead | FS_CLKREG |
+| Clock-pin slew at TT | 60 ps | 48.5 ps | 50.6 ps | FS_CLKSLEW |
+| Slew, all pins | 320 ps | 319.3 ps at SS | 315.4 ps at SS | FS_SLEW |
+| SLVT share | at most 25% | 0.70% | 0.96% (836 of 86,972) | FS_SLVT |
+| Idle power | at most 15% of full load | 1.77% (0.386 against 21.83 mW of standard cells) | 1.77% (0.392 against 22.19 mW of standard cells) | FS_IDLE |
+| Flops behind clock gates | at least 90% | 99.78% | 99.78% | FS_GATING |
+| Static IR drop | 3% per rail, M9 ends fed | 2.27% VDD, 2.43% VSS | 2.27% VDD, 2.43% VSS | FS_IR |
+| Power, sustained workload | | 49.72 mW at TT | 49.95 mW at TT | FS_POWER |
+| DRC, LVS, routing | clean | 0 markers beyond the stock classes, LVS pass, 0 router markers | 0 markers beyond the stock classes, LVS pass, 0 router markers | FS_DRC |
+| Banned cells of the kit update | 0 | 0 (the flow never uses them) | 0 | FS_BANNED |
+| ECO change share | at most 10% beyond banned replacements | | 236 of 86,965 standard cells, 0.27% (237 by the command's count) | FS_CHANGE |
 
 The size estimate of the requirements and the cause of the planned size are given in the
-specification (Sizing). `signoff/pending` holds no row. Three points are open but not
-misses. The ECO's own report prints its count of slow-load buffers as decomposed banned
-cells, a reporting fault in `flow/eco.tcl` that stays until the stage is next changed,
-because a fix now would change the stage that made these figures. The ECO database's
-setup slack at SS is +3.1 ps, 3.9 ps under its estimate before routing. The floorplan
-check judges the ECO's macros by its own rules, and their identity with the frozen
-placement was checked by comparing the DEF files. The runs are listed in
-`runs/README.rst`, the kit update and the ECO in `runs/2026-12-24-kit-update-eco.rst`.
+specification (Sizing). OPEN_POINTS The runs are listed in `runs/README.rst`, the kit
+update and the ECO in `runs/2026-12-24-kit-update-eco.rst`, release 1.1 in
+`runs/2026-12-25-release-1-1.rst`, and the worst paths of each database in
+`runs/paths/`.
 
 ## Layout of the repository
 
