@@ -26,7 +26,7 @@ ORFS_RESULTS = $(BUILD)/orfs/results/asap7/dbd/base
 ORFS_REPORTS = $(BUILD)/orfs/reports/asap7/dbd/base
 
 .PHONY: all synth floorplan pdn place cts route route_repair finish
-.PHONY: check-constraints early signoff-function test test-flow ci signoff selftest clean FORCE
+.PHONY: check-constraints early signoff-function failsafe-function test test-flow ci signoff selftest clean FORCE
 
 all: place
 
@@ -250,7 +250,7 @@ test: test-flow
 
 # CONTINUOUS INTEGRATION
 ci:
-	$(MAKE) -j2 --output-sync=target signoff-function place
+	$(MAKE) -j3 --output-sync=target signoff-function failsafe-function place
 	$(MAKE) -j3 --output-sync=target check-constraints early test-flow
 	$(PYTHON) scripts/check_floorplan.py --odb $(BUILD)/3_place.odb --build $(BUILD)
 	$(PYTHON) scripts/check_floorplan.py --selftest --odb $(BUILD)/3_place.odb --build $(BUILD) > $(BUILD)/logs/check_floorplan_selftest.log

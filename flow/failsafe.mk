@@ -31,6 +31,11 @@ $(FS_DESIGN): $(BUILD_FS)/src.md5
 
 failsafe-src: $(FS_DESIGN)
 
+# The copy's design and bench, as CI runs them. Its corners name the
+# updated extraction rules, so the kit update is written first.
+failsafe-function: $(FS_DESIGN) $(ECO_KIT)/banned_cells.txt
+	signoff run signoff/dbd_failsafe.toml --only design,bench --out $(BUILD_FS)/signoff/function
+
 # SYNTHESIS
 # The frozen synthesis script and settings, on the copy's RTL. The patch
 # changes no file list, so the copy's sources are the tracked ones under
