@@ -7,7 +7,7 @@ VIEW_MODES := func shift
 VIEW_SESSION = openroad -no_init -no_splash -threads $(THREADS) -exit
 VIEW_LIB := flow/lib/platform.tcl flow/lib/supply.tcl
 
-.PHONY: views views-eco views-selftest
+.PHONY: views views-frozen views-eco views-failsafe views-selftest
 
 # Runs one command into its log, adds its time to times.txt, and shows the
 # log's end if it fails.
@@ -104,10 +104,13 @@ $(1): $$($(1)_CHECKS)
 	@ls -l $(2)/views | grep -v '^total\|logs\|checks\|selftest'
 endef
 
-$(eval $(call view_rules,views,$(BUILD),6_final,$(FLOW_HOME)/platforms/asap7))
+$(eval $(call view_rules,views-frozen,$(BUILD),6_final,$(FLOW_HOME)/platforms/asap7))
 $(eval $(call view_rules,views-eco,$(BUILD_ECO),6_eco,$(BUILD_ECO)/kit/platform))
+$(eval $(call view_rules,views-failsafe,$(BUILD_FS),6_failsafe,$(BUILD_ECO)/kit/platform))
+
+views: views-frozen views-eco views-failsafe
 
 # Each read-back once against a planted fault in a copy of its view.
-views-selftest: $(views_CHECKS)
+views-selftest: $(views-frozen_CHECKS)
 	THREADS=$(THREADS) PYTHON_EXE=$(PYTHON_EXE) DBD_PLATFORM=$(FLOW_HOME)/platforms/asap7 \
-	  bash flow/views/selftest.sh $(views_DIR) $(views_DIR)/selftest
+	  bash flow/views/selftest.sh $(views-frozen_DIR) $(views-frozen_DIR)/selftest
