@@ -5,6 +5,7 @@ SHELL := bash
 
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 BUILD ?= build/dbd
 THREADS ?= 8
 

@@ -213,6 +213,56 @@ on the SRAMs' typical-only Liberty, so it is an estimate.
      - 0 beyond the stock classes
      - 11,543 um2 of cells
      - kit-update ECO
+   * - ``full-5``: ``make signoff THREADS=8`` in a clean checkout of 71b7a28, frozen
+       stages (finishing report, extracted); 8 threads, detailed routing at 30.1 GB
+       resident at most, routing 7,338 s, routing repair 3,412 s
+     - GDS
+     - 0 (worst slack +22.5)
+     - 0
+     - +5.9
+     - 0 at global route
+     - 0 router markers
+     - 86,965 cells
+     - release 1.1
+   * - ``so-8``: ``signoff run signoff/dbd.toml`` on ``full-5``
+     - sign-off, SIGNOFF PASS
+     - 0 (setup +22.479 at SS, as recorded)
+     - 0
+     - +5.891 in func and shift
+     - 0 at global route
+     - 0 beyond the stock classes
+     - 11,541 um2 of cells
+     - release 1.1
+   * - ``eco-4``: ``make eco`` on ``full-5``, 8 threads, 29.8 GB resident at most,
+       3,684 s; the report names the four slow-load buffers as such
+     - GDS
+     - 0 (worst slack +3.1; -20.9 before the ECO)
+     - 0
+     - +6.3 at FF
+     - 0 at global route
+     - 0 router markers
+     - 236 cells changed (0.27%), 86,972 cells
+     - release 1.1
+   * - ``so-eco-4``: ``signoff run signoff/dbd_eco.toml`` on ``eco-4``, with ``logic``,
+       ``clock_tree`` and ``placement`` kept
+     - sign-off, SIGNOFF FAIL on ``frozen`` alone (one cell moved)
+     - 0 (setup +3.063 at SS, as recorded)
+     - 0
+     - +6.4 in shift, +6.5 in func
+     - 0 at global route
+     - 0 beyond the stock classes
+     - 11,543 um2 of cells
+     - release 1.1
+   * - ``so-eco-5``: ``signoff run signoff/dbd_eco.toml --only frozen`` on ``eco-4``,
+       with the moved inverter excepted
+     - sign-off, ``frozen`` PASS (8 of 8 items)
+     -
+     -
+     -
+     -
+     -
+     -
+     - release 1.1
 
 Records:
 
@@ -223,3 +273,4 @@ Records:
 * closure of the first full pass, sign-off and the first ECO attempt: ``2026-12-24-closure.rst``
 * clock balance on the routed database, the frozen database and its sign-off: ``2026-12-24-clock-balance.rst``
 * kit update and ECO (runs ``eco-2`` and ``eco-3``): ``2026-12-24-kit-update-eco.rst``
+* release 1.1, the kit-update ECO rebuilt and the functional ECO: ``2026-12-25-release-1-1.rst``

@@ -92,19 +92,24 @@ Debian packages that the scripts use.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of the function (lock, design, bench, coverage, mutants), the flow through placement with the constraint, macro and supply checks, `signoff run --early` on the placed database, the floorplan and scan check, and the flow tests |
+| `make ci` | the test command: sign-off of the function (lock, design, bench, coverage, mutants), the release 1.1 copy's design and bench, the flow through placement with the constraint, macro and supply checks, `signoff run --early` on the placed database, the floorplan and scan check, and the flow tests |
 | `make test` | the model tests, the unit tests and the RTL at 7 and 12 lanes against the model |
 | `make place` | synthesis, floorplan, power grid and placement with scan, into `build/dbd/` |
 | `make finish` | the clock tree, routing, finishing and the GDS, after `make place` |
-| `make signoff` | the whole flow to GDS, `signoff run signoff/dbd.toml` and the own checks, then the ECO database, `signoff/dbd_eco.toml` and the own checks on it |
-| `make eco` | the kit update (`scripts/kit_update.py`) and the ECO database from the frozen one |
-| `make views` / `make views-eco` | GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC, each read back |
+| `make signoff` | on 8 threads, the frozen database, the kit-update ECO and the release 1.1 ECO in that order, each with `signoff run` on its configuration and its own checks beside the build of the next |
+| `make release` | `signoff run --release` on the three configurations, after `make signoff` |
+| `make eco` | the kit update (`scripts/kit_update.py`) and the kit-update ECO database from the frozen one |
+| `make failsafe` | the release 1.1 patch applied to a copy, its synthesis, the netlist edit on the kit-update ECO database, incremental routing, extraction, GDS and the record `failsafe.rpt` |
+| `make failsafe-function` | `signoff/dbd_failsafe.toml` design and bench on the patched copy, as in CI |
+| `make views` / `make views-eco` / `make views-failsafe` | GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of each database, each read back |
 | `make selftest` / `make eco-selftest` | each own check once against its planted fault, on the frozen or the ECO database |
 | `make views-selftest` | each view's read-back once against a planted fault |
 
 The project's own checks cover what the sign-off command does not measure. Each prints
-its figure and fails on a miss. The ECO database gets every one of them as
-`check-eco-NAME`, timed and extracted under the updated RC, and the two below it.
+its figure and fails on a miss. The kit-update ECO database gets every one of them as
+`check-eco-NAME` and the release 1.1 database as `check-failsafe-NAME`, timed and
+extracted under the updated RC, and both get the two below them. The release 1.1 change
+share counts against the kit-update ECO database.
 
 | Check | Script | Target |
 |---|---|---|
@@ -120,3 +125,20 @@ its figure and fails on a miss. The ECO database gets every one of them as
 
 A stage reruns only when the content of its inputs changes. `build/` should be a link to a
 folder outside the checkout.
+
+## Bench runs
+
+The top-level bench `tb/dbd_tb.sv` has twelve runs, each with its case in
+`tests/cases/NAME/` from `model/gen_cases.py`. Release 1.1's cases come with its patch.
+
+| Run | What it exercises |
+|---|---|
+| `workload` | gapless sustained traffic, the throughput and latency figures and the activity for power |
+| `idle` | a static channel with the root gates closing between sub-blocks |
+| `long_segment` | a segment over 128 sub-blocks in both log modes, and in release 1.1 a 150-sub-block untrusted segment after three detected attacks |
+| `stream` | early, truncated and rejected starts, sequence jumps and missing segment starts, with `LOG_FLAGGED_ONLY` over the sequence-jump segment in release 1.1 |
+| `reset_core`, `reset_reg`, `reset_both` | each reset alone and both together, in reception and in decision, from random starts |
+| `axi` | register, template and log accesses after long idle, strobes, decode and slave errors |
+| `parity` | sub-block starts on both phases of `clk_reg` |
+| `window` | moving first paths and aborts inside the correlation |
+| `abort_first`, `abort_power_up` | segments that lose their first sub-block, after strong taps and from power-up |
