@@ -344,3 +344,10 @@ against the specification and the project as it stood at release 1.0.
      - The interface states that where bit 29 is 0 the unspecified flags are no evidence
        of detection, and that bit 29 at 0 is then the cause of bit 31.
      - ``abort_first`` (its expected record is checked)
+
+The setup margin of the changed cones on the kit-update ECO database (worst slack +3.1 ps
+there) could not be judged by reading. Run ``fs-1`` timed the paths to the four changed
+registers and from the new flop before and after the edit, at SS and FF under the updated
+extraction rules. The least setup slack among them is +122.1 ps and the least hold slack
++29.1 ps, and the worst slack of the design went from +3.063 to +3.038 ps in the sign-off
+(``so-fs-1``).

@@ -767,3 +767,34 @@ Each new term sits inside the reset term of its register, because the decision u
 copy of segment valid has no reset and every output must read 0 in and after reset. F,
 SEG_CNT and the flags keep their meaning. In release 1.0 ``LOG_FLAGGED_ONLY`` logged
 every verdict with bit 31 or bit 30 set.
+
+Functional ECO stage
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is made on the kit-update ECO database, under the updated kit, by
+``flow/failsafe.tcl`` and ``scripts/failsafe_cone.py``:
+
+1. The patch is applied to a copy of the sources, and the copy's RTL is synthesized with
+   the frozen synthesis script and settings.
+2. Synthesis restructures some modules whose RTL did not change, so the changed registers
+   are found by function. Every net of the frozen netlist, the resynthesized netlist and
+   the database gets a signature from random simulation, keyed by the names of registers,
+   ports and macro pins. A register whose next-state signature differs between the two
+   netlists, or that only the new netlist has, is changed.
+3. Each changed register's cone is walked back from its D pin in the resynthesized
+   netlist. A cone net whose signature exists in the database joins the database net
+   driven nearest to the register, and only the cells behind the other nets are copied.
+   No banned cell may be copied. Cells of the old cones that nothing reads afterwards are
+   removed.
+4. A new flop is a scan flop on the clock leaf of the gate that its enable selects. It is
+   placed beside a chained flop of that leaf and follows it in its chain, and the chain
+   list of the new database says so.
+5. New cells start at the mean of their loads and are legalized with every other cell
+   locked. Nets whose pins changed, and the signal nets of the cells that abut a new
+   cell, lose their wires and are routed again. Every other wire is kept, clock nets
+   included.
+6. The database is extracted with the updated rules in a session of its own, and the
+   changed registers' paths are timed before and after at SS and FF in both modes.
+
+``equiv`` of ``signoff/dbd_failsafe.toml`` proves the edited database against the
+resynthesized netlist, and ``rtl`` against the patched RTL.

@@ -263,6 +263,26 @@ on the SRAMs' typical-only Liberty, so it is an estimate.
      -
      -
      - release 1.1
+   * - ``fs-1``: ``make failsafe THREADS=8`` on ``eco-4`` at commit bc1bdc9, release 1.1
+       functional ECO, updated RC (stage record, extracted); 29.2 GB resident at most,
+       4,056 s with about 890 s paused
+     - GDS
+     - 0 (worst slack +3.0; +3.1 before the edit)
+     - 0
+     - +6.3 at FF
+     - 0 at global route
+     - 0 router markers
+     - 14 cells added, 5 removed, 62 nets routed again, 86,981 cells
+     - release 1.1
+   * - ``so-fs-1``: ``signoff run signoff/dbd_failsafe.toml --record`` on ``fs-1``
+     - sign-off, SIGNOFF PASS
+     - 0 (setup +3.038 at SS)
+     - 0
+     - +6.4 in shift, +6.5 in func
+     - 0 at global route
+     - 0 beyond the stock classes
+     - 11,544 um2 of cells
+     - release 1.1
 
 Records:
 

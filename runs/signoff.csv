@@ -40,3 +40,24 @@ dbd_eco,setup_slack_ns,0.003063
 dbd_eco,synth_cells,77425
 dbd_eco,timed_endpoints,40490
 dbd_eco,wire_length_um,512464
+dbd_failsafe,bench_cycles,27389
+dbd_failsafe,bench_idle_from_ns,545
+dbd_failsafe,bench_idle_to_ns,4309
+dbd_failsafe,bench_traffic_from_ns,1092
+dbd_failsafe,bench_traffic_to_ns,16381
+dbd_failsafe,bench_verdict_interval_cycles,136
+dbd_failsafe,bench_verdict_latency_cycles,101
+dbd_failsafe,cell_area_um2,11544
+dbd_failsafe,core_area_um2,23426.9
+dbd_failsafe,die_area_um2,24796.9
+dbd_failsafe,eco_cells_changed,19
+dbd_failsafe,excepted_endpoints,8
+dbd_failsafe,exceptions,13
+dbd_failsafe,hold_slack_ns,0.006438
+dbd_failsafe,max_delays_ns,6.823
+dbd_failsafe,period_ns,0.941
+dbd_failsafe,power_mw,49.9458
+dbd_failsafe,setup_slack_ns,0.003038
+dbd_failsafe,synth_cells,77294
+dbd_failsafe,timed_endpoints,40494
+dbd_failsafe,wire_length_um,512899

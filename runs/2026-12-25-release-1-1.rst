@@ -1,0 +1,157 @@
+Release 1.1
+===========
+
+Release 1.1 makes every verdict of an untrusted segment report an attack (specification,
+Release 1.1). It is a functional ECO on the kit-update ECO database. Before it, the
+release 1.0 databases were rebuilt from a clean checkout, the kit-update ECO's report and
+sign-off configuration were mended, and the surviving mutants of release 1.0 got tests.
+All timing and power rest on the SRAMs' typical-only models and are estimates.
+
+Clean rebuild on 8 threads
+--------------------------
+
+Run ``full-5`` is a clean checkout of commit 71b7a28 built with ``make signoff THREADS=8``
+on a new machine, with ``build/`` empty. The stage times (``times.txt``)::
+
+  1_synth 157 s
+  2_floorplan 10 s
+  2_pdn 62 s
+  3_place 126 s
+  4_1_tree 249 s
+  4_cts 208 s
+  5_route 7338 s
+  5_2_route_repair 3412 s
+  6_final 135 s
+
+A sampler of resident memory every 30 s saw the detailed router peak at 30.1 GB, in the
+routing repair, and ``/usr/bin/time`` gave 29.8 GB for the kit-update ECO (run ``eco-4``,
+3,684 s). Two such builds side by side do not fit in 47 GB. The released figures are made on 8 threads, the Makefile's default is now 8, and ``make
+signoff`` stops on another count. Whether 4 threads reproduce the routed database was not
+tried.
+
+The frozen database's sign-off ``so-8`` gave SIGNOFF PASS with the recorded figures to the
+last digit (setup +0.022479 ns, hold +0.005891 ns, power 49.7213 mW, wire 512,376 um), and
+every project check passed with the figures of release 1.0 (skew 71.2 ps, insertion
+327.3 ps, ``clk_reg`` 6.8 ps ahead, idle 1.77%, gating 99.78%, SLVT 0.70%, scan 16 of 16
+chains). The ``make signoff`` of that checkout was stopped once the frozen GDS was
+written, and the frozen sign-off and the ECO build were then run side by side by hand, to
+gain the half hour that the serial order spent. ``make signoff`` now does the same with
+``-j3``. The MD5 sums of this build, for comparison with later ones::
+
+  30d0981293601afbefc852e1def3e54e  6_final.def
+  dee396d0d268791b215c7f42a8ac6fa4  6_final.odb
+  fd46ed146b8dabee0a35dca379155076  6_eco.def
+  f508388cf4eb626614c449b99125e82f  6_eco.odb
+
+Kit-update ECO report
+---------------------
+
+``eco.rpt`` printed the four slow-load buffers of the scan enable as "decomposed 4 into 0
+eco_banned_ cells", because their count was stored in the variable that held the count of
+decomposed cells. The stage now keeps them apart. Run ``eco-4`` rebuilt the ECO database
+with the mended stage and gave the figures of ``eco-3``::
+
+  banned cells swapped 0, decomposed 0 into 0 eco_banned_ cells
+  buffers added for slow loads 4
+  changes beyond the banned cells: added 7, removed 0, resized 229, moved 0, total 236 (0.27% of 86965)
+  nets rerouted 33, detailed-route markers 0
+
+  figure                           frozen        eco
+  setup slack SS (ps)               -20.9        3.1
+  hold slack FF (ps)                  6.3        6.3
+  clk_core insertion SS (ps)        337.3      337.3
+  clk_core skew SS (ps)              74.3       74.1
+
+Sign-off ``so-eco-4`` recorded setup +0.003063 ns and hold +0.006438 ns, as before.
+
+Frozen table of the kit-update ECO
+----------------------------------
+
+``signoff/dbd_eco.toml`` kept only pins, pin order and outline. It now also keeps ports,
+logic, clock tree and placement. In ``so-eco-4`` every check passed but ``frozen``::
+
+  FAIL  frozen       6 of 7 items passed, 334 s
+          fail placement: 1 changes: u_ingest._1152_ (was 126.468 46.17 MX, is 126.36 46.17 MX)
+
+The ECO sized this inverter on the worst setup path from INVx6 to INVx8 (SLVT), and
+legalization moved it 0.108 um west to make room. The project's change count takes it as
+resized, so ``moved 0`` in the ECO report is right by that count. The configuration now
+lists the cell in ``except`` with that reason, and ``frozen`` passes on the same database
+(run ``so-eco-5``, ``--only frozen``, 8 of 8 items, "placement: frozen.except allows 1
+changes"). The ten macros and every other cell keep their places, and no clock-tree cell
+changed.
+
+Worst paths
+-----------
+
+``runs/paths/`` keeps the worst setup path at SS and the worst hold path at FF, in func
+and in shift, of each database, from the sign-off's timing reports, each with a line on
+what limits it. In the frozen and kit-update databases the worst setup path is the enable
+of the lanes' root clock gate, which loses nearly the whole clock insertion delay
+because the gate sits at the clock entry. The worst hold paths are a scan link between
+lanes (frozen) and a flop-to-flop hop in the ingest whose capture flop the ECO made SLVT.
+
+Surviving mutants of release 1.0
+--------------------------------
+
+The mutants check of ``signoff/dbd.toml`` leaves six survivors (24, 25, 29, 30, 100,
+108). Four now fail a unit test, and two are equivalent to the design. None changes a
+port of ``dbd`` at 7 lanes, so the command still counts all six, and its figures stay at
+26 of 30 and 18 of 20. The reasoning for each is in the design review (Mutant
+survivors).
+
+Functional ECO (run ``fs-1``)
+-----------------------------
+
+Run ``fs-1`` is ``make failsafe THREADS=8`` on the kit-update ECO database of ``eco-4``,
+in the checkout of ``full-5`` brought to commit bc1bdc9, whose release 1.0 stages are
+unchanged. The patch was applied to a copy and synthesized with the frozen script
+(218 s). Synthesis changed three modules, of which only the decision unit has new RTL::
+
+  \dbd_decision$dbd.u_decision: differs, 6375 cells frozen, 6292 new
+  \dbd_ingest$dbd.u_ingest: differs, 1704 cells frozen, 1710 new
+  \dbd_prepath$dbd.u_prepath: differs, 13354 cells frozen, 13300 new
+
+Taking whole modules would have replaced some 21,000 cells, so the changed registers
+were found by the signatures of their next-state functions instead. Exactly the four of
+the plan and the new flop differ. The stage's record (``failsafe.rpt``)::
+
+  patch eco/failsafe.patch: 15166 lines
+  changed registers 4: u_decision/log_data\[63\]$_DFF_P_ u_decision/log_wr$_SDFF_PP0_ u_decision/vrd_data\[31\]$_SDFF_PP0_ u_decision/vrd_seg_data\[31\]$_SDFF_PP0_
+  new registers 1: u_decision/untrusted_seen$_SDFF_PP0_
+  cones of those registers: 141 cells in the resynthesized netlist, 124 in the database before the edit
+  cells added 14 (13 logic, 1 flops), removed 5 (5 swept), changed 5 (pins rejoined), resized 0, moved 0
+  nets rerouted 62 (27 of them on neighbouring cells), detailed-route markers 0 (attempt 1)
+  banned instances 0
+  stitched u_decision/untrusted_seen$_SDFF_PP0_ clock clknet_2_2__leaf_u_decision\/_06084_ chain 8 after u_decision/vrd_data\[18\]$_SDFF_PP0_
+
+Of the patch's 15,166 lines, 22 are the decision unit's RTL (19 added, 3 removed). The
+rest are the model, the cases, the bench and the decision unit test. Most of each new
+cone was already in the database, so only 13 logic cells were copied. The new flop takes
+the clock leaf of the gate whose enable is ``rst || verdict_go``, sits beside
+``vrd_data[18]`` and follows it in chain 8, which is now 625 flops long.
+
+The changed registers' paths, under the updated extraction rules, in ps::
+
+  path (func)                                        setup before  after   hold before  after
+  to u_decision/untrusted_seen$_SDFF_PP0_/D                absent  367.3        absent   72.3
+  to u_decision/log_data\[63\]$_DFF_P_/D                    574.5  524.2          72.9   86.0
+  to u_decision/log_wr$_SDFF_PP0_/D                         388.8  323.2          21.4   29.1
+  to u_decision/vrd_data\[31\]$_SDFF_PP0_/D                 460.3  392.6          61.3   88.4
+  to u_decision/vrd_seg_data\[31\]$_SDFF_PP0_/D             123.7  122.1          62.7   57.8
+  from u_decision/untrusted_seen$_SDFF_PP0_/CLK            absent  589.3        absent   29.5
+
+  worst slack of the design                                before  after
+  setup at SS                                                 3.1    3.0
+  hold at FF                                                  6.3    6.3
+
+The change cost the cones between 2 and 66 ps of setup, and none comes near the worst
+path of the design, which is the root-gate enable of the kit-update ECO. That path lost
+0.03 ps (+3.063 to +3.038 ps in the sign-off) with no cell of it changed. The record's shift-mode table is not trusted: it shows the
+new flop's scan input and the rewired one as unconstrained, and a worst hold of 14.4 ps
+at FF where the sign-off finds a smaller one. The cause was not found. The sign-off's
+timing of shift mode stands for those paths.
+
+The stage took 4,056 s, of which about 890 s were spent paused while another detailed
+routing ran, and ``/usr/bin/time`` gave 29.2 GB resident at most on 8 threads. It reroutes
+only 62 nets but checks pin access over the whole die.

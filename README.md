@@ -16,7 +16,7 @@ outline are frozen: die 192.942 x 128.520 um (24,797 um2), core 188.622 x 124.20
 
 ## How the figures are made
 
-Every figure comes from one `make signoff` in a clean checkout, on 8 threads. The
+The released figures are made by `make signoff` in a clean checkout, on 8 threads. The
 detailed router gives another database on another thread count, so 8 is the Makefile's
 default and `make signoff` stops on any other. Detailed routing peaks at about 30 GB
 resident (30.1 GB in the routing repair of run `full-5`, 29.8 GB in the kit-update ECO
@@ -30,39 +30,55 @@ its kit-update ECO (`eco-4`) gave the same 236 changed cells and +3.1 ps. The ch
 `signoff/dbd_eco.toml` in run `so-eco-4` all passed but `frozen`, whose new `placement`
 keep found one inverter that the ECO had sized up and legalization had moved by
 0.108 um. The configuration now excepts that cell, and `frozen` passes on the same
-database (run `so-eco-5`, `--only frozen`). RELEASE11_STATUS
+database (run `so-eco-5`, `--only frozen`).
+
+Release 1.1 was then built on that kit-update ECO database with `make failsafe` (run
+`fs-1`, in the same checkout brought to commit bc1bdc9, whose release 1.0 stages are the
+same) and signed off by `signoff/dbd_failsafe.toml` with `--record` (run `so-fs-1`:
+SIGNOFF PASS, 29 checks). Every project check passes on it. The edit added 14 cells
+and removed 5, and 62 nets were routed again. What is not yet shown is the one `make
+signoff` in a clean checkout of one commit that builds all three databases: the frozen
+and kit-update figures above come from 71b7a28 and release 1.1 from bc1bdc9, and the
+release bars (`make release`) have run on the frozen and kit-update configurations only
+(runs `rel-2` and `rel-eco-2`). That run takes about 6 h 15 min on 8 threads.
 
 ## Targets and results
 
 The frozen figures are from runs `full-5` and `so-8`, the kit-update ECO figures from
 `eco-4` and `so-eco-4`, under the updated RC, and the release 1.1 figures from
-RELEASE11_RUNS. All timing and power rest on the SRAMs' typical-only models and are
+runs `fs-1` and `so-fs-1`. All timing and power rest on the SRAMs' typical-only models and are
 estimates.
 
 | Target | Requirement | Frozen database | Kit-update ECO | Release 1.1 |
 |---|---|---|---|---|
-| Core clock, setup at SS | 941 ps (frozen aim +20 ps for the kit update) | worst slack +22.5 ps | +3.1 ps (-20.9 ps before the ECO) | FS_SETUP |
-| Hold at SS, TT and FF | no miss | +5.9 ps in func and shift (FF) | +6.4 ps in shift, +6.5 ps in func (FF) | FS_HOLD |
-| Verdict latency | at most 136 cycles | 101 cycles (bench, all runs) | same RTL | FS_LATENCY |
-| Verdict interval, sustained | 136 cycles | 136 cycles, every interval | same RTL | FS_INTERVAL |
-| Placed cells | about 50,000 (estimate) | 86,965 (77,425 synthesized, planned about 78,000 at CORR_LANES 7) | 86,972 (7 buffers added, 226 cells to SLVT, 3 larger drives) | FS_CELLS |
+| Core clock, setup at SS | 941 ps (frozen aim +20 ps for the kit update) | worst slack +22.5 ps | +3.1 ps (-20.9 ps before the ECO) | +3.0 ps (+3.1 ps before the edit) |
+| Hold at SS, TT and FF | no miss | +5.9 ps in func and shift (FF) | +6.4 ps in shift, +6.5 ps in func (FF) | +6.4 ps in shift, +6.5 ps in func (FF) |
+| Verdict latency | at most 136 cycles | 101 cycles (bench, all runs) | same RTL | 101 cycles (patched bench) |
+| Verdict interval, sustained | 136 cycles | 136 cycles, every interval | same RTL | 136 cycles |
+| Placed cells | about 50,000 (estimate) | 86,965 (77,425 synthesized, planned about 78,000 at CORR_LANES 7) | 86,972 (7 buffers added, 226 cells to SLVT, 3 larger drives) | 86,981 (14 added, 5 removed) |
 | Outline | 1.5:1 at 53% | 192.942 x 128.520 um die, 52.79% starting utilization, frozen | kept | kept |
-| Core clock skew | at most 80 ps | 71.2 ps over every flop and SRAM clock pin | 74.1 ps | FS_SKEW |
-| Core insertion delay | at most 350 ps (frozen aim 330) | 327.3 ps | 337.3 ps | FS_INSERTION |
-| clk_reg against clk_core | mean within 20 ps | 6.8 ps ahead | 11.6 ps ahead | FS_CLKREG |
-| Clock-pin slew at TT | 60 ps | 48.5 ps | 50.6 ps | FS_CLKSLEW |
-| Slew, all pins | 320 ps | 319.3 ps at SS | 315.4 ps at SS | FS_SLEW |
-| SLVT share | at most 25% | 0.70% | 0.96% (836 of 86,972) | FS_SLVT |
-| Idle power | at most 15% of full load | 1.77% (0.386 against 21.83 mW of standard cells) | 1.77% (0.392 against 22.19 mW of standard cells) | FS_IDLE |
-| Flops behind clock gates | at least 90% | 99.78% | 99.78% | FS_GATING |
-| Static IR drop | 3% per rail, M9 ends fed | 2.27% VDD, 2.43% VSS | 2.27% VDD, 2.43% VSS | FS_IR |
-| Power, sustained workload | | 49.72 mW at TT | 49.95 mW at TT | FS_POWER |
-| DRC, LVS, routing | clean | 0 markers beyond the stock classes, LVS pass, 0 router markers | 0 markers beyond the stock classes, LVS pass, 0 router markers | FS_DRC |
-| Banned cells of the kit update | 0 | 0 (the flow never uses them) | 0 | FS_BANNED |
-| ECO change share | at most 10% beyond banned replacements | | 236 of 86,965 standard cells, 0.27% (237 by the command's count) | FS_CHANGE |
+| Core clock skew | at most 80 ps | 71.2 ps over every flop and SRAM clock pin | 74.1 ps | 74.0 ps |
+| Core insertion delay | at most 350 ps (frozen aim 330) | 327.3 ps | 337.3 ps | 337.3 ps |
+| clk_reg against clk_core | mean within 20 ps | 6.8 ps ahead | 11.6 ps ahead | 11.6 ps ahead |
+| Clock-pin slew at TT | 60 ps | 48.5 ps | 50.6 ps | 50.6 ps |
+| Slew, all pins | 320 ps | 319.3 ps at SS | 315.4 ps at SS | 315.4 ps at SS |
+| SLVT share | at most 25% | 0.70% | 0.96% (836 of 86,972) | 0.96% (836 of 86,981) |
+| Idle power | at most 15% of full load | 1.77% (0.386 against 21.83 mW of standard cells) | 1.77% (0.392 against 22.19 mW of standard cells) | 1.77% (0.392 against 22.19 mW of standard cells) |
+| Flops behind clock gates | at least 90% | 99.78% | 99.78% | 99.78% (9,618 of 9,639) |
+| Static IR drop | 3% per rail, M9 ends fed | 2.27% VDD, 2.43% VSS | 2.27% VDD, 2.43% VSS | 2.27% VDD, 2.43% VSS |
+| Power, sustained workload | | 49.72 mW at TT | 49.95 mW at TT | 49.95 mW at TT |
+| DRC, LVS, routing | clean | 0 markers beyond the stock classes, LVS pass, 0 router markers | 0 markers beyond the stock classes, LVS pass, 0 router markers | 0 markers beyond the stock classes, LVS pass, 0 router markers |
+| Banned cells of the kit update | 0 | 0 (the flow never uses them) | 0 | 0 |
+| ECO change share | at most 10% beyond banned replacements | | 236 of 86,965 standard cells, 0.27% (237 by the command's count) | 19 of 86,972 cells of the kit-update ECO database, 0.02% (19 by the command's count) |
 
 The size estimate of the requirements and the cause of the planned size are given in the
-specification (Sizing). OPEN_POINTS The runs are listed in `runs/README.rst`, the kit
+specification (Sizing). `signoff/pending` holds no row. Points that are open but not
+misses: the one clean `make signoff` of all three databases at one commit has not run yet (see above); the
+kit-update ECO's setup slack at SS is +3.1 ps and release 1.1's +3.0 ps, both on the
+lanes' root-gate enable; the release 1.1 record's own shift-mode timing disagrees with the
+sign-off's, whose figures stand; six mutants of release 1.0 survive the command's check,
+four caught by unit tests and two equivalent (design review, Mutant survivors); and the
+views of the release 1.1 database have not been built. The runs are listed in `runs/README.rst`, the kit
 update and the ECO in `runs/2026-12-24-kit-update-eco.rst`, release 1.1 in
 `runs/2026-12-25-release-1-1.rst`, and the worst paths of each database in
 `runs/paths/`.
