@@ -35,6 +35,11 @@ foreach line [split [read $edit_file] \n] {
 close $edit_file
 if {$mode eq "shift"} {
   set ends $shift_ends
+
+  # OpenSTA passes no clock edge through a gate whose test enable is held
+  # at 1, which leaves every gated flop untimed in shift mode. test_mode is
+  # left free here, so the gates pass the clock as they do when enabled.
+  unset_case_analysis [get_ports test_mode]
   set summary_file [open $::env(DBD_SUMMARY)]
   foreach line [split [read $summary_file] \n] {
     if {[regexp {^rewired (\S+/SI)$} $line -> pin]} {

@@ -63,7 +63,7 @@ def main():
            f"new registers {edit.get('added_registers')}: {' '.join(flops)}",
            f"cones of those registers: {edit.get('new_cone_cells')} cells in the resynthesized netlist,"
            f" {edit.get('database_cone_cells')} in the database before the edit",
-           f"cells added {figures.get('cells_added')} ({edit.get('edit_cells')} logic, {len(flops)} flops),"
+           f"cells added {figures.get('cells_added')} ({edit.get('edit_cells')} logic, {len(flops)} flop{'s' if len(flops) != 1 else ''}),"
            f" removed {figures.get('cells_removed')} ({figures.get('cells_swept')} swept),"
            f" changed {figures.get('cells_rewired')} (pins rejoined), resized {figures.get('cells_resized')},"
            f" moved {figures.get('cells_moved')}",
