@@ -283,6 +283,16 @@ on the SRAMs' typical-only Liberty, so it is an estimate.
      - 0 beyond the stock classes
      - 11,544 um2 of cells
      - release 1.1
+   * - ``rel-2``: ``signoff run signoff/dbd.toml --release`` on ``full-5``, at commit
+       bc1bdc9
+     - release, SIGNOFF PASS
+     - 0 (setup +22.5 at SS)
+     - 0
+     - +5.9 in func and shift
+     - 0 at global route
+     - 0 beyond the stock classes
+     - 11,541 um2 of cells
+     - release 1.1
 
 Records:
 
