@@ -120,7 +120,7 @@ the plan and the new flop differ. The stage's record (``failsafe.rpt``)::
   changed registers 4: u_decision/log_data\[63\]$_DFF_P_ u_decision/log_wr$_SDFF_PP0_ u_decision/vrd_data\[31\]$_SDFF_PP0_ u_decision/vrd_seg_data\[31\]$_SDFF_PP0_
   new registers 1: u_decision/untrusted_seen$_SDFF_PP0_
   cones of those registers: 141 cells in the resynthesized netlist, 124 in the database before the edit
-  cells added 14 (13 logic, 1 flops), removed 5 (5 swept), changed 5 (pins rejoined), resized 0, moved 0
+  cells added 14 (13 logic, 1 flop), removed 5 (5 swept), changed 5 (pins rejoined), resized 0, moved 0
   nets rerouted 62 (27 of them on neighbouring cells), detailed-route markers 0 (attempt 1)
   banned instances 0
   stitched u_decision/untrusted_seen$_SDFF_PP0_ clock clknet_2_2__leaf_u_decision\/_06084_ chain 8 after u_decision/vrd_data\[18\]$_SDFF_PP0_
@@ -147,11 +147,41 @@ The changed registers' paths, under the updated extraction rules, in ps::
 
 The change cost the cones between 2 and 66 ps of setup, and none comes near the worst
 path of the design, which is the root-gate enable of the kit-update ECO. That path lost
-0.03 ps (+3.063 to +3.038 ps in the sign-off) with no cell of it changed. The record's shift-mode table is not trusted: it shows the
-new flop's scan input and the rewired one as unconstrained, and a worst hold of 14.4 ps
-at FF where the sign-off finds a smaller one. The cause was not found. The sign-off's
-timing of shift mode stands for those paths.
+0.03 ps (+3.063 to +3.038 ps in the sign-off) with no cell of it changed.
+
+The first form of the record held ``test_mode`` at 1 in shift mode, as the shift SDC
+does, and showed the scan inputs as unconstrained: OpenSTA passes no clock edge through a
+gate held open by its test enable, so every gated flop was untimed there. The record's
+timing now leaves ``test_mode`` free in shift mode. Rerun on the same databases, the two
+scan links of the edit read, in ps::
+
+  path (shift)                                       setup before  after   hold before  after
+  to u_decision/untrusted_seen$_SDFF_PP0_/SI               absent 9871.5        absent   18.9
+  to u_decision/vrd_data\[21\]$_SDFF_PP0_/SI               9869.3 9843.9          20.9   29.5
+  from u_decision/untrusted_seen$_SDFF_PP0_/CLK            absent 9648.3        absent   29.5
+
+Its worst shift hold at FF is 6.2 ps before and after. The sign-off, which reads the
+shift SDC as it stands, gives +6.4 ps, and the difference was not traced. The sign-off's
+figure is the one in the README.
 
 The stage took 4,056 s, of which about 890 s were spent paused while another detailed
 routing ran, and ``/usr/bin/time`` gave 29.2 GB resident at most on 8 threads. It reroutes
 only 62 nets but checks pin access over the whole die.
+
+Release runs
+------------
+
+``signoff run --release`` passed on all three configurations in the checkout at commit
+bc1bdc9: ``rel-2`` (``signoff/dbd.toml``, 29 checks), ``rel-eco-2``
+(``signoff/dbd_eco.toml``, 30 checks) and ``rel-fs-1`` (``signoff/dbd_failsafe.toml``,
+30 checks). A first ``rel-eco-2`` ran beside two other sign-off runs and was killed by
+the out-of-memory killer (exit 137). Each sign-off run holds about 20 GB at its peak, so
+no more than two should run together on this machine.
+
+Not done
+--------
+
+- One ``make signoff`` in a clean checkout of one commit that builds all three
+  databases. The frozen and kit-update databases above come from 71b7a28 and release 1.1
+  from bc1bdc9, in one checkout whose release 1.0 stages did not change between the two.
+- The hand-off views of the release 1.1 database (``make views-failsafe``).

@@ -293,6 +293,27 @@ on the SRAMs' typical-only Liberty, so it is an estimate.
      - 0 beyond the stock classes
      - 11,541 um2 of cells
      - release 1.1
+   * - ``rel-fs-1``: ``signoff run signoff/dbd_failsafe.toml --release`` on ``fs-1``, at
+       commit bc1bdc9
+     - release, SIGNOFF PASS (30 checks)
+     - 0 (setup +3.0 at SS)
+     - 0
+     - +6.4 in shift, +6.5 in func
+     - 0 at global route
+     - 0 beyond the stock classes
+     - 11,544 um2 of cells
+     - release 1.1
+   * - ``rel-eco-2``: ``signoff run signoff/dbd_eco.toml --release`` on ``eco-4``, at
+       commit bc1bdc9, with the moved inverter excepted (a first attempt beside two other
+       sign-off runs was killed for want of memory)
+     - release, SIGNOFF PASS (30 checks)
+     - 0 (setup +3.1 at SS)
+     - 0
+     - +6.4 in shift, +6.5 in func
+     - 0 at global route
+     - 0 beyond the stock classes
+     - 11,543 um2 of cells
+     - release 1.1
 
 Records:
 

@@ -38,9 +38,10 @@ same) and signed off by `signoff/dbd_failsafe.toml` with `--record` (run `so-fs-
 SIGNOFF PASS, 29 checks). Every project check passes on it. The edit added 14 cells
 and removed 5, and 62 nets were routed again. What is not yet shown is the one `make
 signoff` in a clean checkout of one commit that builds all three databases: the frozen
-and kit-update figures above come from 71b7a28 and release 1.1 from bc1bdc9, and the
-release bars (`make release`) have run on the frozen and kit-update configurations only
-(runs `rel-2` and `rel-eco-2`). That run takes about 6 h 15 min on 8 threads.
+and kit-update figures above come from 71b7a28 and release 1.1 from bc1bdc9. `signoff run
+--release` passed on all three configurations at bc1bdc9 (runs `rel-2`, `rel-eco-2` with
+30 checks and `rel-fs-1` with 30 checks). That one run takes about 6 h 15 min on 8
+threads.
 
 ## Targets and results
 
@@ -75,8 +76,8 @@ The size estimate of the requirements and the cause of the planned size are give
 specification (Sizing). `signoff/pending` holds no row. Points that are open but not
 misses: the one clean `make signoff` of all three databases at one commit has not run yet (see above); the
 kit-update ECO's setup slack at SS is +3.1 ps and release 1.1's +3.0 ps, both on the
-lanes' root-gate enable; the release 1.1 record's own shift-mode timing disagrees with the
-sign-off's, whose figures stand; six mutants of release 1.0 survive the command's check,
+lanes' root-gate enable; the release 1.1 record's own shift-mode hold (6.2 ps) differs
+from the sign-off's (6.4 ps), and the sign-off's stands; six mutants of release 1.0 survive the command's check,
 four caught by unit tests and two equivalent (design review, Mutant survivors); and the
 views of the release 1.1 database have not been built. The runs are listed in `runs/README.rst`, the kit
 update and the ECO in `runs/2026-12-24-kit-update-eco.rst`, release 1.1 in
