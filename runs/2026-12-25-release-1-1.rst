@@ -168,6 +168,23 @@ The stage took 4,056 s, of which about 890 s were spent paused while another det
 routing ran, and ``/usr/bin/time`` gave 29.2 GB resident at most on 8 threads. It reroutes
 only 62 nets but checks pin access over the whole die.
 
+Hand-off views of release 1.1
+-----------------------------
+
+Run ``views-fs-1`` is ``make views-failsafe`` on the database of ``fs-1``, in a checkout
+at commit e7ca8a1, on 4 threads with two jobs. It took 4 min 21 s and 2.4 GB at most. Every view read back::
+
+  views: dbd.gds PASS, top cell dbd of 192.942 x 128.520 um as in the abstract, 215 cells, 43 layers, 10 SRAMs
+  views: dbd.lef PASS, macro dbd 192.942 x 128.520 um, 417 signal pins, supply pins with 56 shapes on M8 and 69 on M9, obstructions on M1 to M7
+  views: dbd_SS.lib PASS, library dbd_SS, cell dbd with every pin of the abstract, 645 timing arc sets
+  views: dbd.v PASS, linked with 86991 instances (10 SRAMs) without a message, no fill, tap or decap cell
+  views: dbd_physical.v PASS, linked with 180351 instances (93360 fill, tap and decap, 10 SRAMs), every supply pin on VDD or VSS, 177 masters without Liberty as expected
+  views: dbd.spef PASS, read on dbd.v, 4 unannotated drivers, all on nets without a load, none partial
+  views: dbd_func.sdc PASS, read on dbd.v without a message, clk_core 941 ps, clk_reg 1882 ps
+
+The TT and FF models and the ``shift`` SDC passed the same way. The netlist holds the
+86,981 placed cells and the ten SRAMs.
+
 Release runs
 ------------
 
@@ -184,4 +201,3 @@ Not done
 - One ``make signoff`` in a clean checkout of one commit that builds all three
   databases. The frozen and kit-update databases above come from 71b7a28 and release 1.1
   from bc1bdc9, in one checkout whose release 1.0 stages did not change between the two.
-- The hand-off views of the release 1.1 database (``make views-failsafe``).

@@ -314,6 +314,15 @@ on the SRAMs' typical-only Liberty, so it is an estimate.
      - 0 beyond the stock classes
      - 11,543 um2 of cells
      - release 1.1
+   * - ``views-fs-1``: ``make views-failsafe`` on ``fs-1``, at commit e7ca8a1, 4 threads
+     - hand-off views, every read-back PASS
+     -
+     -
+     -
+     -
+     -
+     - 86,991 instances in the netlist (10 SRAMs)
+     - release 1.1
 
 Records:
 
