@@ -160,9 +160,12 @@ scan links of the edit read, in ps::
   to u_decision/vrd_data\[21\]$_SDFF_PP0_/SI               9869.3 9843.9          20.9   29.5
   from u_decision/untrusted_seen$_SDFF_PP0_/CLK            absent 9648.3        absent   29.5
 
-Its worst shift hold at FF is 6.2 ps before and after. The sign-off, which reads the
-shift SDC as it stands, gives +6.4 ps, and the difference was not traced. The sign-off's
-figure is the one in the README.
+Its worst shift hold at FF is 6.2 ps before and after, against +6.4 ps in the sign-off.
+In functional mode, where ``test_mode`` is held as in the sign-off, the record gives
+6.3 ps against the sign-off's +6.5 ps, so the same 0.2 ps lies in the record's own timing
+session and not in ``test_mode``. That session loads both corners with one SPEF, while
+the sign-off times one corner at a time on its own extraction. The two sessions' worst
+paths were not compared. The sign-off's figure is the one in the README.
 
 The stage took 4,056 s, of which about 890 s were spent paused while another detailed
 routing ran, and ``/usr/bin/time`` gave 29.2 GB resident at most on 8 threads. It reroutes

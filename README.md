@@ -76,8 +76,8 @@ The size estimate of the requirements and the cause of the planned size are give
 specification (Sizing). `signoff/pending` holds no row. Points that are open but not
 misses: the one clean `make signoff` of all three databases at one commit has not run yet (see above); the
 kit-update ECO's setup slack at SS is +3.1 ps and release 1.1's +3.0 ps, both on the
-lanes' root-gate enable; the release 1.1 record's own shift-mode hold (6.2 ps) differs
-from the sign-off's (6.4 ps), and the sign-off's stands; six mutants of release 1.0 survive the command's check,
+lanes' root-gate enable; the release 1.1 record's own hold figures lie 0.2 ps below the
+sign-off's in both modes (6.2 against 6.4 ps in shift), and the sign-off's stand; six mutants of release 1.0 survive the command's check,
 four caught by unit tests and two equivalent (design review, Mutant survivors). The views
 of all three databases are built and read back (release 1.1 in run `views-fs-1`). The runs are listed in `runs/README.rst`, the kit
 update and the ECO in `runs/2026-12-24-kit-update-eco.rst`, release 1.1 in
