@@ -27,7 +27,9 @@ kit-update: $(ECO_KIT)/banned_cells.txt
 # ECO STAGE
 # The stage runs like the others, but with the updated platform, so that
 # set_platform_rc and the extraction take the raised capacitance.
-$(eval $(call eco_stamp,6_eco,$(BUILD)/6_final.md5 $(BUILD_ECO)/kit.md5 flow/eco.tcl flow/eco_repair.tcl flow/eco_extract.tcl $(FLOW_LIB) $(FUNC_SDC),,$(BUILD_ECO)/kit.md5))
+# The frozen database comes first, because its stamp is one of the inputs
+# and make -j would otherwise read the stamp before the frozen stages run.
+$(eval $(call eco_stamp,6_eco,$(BUILD)/6_final.md5 $(BUILD_ECO)/kit.md5 flow/eco.tcl flow/eco_repair.tcl flow/eco_extract.tcl $(FLOW_LIB) $(FUNC_SDC),,$(BUILD_ECO)/kit.md5 $(BUILD)/6_final.odb))
 
 # The frozen database is extracted with the updated rules in a session of
 # its own, since extraction in the ECO session spoils the wires kept.
