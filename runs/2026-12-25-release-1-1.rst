@@ -46,8 +46,8 @@ gain the half hour that the serial order spent. ``make signoff`` now does the sa
 Kit-update ECO report
 ---------------------
 
-``eco.rpt`` printed the four slow-load buffers of the scan enable as "decomposed 4 into 0
-eco_banned_ cells", because their count was stored in the variable that held the count of
+``eco.rpt`` printed the four slow-load buffers of the scan enable as ``decomposed 4 into 0
+eco_banned_ cells``, because their count was stored in the variable that held the count of
 decomposed cells. The stage now keeps them apart. Run ``eco-4`` rebuilt the ECO database
 with the mended stage and gave the figures of ``eco-3``::
 
@@ -171,6 +171,110 @@ The stage took 4,056 s, of which about 890 s were spent paused while another det
 routing ran, and ``/usr/bin/time`` gave 29.2 GB resident at most on 8 threads. It reroutes
 only 62 nets but checks pin access over the whole die.
 
+Make signoff of the three databases
+-----------------------------------
+
+Run ``full-6`` is ``make signoff THREADS=8`` in a clean checkout of commit 4244b57, with
+``build/`` empty. Its frozen stages took 11,321 s and wrote ``6_final.odb`` and
+``6_final.def`` byte for byte as in ``full-5``. Its frozen sign-off ``so-9`` gave SIGNOFF
+PASS with 29 checks and every recorded figure. The two ECO databases were never
+started::
+
+  md5sum: build/dbd/6_final.md5: No such file or directory
+  make[1]: *** [flow/eco.mk:30: build/dbd_eco/6_eco.md5] Error 1
+  make[1]: Target 'signoff-eco' not remade because of errors.
+  make[1]: Target 'signoff-failsafe' not remade because of errors.
+
+The kit-update ECO's stamp hashes the frozen stamp ``6_final.md5`` but did not wait for
+it. Under ``-j3`` it ran in the first second, before any frozen stage, and ``-k`` carried
+on with the frozen database alone. The serial ``make signoff`` of release 1.0 built the
+frozen stages first and so hid the fault, and the release 1.1 databases had been built
+target by target. The stamp now waits for ``6_final.odb`` (commit bfd60b3), and ``make
+-n -j3 signoff-eco`` in an empty build folder lists every frozen stage ahead of it. The
+run was stopped during the frozen checks.
+
+Run ``full-6b`` is ``make signoff THREADS=8`` in the same checkout at commit bfd60b3. The
+frozen stages' inputs had not changed, so their stamps held and they did not run again.
+Everything after them ran: the frozen sign-off ``so-10``, the kit-update ECO ``eco-5``
+with its sign-off ``so-eco-6``, the release 1.1 stage ``fs-2`` with its sign-off
+``so-fs-2``, and every project check of the three databases. Each database came out byte
+for byte as before::
+
+  database    stage time   MD5 of the database                 as in
+  frozen      11,321 s     dee396d0d268791b215c7f42a8ac6fa4    full-5 (full-6)
+  kit update   3,452 s     f508388cf4eb626614c449b99125e82f    eco-4
+  release 1.1  3,096 s     c0e99b1d5a7c3cd2b484befb1b6e88c4    fs-1
+
+The kit-update time includes 51 s of extraction and the release 1.1 time 41 s. The
+release 1.1 synthesis (317 s) ran in ``full-6``. ``make signoff`` exited 0 after
+2 h 12 min, and ``/usr/bin/time`` gave 30.0 GB resident at most::
+
+  SIGNOFF PASS dbd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS dbd_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS dbd_failsafe: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The three sign-offs gave the recorded figures to the last digit (setup +0.022479,
++0.003063 and +0.003038 ns, hold +0.005891, +0.006438 and +0.006438 ns), so
+``runs/signoff.csv`` is unchanged. Every project check passed on every database with the
+figures of the README:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Frozen
+     - Kit-update ECO
+     - Release 1.1
+   * - banned cells
+     -
+     - 0
+     - 0
+   * - change share
+     -
+     - 236 of 86,965 (0.27%)
+     - 19 of 86,972 (0.02%)
+   * - scan shift
+     - 16 of 16 chains
+     - 16 of 16 chains
+     - 16 of 16 chains
+   * - four-state reset
+     - both netlists clean
+     - both netlists clean
+     - both netlists clean
+   * - skew, insertion
+     - 71.2 ps, 327.3 ps
+     - 74.1 ps, 337.3 ps
+     - 74.0 ps, 337.3 ps
+   * - ``clk_reg`` ahead
+     - 6.8 ps
+     - 11.6 ps
+     - 11.6 ps
+   * - idle power
+     - 1.77%
+     - 1.77%
+     - 1.77%
+   * - gating share
+     - 99.78%
+     - 99.78%
+     - 99.78%
+   * - SLVT share
+     - 0.70%
+     - 0.96%
+     - 0.96%
+   * - floorplan
+     - all passed
+     - all passed
+     - all passed
+
+Memory was sampled every 10 s. The kit-update ECO's detailed routing held 29.9 GB at
+most and a sign-off run 24.2 GB. The release 1.1 stage started while the kit-update
+sign-off was at its peak, and when free memory fell to 13.9 GB the machine's memory watch,
+which is not part of the project, stopped the stage for 110 s until that sign-off ended.
+
+This is not yet one ``make signoff`` in a clean checkout of one commit: the frozen
+stages of ``full-6b`` were built by ``full-6`` at 4244b57, whose frozen inputs are the
+same. A clean checkout at bfd60b3 or later takes about 6 h 10 min on 8 threads.
+
 Hand-off views of release 1.1
 -----------------------------
 
@@ -186,7 +290,8 @@ at commit e7ca8a1, on 4 threads with two jobs. It took 4 min 21 s and 2.4 GB at 
   views: dbd_func.sdc PASS, read on dbd.v without a message, clk_core 941 ps, clk_reg 1882 ps
 
 The TT and FF models and the ``shift`` SDC passed the same way. The netlist holds the
-86,981 placed cells and the ten SRAMs.
+86,981 placed cells and the ten SRAMs. The database of ``fs-2`` is byte-identical to that
+of ``fs-1``, so these views are its views too.
 
 Release runs
 ------------
@@ -202,5 +307,5 @@ Not done
 --------
 
 - One ``make signoff`` in a clean checkout of one commit that builds all three
-  databases. The frozen and kit-update databases above come from 71b7a28 and release 1.1
-  from bc1bdc9, in one checkout whose release 1.0 stages did not change between the two.
+  databases. ``full-6b`` built and signed off all three at bfd60b3, on frozen stages that
+  ``full-6`` had built in the same checkout at 4244b57.

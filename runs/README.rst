@@ -323,6 +323,84 @@ on the SRAMs' typical-only Liberty, so it is an estimate.
      -
      - 86,991 instances in the netlist (10 SRAMs)
      - release 1.1
+   * - ``full-6``: ``make signoff THREADS=8`` in a clean checkout of commit 4244b57, frozen
+       stages in 11,321 s; ``6_final.odb`` and ``6_final.def`` byte-identical to ``full-5``;
+       the ECO targets never started (stamp race under ``-j3``)
+     - GDS of the frozen database
+     - 0 (worst slack +22.5)
+     - 0
+     - +5.9
+     - 0 at global route
+     - 0 router markers
+     - 86,965 cells
+     - release 1.1
+   * - ``so-9``: ``signoff run signoff/dbd.toml`` in ``full-6``
+     - sign-off, SIGNOFF PASS (29 checks)
+     - 0 (setup +22.479 at SS, as recorded)
+     - 0
+     - +5.891 in func and shift
+     - 0 at global route
+     - 0 beyond the stock classes
+     - 11,541 um2 of cells
+     - release 1.1
+   * - ``full-6b``: ``make signoff THREADS=8`` in the checkout of ``full-6`` at commit
+       bfd60b3, frozen stages held by their stamps; exit 0 after 2 h 12 min, 30.0 GB resident
+       at most
+     - all three databases, their sign-offs and project checks
+     - 0 on every database
+     - 0
+     - +5.9, +6.4, +6.4
+     - 0 at global route
+     - 0 router markers
+     -
+     - release 1.1
+   * - ``so-10``: ``signoff run signoff/dbd.toml`` in ``full-6b``
+     - sign-off, SIGNOFF PASS (29 checks)
+     - 0 (setup +22.479 at SS, as recorded)
+     - 0
+     - +5.891 in func and shift
+     - 0 at global route
+     - 0 beyond the stock classes
+     - 11,541 um2 of cells
+     - release 1.1
+   * - ``eco-5``: the kit-update ECO in ``full-6b``, 3,452 s; ``6_eco.odb`` and ``6_eco.def``
+       byte-identical to ``eco-4``
+     - GDS
+     - 0 (worst slack +3.1; -20.9 before the ECO)
+     - 0
+     - +6.3 at FF
+     - 0 at global route
+     - 0 router markers
+     - 236 cells changed (0.27%), 86,972 cells
+     - release 1.1
+   * - ``so-eco-6``: ``signoff run signoff/dbd_eco.toml`` in ``full-6b``
+     - sign-off, SIGNOFF PASS (30 checks)
+     - 0 (setup +3.063 at SS, as recorded)
+     - 0
+     - +6.4 in shift, +6.5 in func
+     - 0 at global route
+     - 0 beyond the stock classes
+     - 11,543 um2 of cells
+     - release 1.1
+   * - ``fs-2``: the release 1.1 stage in ``full-6b``, 3,096 s with 110 s paused;
+       ``6_failsafe.odb`` and ``6_failsafe.def`` byte-identical to ``fs-1``
+     - GDS
+     - 0 (worst slack +3.0; +3.1 before the edit)
+     - 0
+     - +6.3 at FF
+     - 0 at global route
+     - 0 router markers
+     - 14 cells added, 5 removed, 62 nets routed again, 86,981 cells
+     - release 1.1
+   * - ``so-fs-2``: ``signoff run signoff/dbd_failsafe.toml`` in ``full-6b``
+     - sign-off, SIGNOFF PASS (30 checks)
+     - 0 (setup +3.038 at SS, as recorded)
+     - 0
+     - +6.4 in shift, +6.5 in func
+     - 0 at global route
+     - 0 beyond the stock classes
+     - 11,544 um2 of cells
+     - release 1.1
 
 Records:
 

@@ -16,38 +16,37 @@ outline are frozen: die 192.942 x 128.520 um (24,797 um2), core 188.622 x 124.20
 
 ## How the figures are made
 
-The released figures are made by `make signoff` in a clean checkout, on 8 threads. The
-detailed router gives another database on another thread count, so 8 is the Makefile's
-default and `make signoff` stops on any other. Detailed routing peaks at about 30 GB
-resident (30.1 GB in the routing repair of run `full-5`, 29.8 GB in the kit-update ECO
-`eco-4`), so two such builds do not fit beside each other on a 47 GB machine. The frozen
-stages take about 3 h 10 min and the kit-update ECO about 1 h.
+The released figures are made by `make signoff` on 8 threads. The detailed router gives
+another database on another thread count, so 8 is the Makefile's default and `make
+signoff` stops on any other. Detailed routing peaks at about 30 GB resident and a
+sign-off run at about 24 GB, so two routing builds do not fit beside each other on a
+47 GB machine. The frozen stages take about 3 h 10 min, the kit-update ECO about 1 h and
+the release 1.1 stage about 50 min.
 
-Run `full-5` is a clean checkout of commit 71b7a28 built with `make signoff THREADS=8`.
-Its frozen database gave the figures of release 1.0 exactly (`signoff/dbd.toml`, run
-`so-8`: SIGNOFF PASS, 29 checks, setup +22.479 ps, hold +5.891 ps, as recorded), and
-its kit-update ECO (`eco-4`) gave the same 236 changed cells and +3.1 ps. The checks of
-`signoff/dbd_eco.toml` in run `so-eco-4` all passed but `frozen`, whose new `placement`
-keep found one inverter that the ECO had sized up and legalization had moved by
-0.108 um. The configuration now excepts that cell, and `frozen` passes on the same
-database (run `so-eco-5`, `--only frozen`).
+Run `full-6` is `make signoff THREADS=8` in a clean checkout of commit 4244b57. It
+rebuilt the frozen database byte for byte as run `full-5` had, and its sign-off `so-9`
+gave SIGNOFF PASS with the recorded figures. The two ECO databases never started, because
+the kit-update ECO's stamp did not wait for the frozen one under `make -j3`. Commit
+bfd60b3 mends that. Run `full-6b` is `make signoff THREADS=8` in the same checkout at
+bfd60b3, where the frozen stages were up to date and did not run again. It built the
+kit-update ECO (`eco-5`) and release 1.1 (`fs-2`) databases, each byte for byte as in
+runs `eco-4` and `fs-1`, and exited 0 after 2 h 12 min with SIGNOFF PASS on
+`signoff/dbd.toml` (`so-10`, 29 checks), `signoff/dbd_eco.toml` (`so-eco-6`, 30 checks)
+and `signoff/dbd_failsafe.toml` (`so-fs-2`, 30 checks), and every project check passing on
+all three databases. `signoff run --release` passed on all three configurations at
+the earlier commit bc1bdc9, whose sign-off configurations are those of bfd60b3, on
+byte-identical databases (runs `rel-2`, `rel-eco-2`, `rel-fs-1`).
 
-Release 1.1 was then built on that kit-update ECO database with `make failsafe` (run
-`fs-1`, in the same checkout brought to commit bc1bdc9, whose release 1.0 stages are the
-same) and signed off by `signoff/dbd_failsafe.toml` with `--record` (run `so-fs-1`:
-SIGNOFF PASS, 29 checks). Every project check passes on it. The edit added 14 cells
-and removed 5, and 62 nets were routed again. What is not yet shown is the one `make
-signoff` in a clean checkout of one commit that builds all three databases: the frozen
-and kit-update figures above come from 71b7a28 and release 1.1 from bc1bdc9. `signoff run
---release` passed on all three configurations at bc1bdc9 (runs `rel-2`, `rel-eco-2` with
-30 checks and `rel-fs-1` with 30 checks). That one run takes about 6 h 15 min on 8
-threads.
+What is not yet shown is one `make signoff` in a clean checkout of one commit that builds
+all three databases: the frozen stages of `full-6b` were built at 4244b57, whose frozen
+inputs are those of bfd60b3. Such a run takes about 6 h 10 min on 8 threads.
 
 ## Targets and results
 
-The frozen figures are from runs `full-5` and `so-8`, the kit-update ECO figures from
-`eco-4` and `so-eco-4`, under the updated RC, and the release 1.1 figures from
-runs `fs-1` and `so-fs-1`. All timing and power rest on the SRAMs' typical-only models and are
+Every figure below is from run `full-6b` at commit bfd60b3: the frozen database from
+`so-10` and its checks, the kit-update ECO from `eco-5` and `so-eco-6` under the updated
+RC, and release 1.1 from `fs-2` and `so-fs-2`. Runs `full-5`, `eco-4` and `fs-1` gave the
+same databases and figures. All timing and power rest on the SRAMs' typical-only models and are
 estimates.
 
 | Target | Requirement | Frozen database | Kit-update ECO | Release 1.1 |
@@ -74,7 +73,7 @@ estimates.
 
 The size estimate of the requirements and the cause of the planned size are given in the
 specification (Sizing). `signoff/pending` holds no row. Points that are open but not
-misses: the one clean `make signoff` of all three databases at one commit has not run yet (see above); the
+misses: the one `make signoff` of all three databases in a clean checkout of one commit has not run yet (see above); the
 kit-update ECO's setup slack at SS is +3.1 ps and release 1.1's +3.0 ps, both on the
 lanes' root-gate enable; the release 1.1 record's own hold figures lie 0.2 ps below the
 sign-off's in both modes (6.2 against 6.4 ps in shift), and the sign-off's stand; six mutants of release 1.0 survive the command's check,
