@@ -271,6 +271,10 @@ most and a sign-off run 24.2 GB. The release 1.1 stage started while the kit-upd
 sign-off was at its peak, and when free memory fell to 13.9 GB the machine's memory watch,
 which is not part of the project, stopped the stage for 110 s until that sign-off ended.
 
+``make release`` then ran in the same checkout at bfd60b3, and ``signoff run --release``
+passed on all three configurations: ``rel-3`` (29 checks), ``rel-eco-3`` (30 checks) and
+``rel-fs-2`` (30 checks), one after another.
+
 This is not yet one ``make signoff`` in a clean checkout of one commit: the frozen
 stages of ``full-6b`` were built by ``full-6`` at 4244b57, whose frozen inputs are the
 same. A clean checkout at bfd60b3 or later takes about 6 h 10 min on 8 threads.

@@ -401,6 +401,33 @@ on the SRAMs' typical-only Liberty, so it is an estimate.
      - 0 beyond the stock classes
      - 11,544 um2 of cells
      - release 1.1
+   * - ``rel-3``: ``signoff run signoff/dbd.toml --release`` in ``full-6b``
+     - release, SIGNOFF PASS (29 checks)
+     - 0 (setup +22.5 at SS)
+     - 0
+     - +5.9 in func and shift
+     - 0 at global route
+     - 0 beyond the stock classes
+     - 11,541 um2 of cells
+     - release 1.1
+   * - ``rel-eco-3``: ``signoff run signoff/dbd_eco.toml --release`` in ``full-6b``
+     - release, SIGNOFF PASS (30 checks)
+     - 0 (setup +3.1 at SS)
+     - 0
+     - +6.4 in shift, +6.5 in func
+     - 0 at global route
+     - 0 beyond the stock classes
+     - 11,543 um2 of cells
+     - release 1.1
+   * - ``rel-fs-2``: ``signoff run signoff/dbd_failsafe.toml --release`` in ``full-6b``
+     - release, SIGNOFF PASS (30 checks)
+     - 0 (setup +3.0 at SS)
+     - 0
+     - +6.4 in shift, +6.5 in func
+     - 0 at global route
+     - 0 beyond the stock classes
+     - 11,544 um2 of cells
+     - release 1.1
 
 Records:
 

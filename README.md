@@ -33,9 +33,8 @@ kit-update ECO (`eco-5`) and release 1.1 (`fs-2`) databases, each byte for byte 
 runs `eco-4` and `fs-1`, and exited 0 after 2 h 12 min with SIGNOFF PASS on
 `signoff/dbd.toml` (`so-10`, 29 checks), `signoff/dbd_eco.toml` (`so-eco-6`, 30 checks)
 and `signoff/dbd_failsafe.toml` (`so-fs-2`, 30 checks), and every project check passing on
-all three databases. `signoff run --release` passed on all three configurations at
-the earlier commit bc1bdc9, whose sign-off configurations are those of bfd60b3, on
-byte-identical databases (runs `rel-2`, `rel-eco-2`, `rel-fs-1`).
+all three databases. `make release` then ran `signoff run --release` on the same databases at bfd60b3,
+and all three configurations passed (runs `rel-3`, `rel-eco-3` and `rel-fs-2`).
 
 What is not yet shown is one `make signoff` in a clean checkout of one commit that builds
 all three databases: the frozen stages of `full-6b` were built at 4244b57, whose frozen
