@@ -275,9 +275,37 @@ which is not part of the project, stopped the stage for 110 s until that sign-of
 passed on all three configurations: ``rel-3`` (29 checks), ``rel-eco-3`` (30 checks) and
 ``rel-fs-2`` (30 checks), one after another.
 
-This is not yet one ``make signoff`` in a clean checkout of one commit: the frozen
-stages of ``full-6b`` were built by ``full-6`` at 4244b57, whose frozen inputs are the
-same. A clean checkout at bfd60b3 or later takes about 6 h 10 min on 8 threads.
+This was not yet one ``make signoff`` in a clean checkout of one commit, because the
+frozen stages of ``full-6b`` were built by ``full-6`` at 4244b57. Run ``full-7`` is that
+run.
+
+One make signoff from a clean checkout
+--------------------------------------
+
+Run ``full-7`` is ``make signoff THREADS=8`` in a clean checkout of commit 4ef1f0b, with
+``build/`` empty. It built and signed off the three databases in order, and each came out
+byte for byte as before::
+
+  database     stage time   MD5 of the database                 as in
+  frozen       11,598 s     dee396d0d268791b215c7f42a8ac6fa4    full-5
+  kit update    3,418 s     f508388cf4eb626614c449b99125e82f    eco-4
+  release 1.1   3,282 s     c0e99b1d5a7c3cd2b484befb1b6e88c4    fs-1
+
+The frozen time covers synthesis to the final stage, and the release 1.1 time includes
+141 s in which the machine's memory watch held the stage while the kit-update sign-off
+peaked with 13.1 GB free. The release 1.1 synthesis took 360 s beside the frozen one.
+``make signoff`` exited 0 after 5 h 34 min, and ``/usr/bin/time`` gave 29.9 GB resident at
+most::
+
+  SIGNOFF PASS dbd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS dbd_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS dbd_failsafe: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The sign-offs ``so-11``, ``so-eco-7`` and ``so-fs-3`` gave the recorded figures to the
+last digit, so ``runs/signoff.csv`` is unchanged. Every project check passed on every
+database with the figures of the table above. ``make release`` was not run in this
+checkout. Its three configurations passed at bfd60b3 on byte-identical databases (runs
+``rel-3``, ``rel-eco-3`` and ``rel-fs-2``).
 
 Hand-off views of release 1.1
 -----------------------------
@@ -310,6 +338,7 @@ no more than two should run together on this machine.
 Not done
 --------
 
-- One ``make signoff`` in a clean checkout of one commit that builds all three
-  databases. ``full-6b`` built and signed off all three at bfd60b3, on frozen stages that
-  ``full-6`` had built in the same checkout at 4244b57.
+- ``make release`` on the databases of ``full-7``. It passed on byte-identical databases
+  at bfd60b3.
+- The worst hold paths of the release 1.1 record and of its sign-off were not compared, so
+  the cause of the 0.2 ps gap between them is not known.

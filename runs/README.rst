@@ -428,6 +428,64 @@ on the SRAMs' typical-only Liberty, so it is an estimate.
      - 0 beyond the stock classes
      - 11,544 um2 of cells
      - release 1.1
+   * - ``full-7``: ``make signoff THREADS=8`` in a clean checkout of commit 4ef1f0b with
+       ``build/`` empty; frozen stages in 11,598 s; exit 0 after 5 h 34 min, 29.9 GB resident at
+       most; all three databases byte-identical to ``full-5``, ``eco-4`` and ``fs-1``
+     - all three databases, their sign-offs and project checks
+     - 0 on every database
+     - 0
+     - +5.9, +6.4, +6.4
+     - 0 at global route
+     - 0 router markers
+     - 86,965, 86,972 and 86,981 cells
+     - release 1.1
+   * - ``so-11``: ``signoff run signoff/dbd.toml`` in ``full-7``
+     - sign-off, SIGNOFF PASS (29 checks)
+     - 0 (setup +22.479 at SS, as recorded)
+     - 0
+     - +5.891 in func and shift
+     - 0 at global route
+     - 0 beyond the stock classes
+     - 11,541 um2 of cells
+     - release 1.1
+   * - ``eco-6``: the kit-update ECO in ``full-7``, 3,418 s; ``6_eco.odb`` and ``6_eco.def``
+       byte-identical to ``eco-4``
+     - GDS
+     - 0 (worst slack +3.1; -20.9 before the ECO)
+     - 0
+     - +6.3 at FF
+     - 0 at global route
+     - 0 router markers
+     - 236 cells changed (0.27%), 86,972 cells
+     - release 1.1
+   * - ``so-eco-7``: ``signoff run signoff/dbd_eco.toml`` in ``full-7``
+     - sign-off, SIGNOFF PASS (30 checks)
+     - 0 (setup +3.063 at SS, as recorded)
+     - 0
+     - +6.4 in shift, +6.5 in func
+     - 0 at global route
+     - 0 beyond the stock classes
+     - 11,543 um2 of cells
+     - release 1.1
+   * - ``fs-3``: the release 1.1 stage in ``full-7``, 3,282 s with 141 s paused;
+       ``6_failsafe.odb`` and ``6_failsafe.def`` byte-identical to ``fs-1``
+     - GDS
+     - 0 (worst slack +3.0; +3.1 before the edit)
+     - 0
+     - +6.3 at FF
+     - 0 at global route
+     - 0 router markers
+     - 14 cells added, 5 removed, 62 nets routed again, 86,981 cells
+     - release 1.1
+   * - ``so-fs-3``: ``signoff run signoff/dbd_failsafe.toml`` in ``full-7``
+     - sign-off, SIGNOFF PASS (30 checks)
+     - 0 (setup +3.038 at SS, as recorded)
+     - 0
+     - +6.4 in shift, +6.5 in func
+     - 0 at global route
+     - 0 beyond the stock classes
+     - 11,544 um2 of cells
+     - release 1.1
 
 Records:
 

@@ -20,32 +20,26 @@ The released figures are made by `make signoff` on 8 threads. The detailed route
 another database on another thread count, so 8 is the Makefile's default and `make
 signoff` stops on any other. Detailed routing peaks at about 30 GB resident and a
 sign-off run at about 24 GB, so two routing builds do not fit beside each other on a
-47 GB machine. The frozen stages take about 3 h 10 min, the kit-update ECO about 1 h and
+47 GB machine. The frozen stages take about 3 h 15 min, the kit-update ECO about 1 h and
 the release 1.1 stage about 50 min.
 
-Run `full-6` is `make signoff THREADS=8` in a clean checkout of commit 4244b57. It
-rebuilt the frozen database byte for byte as run `full-5` had, and its sign-off `so-9`
-gave SIGNOFF PASS with the recorded figures. The two ECO databases never started, because
-the kit-update ECO's stamp did not wait for the frozen one under `make -j3`. Commit
-bfd60b3 mends that. Run `full-6b` is `make signoff THREADS=8` in the same checkout at
-bfd60b3, where the frozen stages were up to date and did not run again. It built the
-kit-update ECO (`eco-5`) and release 1.1 (`fs-2`) databases, each byte for byte as in
-runs `eco-4` and `fs-1`, and exited 0 after 2 h 12 min with SIGNOFF PASS on
-`signoff/dbd.toml` (`so-10`, 29 checks), `signoff/dbd_eco.toml` (`so-eco-6`, 30 checks)
-and `signoff/dbd_failsafe.toml` (`so-fs-2`, 30 checks), and every project check passing on
-all three databases. `make release` then ran `signoff run --release` on the same databases at bfd60b3,
-and all three configurations passed (runs `rel-3`, `rel-eco-3` and `rel-fs-2`).
-
-What is not yet shown is one `make signoff` in a clean checkout of one commit that builds
-all three databases: the frozen stages of `full-6b` were built at 4244b57, whose frozen
-inputs are those of bfd60b3. Such a run takes about 6 h 10 min on 8 threads.
+Run `full-7` is `make signoff THREADS=8` in a clean checkout of commit 4ef1f0b, with
+`build/` empty. It built the frozen database, the kit-update ECO (`eco-6`) and release 1.1
+(`fs-3`) in that order, each byte for byte as in runs `full-5`, `eco-4` and `fs-1`, and
+exited 0 after 5 h 34 min with 29.9 GB resident at most. It gave SIGNOFF PASS on
+`signoff/dbd.toml` (`so-11`, 29 checks), `signoff/dbd_eco.toml` (`so-eco-7`, 30 checks)
+and `signoff/dbd_failsafe.toml` (`so-fs-3`, 30 checks), and every project check passed on
+all three databases, so the design is signed off at that commit. Runs `full-6` and `full-6b` had built the same databases in two
+steps, around a fault in the `-j3` order that commit bfd60b3 mends. `make release` ran
+`signoff run --release` on those databases at bfd60b3 (runs `rel-3`, `rel-eco-3` and
+`rel-fs-2`), and all three configurations passed.
 
 ## Targets and results
 
-Every figure below is from run `full-6b` at commit bfd60b3: the frozen database from
-`so-10` and its checks, the kit-update ECO from `eco-5` and `so-eco-6` under the updated
-RC, and release 1.1 from `fs-2` and `so-fs-2`. Runs `full-5`, `eco-4` and `fs-1` gave the
-same databases and figures. All timing and power rest on the SRAMs' typical-only models and are
+Every figure below is from run `full-7` at commit 4ef1f0b: the frozen database from
+`so-11` and its checks, the kit-update ECO from `eco-6` and `so-eco-7` under the updated
+RC, and release 1.1 from `fs-3` and `so-fs-3`. Runs `full-5`, `full-6b`, `eco-4` and
+`fs-1` gave the same databases and figures. All timing and power rest on the SRAMs' typical-only models and are
 estimates.
 
 | Target | Requirement | Frozen database | Kit-update ECO | Release 1.1 |
@@ -72,7 +66,7 @@ estimates.
 
 The size estimate of the requirements and the cause of the planned size are given in the
 specification (Sizing). `signoff/pending` holds no row. Points that are open but not
-misses: the one `make signoff` of all three databases in a clean checkout of one commit has not run yet (see above); the
+misses: the
 kit-update ECO's setup slack at SS is +3.1 ps and release 1.1's +3.0 ps, both on the
 lanes' root-gate enable; the release 1.1 record's own hold figures lie 0.2 ps below the
 sign-off's in both modes (6.2 against 6.4 ps in shift), and the sign-off's stand; six mutants of release 1.0 survive the command's check,
