@@ -181,11 +181,11 @@ signoff-function:
 OWN_CHECKS = scan_shift reset_four_state clock_skew idle_power gating_share slvt_share floorplan
 .PHONY: $(addprefix check-,$(OWN_CHECKS))
 
-# The three databases are built in order: frozen, kit-update ECO and
-# release 1.1. Each one's sign-off and checks run beside the build of the
-# next, and -k lets every database finish when one check fails.
+# The four databases are built in order: frozen, kit-update ECO, release
+# 1.1 and release 1.2. Each one's sign-off and checks run beside the build
+# of the next, and -k lets every database finish when one check fails.
 signoff: | release-threads
-	$(MAKE) -k -j3 signoff-frozen signoff-eco signoff-failsafe
+	$(MAKE) -k -j4 signoff-frozen signoff-eco signoff-failsafe signoff-leakage
 
 signoff-frozen: $(BUILD)/6_final.gds
 	status=0; \
@@ -207,6 +207,7 @@ release:
 	signoff run signoff/dbd.toml --release --out $(BUILD)/signoff/release || status=1; \
 	signoff run signoff/dbd_eco.toml --release --out $(BUILD_ECO)/signoff/release || status=1; \
 	signoff run signoff/dbd_failsafe.toml --release --out $(BUILD_FS)/signoff/release || status=1; \
+	signoff run signoff/dbd_leakage.toml --release --out $(BUILD_LK)/signoff/release || status=1; \
 	exit $$status
 
 FINAL_ODB = $(BUILD)/6_final.odb
@@ -256,6 +257,7 @@ ci:
 	$(PYTHON) scripts/check_floorplan.py --odb $(BUILD)/3_place.odb --build $(BUILD)
 	$(PYTHON) scripts/check_floorplan.py --selftest --odb $(BUILD)/3_place.odb --build $(BUILD) > $(BUILD)/logs/check_floorplan_selftest.log
 	@tail -1 $(BUILD)/logs/check_floorplan_selftest.log
+	$(PYTHON) scripts/leakage_masters.py --lef-dir $(PLATFORM_DIR)/lef --selftest
 	@cat $(BUILD)/logs/times.txt
 
 clean:
@@ -266,4 +268,5 @@ FORCE:
 # ECO AND HAND-OFF VIEWS
 include flow/eco.mk
 include flow/failsafe.mk
+include flow/leakage.mk
 include flow/views.mk

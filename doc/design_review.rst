@@ -287,6 +287,110 @@ The survivors showed these weaknesses of the tests:
 - The assertions in the RTL count in the bench check but not in the mutants check, which
   simulates the RTL without them.
 
+Mutant survivors of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutants check of ``signoff/dbd_failsafe.toml`` draws from the patched RTL by the same
+rules. In the sign-off run ``so-fs-3`` the release 1.1 bench catches 26 of 30 mutants of
+the first draw (86.7 %), with two proved equivalent and two set aside (9 and 13), and 18
+of 20 in control logic (90 %), with one proved equivalent. Among the RTL files the patch
+changes only ``rtl/dbd_decision.sv``, and the draw follows each expression's own text, so
+it is the release 1.0 draw with few changes. The new term ``restart || !untrusted_seen``
+is drawn as mutant 31 and caught by ``stream``. The pre-path mutants 31 and 32 of release
+1.0 are now 32 and 33, and the lane mutant 33 of release 1.0 (``dither_q[6]`` stuck at 1)
+is no longer drawn. Mutants 23 and 92 of the decision unit keep their numbers on lines
+that the patch moved.
+
+The six survivors are the six of release 1.0, under the same numbers. We matched them by
+content. Each lies in a module that the patch leaves unchanged (``dbd_prepath``,
+``dbd_lane`` and ``dbd_corr`` are the same files), on the same source line with the same
+instance, expression, bit and change in ``mutants.csv``, and the mutated netlists of both
+runs insert it with the same gate on the same bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 42
+
+   * - Mutant
+     - Change
+     - Release 1.0
+     - Caught by
+   * - 24
+     - ``rtl/dbd_prepath.sv`` line 300: pre-path clock enable always 1
+     - 24
+     - Pre-path unit test
+   * - 25
+     - ``rtl/dbd_lane.sv`` line 266, lane 7: ``align_exponent == 4'd14`` holds at e = 12
+     - 25
+     - None possible (equivalent)
+   * - 29
+     - ``rtl/dbd_lane.sv`` line 291, lane 6: lane clock enable always 1
+     - 29
+     - Lane unit test
+   * - 30
+     - ``rtl/dbd_corr.sv`` line 197: chain 0 always runs with tag 0
+     - 30
+     - Correlator unit test, and the ``window`` run with the RTL's assertions
+   * - 100
+     - ``rtl/dbd_corr.sv`` line 389: ``marker_delay[4]`` inverted as the load condition of
+       ``group_best_marker``
+     - 100
+     - None possible (equivalent)
+   * - 108
+     - ``rtl/dbd_corr.sv`` line 433: ``corr_max[0]`` and ``corr_pos[0]`` loaded in every
+       cycle
+     - 108
+     - Correlator unit test, and the 12-lane workload
+
+The reasons given above for release 1.0 still hold. Mutants 24, 25, 29 and 100 act only
+inside their own module. Mutants 30 and 108 reach the ports only through the decision
+unit, and the patch leaves its schedule, its handling of ``corr_valid`` while idle and
+the point of its SL0 operation as they were. It changes bit 31 of the verdict and segment
+words and the log write filter, and adds one flop. None of the six survivors is new, so
+no test was added.
+
+We did not rerun the mutants check. ``make failsafe-src``, with ``BUILD_FS`` set to a
+scratch folder, made a patched copy of the current tree, whose RTL is that of ``so-fs-3``
+byte for byte. In copies of it each survivor was applied by hand as a one-line edit, and
+the copy's own unit test of the module was run from the copy's root
+(``sh tests/unit/dbd_corr/run.sh OUT``, and likewise for ``dbd_prepath`` and
+``dbd_lane``). Mutant 108 also got the 12-lane workload (``tests/lanes/run.sh``), and
+mutant 30 the ``window`` and ``stream`` runs built with ``--assert``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Test
+     - Patched RTL
+     - With the mutant
+   * - Pre-path unit test (Verilator and Icarus)
+     - pass, 55,889 gated cycles
+     - 24: both fail, ``clk_en`` is still 1 seven cycles after the last beat, 0 gated
+       cycles
+   * - Lane unit test (three Verilator runs, one Icarus run)
+     - 4 of 4 pass
+     - 29: 4 of 4 fail, ``clk_en`` is 1 while ``busy`` is 0, 0 gated cycles.
+       25: 4 of 4 pass.
+   * - Correlator unit test (Icarus at 7 lanes, Verilator at 7 to 12 lanes, two seeds)
+     - 13 of 13 pass
+     - 30: 13 of 13 fail, ``clk_en`` is 1 after an abort. 108: 13 of 13 fail, chain 0's
+       result moves without ``corr_valid``. 100: 13 of 13 pass.
+   * - Workload at 7 and 12 lanes
+     - 2 of 2 pass (verdict latency 101 and 53 cycles)
+     - 108: 7 lanes pass, 12 lanes fail with 5 errors. Two verdicts lose chain 0's
+       sidelobe flag (bit 21) and with it bit 31, and a segment verdict and two log reads
+       differ.
+   * - ``window`` and ``stream`` with assertions
+     - both BENCH PASS
+     - 30: ``window`` stops on the decision unit's assertion that no correlator result
+       comes while it is idle. ``stream`` passes.
+
+The twelve bench runs were not repeated by hand on the mutants, because ``so-fs-3`` ran
+them, and nothing was run on a netlist. The unit tests, the 12-lane run and the
+assertions lie outside the command's mutants check, so its figures for release 1.1 stay
+at 26 of 30 and 18 of 20.
+
 Release 1.1
 -----------
 

@@ -7,7 +7,11 @@ read_platform_corners
 set ::clock_tree_built 1
 read_sdc $::env(DBD_SDC)
 set_platform_rc
-read_spef $::env(DBD_SPEF)
+# Each corner reads the parasitics. Read once, they did not reach the fast
+# corner, and hold at FF came out 0.2 ps under the sign-off's.
+foreach corner {SS FF} {
+  read_spef -corner $corner $::env(DBD_SPEF)
+}
 set block [ord::get_db_block]
 set mode $::env(DBD_MODE)
 

@@ -1,13 +1,14 @@
 # HAND-OFF VIEWS
-# Both databases get the same set of views. The ECO one is read with the
-# updated platform, so its parasitics and timing models use the updated RC.
+# Every database gets the same set of views. The later ones are read with the
+# updated platform, so their parasitics and timing models use the updated RC.
 BUILD_ECO ?= build/dbd_eco
+BUILD_LK ?= build/dbd_leakage
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEW_SESSION = openroad -no_init -no_splash -threads $(THREADS) -exit
 VIEW_LIB := flow/lib/platform.tcl flow/lib/supply.tcl
 
-.PHONY: views views-frozen views-eco views-failsafe views-selftest
+.PHONY: views views-frozen views-eco views-failsafe views-leakage views-selftest
 
 # Runs one command into its log, adds its time to times.txt, and shows the
 # log's end if it fails.
@@ -18,7 +19,8 @@ $(2) > $(1) 2>&1 || { tail -25 $(1); exit 1; }; \
 echo "$(notdir $(basename $(1))) $$(( $$(date +%s) - start )) s" >> $(dir $(1))times.txt
 endef
 
-# Rules for one database: target, build folder, stage, platform.
+# Rules for one database: target, build folder, stage, platform, and the
+# leakage figures for the timing models if they are to carry leakage.
 define view_rules
 $(1)_DIR := $(2)/views
 $(1)_ENV = DBD_PLATFORM=$(4) DBD_THREADS=$$(THREADS)
@@ -48,7 +50,7 @@ $(2)/views/logs/dbd_func_model.sdc: flow/constraints/dbd_func.sdc | $(2)/views/l
 	test $$$$(( $$$$(wc -l < $$<) - $$$$(wc -l < $$@.tmp) )) -eq 1
 	mv $$@.tmp $$@
 
-$(foreach corner,$(VIEW_CORNERS),$(2)/views/dbd_$(corner).lib): $(2)/views/dbd_%.lib: $(2)/$(3).odb $(2)/views/dbd.spef $(2)/views/logs/dbd_func_model.sdc flow/views/model.tcl $(VIEW_LIB)
+$(foreach corner,$(VIEW_CORNERS),$(2)/views/$(if $(5),logs/)dbd_$(corner).lib): $(2)/views/$(if $(5),logs/)dbd_%.lib: $(2)/$(3).odb $(2)/views/dbd.spef $(2)/views/logs/dbd_func_model.sdc flow/views/model.tcl $(VIEW_LIB)
 	$$(call view_step,$(2)/views/logs/model_$$*.log,DBD_IN=$(2)/$(3).odb DBD_CORNER=$$* DBD_SPEF=$(2)/views/dbd.spef DBD_SDC=$(2)/views/logs/dbd_func_model.sdc DBD_OUT=$$@ $$($(1)_ENV) $$(VIEW_SESSION) flow/views/model.tcl)
 	test -s $$@
 
@@ -70,9 +72,9 @@ $(2)/views/checks/dbd.lef.txt: $(2)/views/dbd.lef flow/views/read_back.tcl $(VIE
 	$$(call view_step,$(2)/views/logs/read_lef.log,DBD_KIND=lef DBD_VIEW=$$< $$($(1)_ENV) $$(VIEW_SESSION) flow/views/read_back.tcl)
 	tail -1 $(2)/views/logs/read_lef.log | grep '^views: .* PASS, ' > $$@
 
-$(2)/views/checks/dbd_%.lib.txt: $(2)/views/dbd_%.lib $(2)/views/dbd.lef flow/views/read_back.tcl $(VIEW_LIB)
+$(2)/views/checks/dbd_%.lib.txt: $(2)/views/dbd_%.lib $(2)/views/dbd.lef flow/views/read_back.tcl $(VIEW_LIB) $(5)
 	@mkdir -p $$(@D)
-	$$(call view_step,$(2)/views/logs/read_lib_$$*.log,DBD_KIND=liberty DBD_VIEW=$$< DBD_LEF=$(2)/views/dbd.lef $$($(1)_ENV) $$(VIEW_SESSION) flow/views/read_back.tcl)
+	$$(call view_step,$(2)/views/logs/read_lib_$$*.log,DBD_KIND=liberty DBD_VIEW=$$< DBD_LEF=$(2)/views/dbd.lef $(if $(5),DBD_LEAKAGE=$(5) DBD_CORNER=$$* )$$($(1)_ENV) $$(VIEW_SESSION) flow/views/read_back.tcl)
 	tail -1 $(2)/views/logs/read_lib_$$*.log | grep '^views: .* PASS, ' > $$@
 
 $(2)/views/checks/dbd.v.txt: $(2)/views/dbd.v flow/views/read_back.tcl $(VIEW_LIB)
@@ -108,7 +110,20 @@ $(eval $(call view_rules,views-frozen,$(BUILD),6_final,$(FLOW_HOME)/platforms/as
 $(eval $(call view_rules,views-eco,$(BUILD_ECO),6_eco,$(BUILD_ECO)/kit/platform))
 $(eval $(call view_rules,views-failsafe,$(BUILD_FS),6_failsafe,$(BUILD_ECO)/kit/platform))
 
-views: views-frozen views-eco views-failsafe
+# LEAKAGE IN THE TIMING MODELS
+# write_timing_model writes no leakage, so the release 1.2 models are first
+# written under logs/ and then take the standard cells' leakage at their
+# corner from the stage's figures. The SRAM macros are not included.
+define view_leakage_rules
+$(foreach corner,$(VIEW_CORNERS),$(1)/views/dbd_$(corner).lib): $(1)/views/dbd_%.lib: $(1)/views/logs/dbd_%.lib $(2) flow/views/model_leakage.py
+	$$(call view_step,$(1)/views/logs/leakage_$$*.log,$$(PYTHON) flow/views/model_leakage.py --model $$< --leakage $(2) --corner $$* --out $$@)
+	test -s $$@
+endef
+
+$(eval $(call view_rules,views-leakage,$(BUILD_LK),6_leakage,$(BUILD_ECO)/kit/platform,$(BUILD_LK)/after.json))
+$(eval $(call view_leakage_rules,$(BUILD_LK),$(BUILD_LK)/after.json))
+
+views: views-frozen views-eco views-failsafe views-leakage
 
 # Each read-back once against a planted fault in a copy of its view.
 views-selftest: $(views-frozen_CHECKS)

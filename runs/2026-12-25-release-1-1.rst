@@ -341,4 +341,6 @@ Not done
 - ``make release`` on the databases of ``full-7``. It passed on byte-identical databases
   at bfd60b3.
 - The worst hold paths of the release 1.1 record and of its sign-off were not compared, so
-  the cause of the 0.2 ps gap between them is not known.
+  the cause of the 0.2 ps gap between them is not known. The release 1.2 record
+  compares them: the session read the parasitics once, and they did not reach the fast
+  corner.

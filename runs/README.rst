@@ -486,6 +486,44 @@ on the SRAMs' typical-only Liberty, so it is an estimate.
      - 0 beyond the stock classes
      - 11,544 um2 of cells
      - release 1.1
+   * - ``fsr-1``: the release 1.1 record (``failsafe.rpt``) made again on the databases of
+       ``full-7`` with the parasitics read for each corner
+     - record
+     - 0 (setup +3.0 at SS)
+     - 0
+     - +6.4 in shift, +6.5 in func at FF, as the sign-off
+     -
+     -
+     -
+     - release 1.2
+   * - ``lk-1``: ``make build/dbd_leakage/6_leakage.gds THREADS=8`` on a copy of the
+       ``full-7`` build folder, working tree before commit; stage 1,965 s
+     - GDS
+     - 0 (worst slack +3.6; +3.0 before the swaps)
+     - 0
+     - +7.5 at FF in both modes
+     -
+     - 0 nets rerouted
+     - 68,833 cells swapped in place, 86,981 cells; leakage at SS 1,342.5 to 421.8 uW
+     - release 1.2
+   * - ``so-lk-1``: ``signoff run signoff/dbd_leakage.toml --record`` on ``lk-1``
+     - sign-off, SIGNOFF PASS (29 checks)
+     - 0 (setup +3.604 at SS)
+     - 0
+     - +7.468 in func and shift
+     -
+     - 0 beyond the stock classes
+     - 11,544 um2 of cells
+     - release 1.2
+   * - ``views-lk-1``: ``make views-leakage THREADS=4`` on ``lk-1``
+     - views
+     -
+     -
+     -
+     -
+     -
+     - 11 views read back; leakage 421.793, 40.516 and 23.990 uW in the SS, TT and FF models
+     - release 1.2
 
 Records:
 
@@ -497,3 +535,4 @@ Records:
 * clock balance on the routed database, the frozen database and its sign-off: ``2026-12-24-clock-balance.rst``
 * kit update and ECO (runs ``eco-2`` and ``eco-3``): ``2026-12-24-kit-update-eco.rst``
 * release 1.1, the kit-update ECO rebuilt and the functional ECO: ``2026-12-25-release-1-1.rst``
+* release 1.2, the review points of release 1.1 and the leakage recovery: ``2026-12-26-release-1-2.rst``

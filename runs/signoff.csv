@@ -61,3 +61,24 @@ dbd_failsafe,setup_slack_ns,0.003038
 dbd_failsafe,synth_cells,77294
 dbd_failsafe,timed_endpoints,40494
 dbd_failsafe,wire_length_um,512899
+dbd_leakage,bench_cycles,27389
+dbd_leakage,bench_idle_from_ns,545
+dbd_leakage,bench_idle_to_ns,4309
+dbd_leakage,bench_traffic_from_ns,1092
+dbd_leakage,bench_traffic_to_ns,16381
+dbd_leakage,bench_verdict_interval_cycles,136
+dbd_leakage,bench_verdict_latency_cycles,101
+dbd_leakage,cell_area_um2,11544
+dbd_leakage,core_area_um2,23426.9
+dbd_leakage,die_area_um2,24796.9
+dbd_leakage,excepted_endpoints,8
+dbd_leakage,exceptions,13
+dbd_leakage,hold_slack_ns,0.007468
+dbd_leakage,leakage_cells_changed,0
+dbd_leakage,max_delays_ns,6.823
+dbd_leakage,period_ns,0.941
+dbd_leakage,power_mw,49.4257
+dbd_leakage,setup_slack_ns,0.003604
+dbd_leakage,synth_cells,77294
+dbd_leakage,timed_endpoints,40494
+dbd_leakage,wire_length_um,512899

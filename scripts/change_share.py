@@ -15,6 +15,7 @@ PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 DECOMPOSED_PREFIX = "eco_banned_"
 DRIVE_AND_VT = re.compile(r"^(\w+?)(x\d+(p\d+)?|xp\d+)([A-Za-z]*)_ASAP7_75t_(L|R|SL)$")
 KINDS = ("added", "removed", "resized", "moved")
+THRESHOLD_STEPS = {("SL", "L"): "SL to L", ("L", "R"): "L to R"}
 
 
 # DATABASE READ
@@ -76,7 +77,19 @@ def same_function(old, new, pins):
             and pins.get(old) is not None and pins.get(old) == pins.get(new))
 
 
-def check(frozen, eco, banned):
+# Returns "SL to L" or "L to R" for a swap to the same family and drive one
+# threshold step up, else None.
+def threshold_step(old, new, pins):
+    old_name = DRIVE_AND_VT.match(old)
+    new_name = DRIVE_AND_VT.match(new)
+    if old_name is None or new_name is None or old_name.group(1, 2, 4) != new_name.group(1, 2, 4):
+        return None
+    if pins.get(old) is None or pins.get(old) != pins.get(new):
+        return None
+    return THRESHOLD_STEPS.get((old_name[5], new_name[5]))
+
+
+def check(frozen, eco, banned, limit_pct=CHANGE_LIMIT_PCT, threshold_swaps=False):
     pins = dict(frozen["pins"], **eco["pins"])
 
     def split(instances):
@@ -90,6 +103,8 @@ def check(frozen, eco, banned):
 
     changed = Counter()
     replaced = Counter()
+    swaps = Counter()
+    swap_examples = []
     examples = {kind: [] for kind in KINDS}
     banned_removed = 0
     for name, record in before.items():
@@ -103,8 +118,12 @@ def check(frozen, eco, banned):
             continue
         new = after[name]
         if new[0] != record[0]:
+            step = threshold_step(record[0], new[0], pins) if threshold_swaps and new[1:] == record[1:] else None
             if record[0] in banned and new[0] not in banned and same_function(record[0], new[0], pins):
                 replaced["resized"] += 1
+            elif step:
+                swaps[step] += 1
+                swap_examples.append(f"{name} ({record[0]} -> {new[0]})")
             else:
                 changed["resized"] += 1
                 examples["resized"].append(f"{name} ({record[0]} -> {new[0]})")
@@ -128,21 +147,32 @@ def check(frozen, eco, banned):
           " orientation changed")
     print("banned replacement: a banned master changed to an allowed one of the same family and pins, a removed"
           f" banned instance, or a new {DECOMPOSED_PREFIX}* instance where banned instances were removed")
+    if threshold_swaps:
+        print("threshold swap: a master changed in place to the same family, drive and pins one threshold step up"
+              " (SL to L or L to R), not counted; a swap down or by two steps counts as resized")
     print(f"{'change':8} {'counted':>8} {'banned replacement':>19}")
     for kind in KINDS:
         print(f"{kind:8} {changed[kind]:8d} {replaced[kind]:19d}" +
               (f"  e.g. {', '.join(sorted(examples[kind])[:3])}" if examples[kind] else ""))
+    if threshold_swaps:
+        steps = ", ".join(f"{swaps[step]} {step}" for step in THRESHOLD_STEPS.values())
+        print(f"{'vt swap':8} {'-':>8} {'-':>19}  {sum(swaps.values())} threshold swaps ({steps}) not counted" +
+              (f", e.g. {', '.join(sorted(swap_examples)[:2])}" if swap_examples else ""))
     total = sum(changed.values())
     share = 100.0 * total / len(before)
-    passed = share <= CHANGE_LIMIT_PCT
-    print(f"{'PASS' if passed else 'FAIL'} change share: {total} of {len(before)} standard cells, {share:.2f}%"
-          f" against at most {CHANGE_LIMIT_PCT}% ({sum(replaced.values())} banned replacements not counted)")
+    passed = share <= limit_pct
+    shown = f"{share:.2f}" if total == 0 or share >= 0.01 else f"{share:.4f}"
+    excluded = f"{sum(replaced.values())} banned replacements"
+    if threshold_swaps:
+        excluded += f" and {sum(swaps.values())} threshold swaps"
+    print(f"{'PASS' if passed else 'FAIL'} change share: {total} of {len(before)} standard cells, {shown}%"
+          f" against at most {limit_pct}% ({excluded} not counted)")
     return passed
 
 
-def run(frozen_path, eco_path, banned_path):
+def run(frozen_path, eco_path, banned_path, limit_pct, threshold_swaps):
     banned = read_banned(banned_path)
-    return 0 if check(read_database(frozen_path), read_database(eco_path), banned) else 1
+    return 0 if check(read_database(frozen_path), read_database(eco_path), banned, limit_pct, threshold_swaps) else 1
 
 
 # SELF-TEST
@@ -205,6 +235,51 @@ def plant(frozen, banned, counted_pct, replacements):
     return before, eco
 
 
+# Every second logic cell that has a twin one threshold step up gets it. The
+# extra change, if any, goes to a cell outside that set.
+def plant_threshold_swaps(frozen, extra=None):
+    pins = frozen["pins"]
+    instances = {name: list(record) for name, record in frozen["instances"].items()}
+    names = sorted(name for name, record in instances.items() if not PHYSICAL_ONLY.match(record[0]))
+
+    def twin(master, old_vt, new_vt):
+        stem = DRIVE_AND_VT.match(master)
+        if stem is None or stem[5] != old_vt:
+            return None
+        candidate = master[:stem.start(5)] + new_vt
+        return candidate if pins.get(candidate) is not None and pins[candidate] == pins.get(master) else None
+
+    steps = Counter()
+    kept = []
+    eligible = 0
+    for name in names:
+        master = instances[name][0]
+        target = twin(master, "SL", "L") or twin(master, "L", "R")
+        eligible += target is not None
+        if target and eligible % 2:
+            instances[name][0] = target
+            steps[threshold_step(master, target, pins)] += 1
+        else:
+            kept.append(name)
+    if not steps["SL to L"] or not steps["L to R"]:
+        raise RuntimeError(f"only {dict(steps)} threshold swaps could be planted")
+
+    label = ""
+    if extra == "moved":
+        instances[kept[0]][2] += 270
+        label = f", {kept[0]} moved by 270"
+    elif extra is not None:
+        old_vt, new_vt = {"down": ("L", "SL"), "two steps": ("SL", "R")}[extra]
+        name = next((name for name in kept if twin(instances[name][0], old_vt, new_vt)), None)
+        if name is None:
+            raise RuntimeError(f"no {old_vt} cell with a {new_vt} twin to plant")
+        master = instances[name][0]
+        instances[name][0] = twin(master, old_vt, new_vt)
+        label = f", {name} {master} -> {instances[name][0]}"
+    print(f"selftest: {steps['SL to L']} SL to L and {steps['L to R']} L to R swaps planted{label}")
+    return frozen, {"instances": instances, "macros": frozen["macros"], "pins": pins}
+
+
 def selftest(frozen_path, banned_path):
     banned = read_banned(banned_path)
     frozen = read_database(frozen_path)
@@ -220,10 +295,23 @@ def selftest(frozen_path, banned_path):
     print("selftest: 10.5% counted changes and 5% banned replacements")
     results.append(not check(*plant(frozen, banned, 10.5, count // 20), banned))
 
+    # Release 1.2 settings
+    print("selftest: upward threshold swaps only, --threshold-swaps --limit-pct 0")
+    results.append(check(*plant_threshold_swaps(frozen), banned, 0.0, True))
+
+    print("selftest: the same swaps and one moved cell, --threshold-swaps --limit-pct 0")
+    results.append(not check(*plant_threshold_swaps(frozen, "moved"), banned, 0.0, True))
+
+    print("selftest: the same swaps and one L to SL swap, --threshold-swaps --limit-pct 0")
+    results.append(not check(*plant_threshold_swaps(frozen, "down"), banned, 0.0, True))
+
+    print("selftest: the same swaps and one SL to R swap, --threshold-swaps --limit-pct 0")
+    results.append(not check(*plant_threshold_swaps(frozen, "two steps"), banned, 0.0, True))
+
     if not all(results):
         print("selftest FAIL: a planted change set was judged wrongly")
         return 1
-    print("selftest PASS: the change set over the limit failed and the two others passed")
+    print("selftest PASS: the four change sets that break their limit failed and the three others passed")
     return 0
 
 
@@ -236,14 +324,22 @@ def main():
                         help="frozen routed database")
     parser.add_argument("--eco", type=Path, help="ECO database")
     parser.add_argument("--banned", type=Path, required=True, help="banned_cells.txt of the kit update")
-    parser.add_argument("--selftest", action="store_true", help="plant change sets and expect a FAIL over the limit")
+    parser.add_argument("--limit-pct", type=float, default=CHANGE_LIMIT_PCT,
+                        help=f"largest share of counted changes in percent (default {CHANGE_LIMIT_PCT})")
+    parser.add_argument("--threshold-swaps", action="store_true",
+                        help="leave in-place swaps one threshold step up (SL to L, L to R) out of the share")
+    parser.add_argument("--selftest", action="store_true",
+                        help="plant change sets at the default settings and at --threshold-swaps --limit-pct 0,"
+                             " and expect a FAIL wherever a limit is broken")
     args = parser.parse_args()
     try:
         if args.selftest:
             return selftest(args.frozen, args.banned)
         if args.eco is None:
             raise ValueError("--eco is needed")
-        return run(args.frozen, args.eco, args.banned)
+        if not 0.0 <= args.limit_pct <= 100.0:
+            raise ValueError(f"--limit-pct {args.limit_pct} is not between 0 and 100")
+        return run(args.frozen, args.eco, args.banned, args.limit_pct, args.threshold_swaps)
     except (OSError, ValueError, KeyError, RuntimeError, subprocess.TimeoutExpired) as error:
         print(f"FAIL cannot check: {error}")
         return 1

@@ -26,7 +26,7 @@ rcx = "build/dbd_eco/kit/platform/rcx_patterns.rules"
 # as a change of the tree although no tree cell changes.
 [frozen]
 start = "build/dbd_eco/6_eco.odb"
-keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
   "u_decision._10996_",
   "u_decision._10999_",
@@ -35,7 +35,7 @@ except = [
   "u_decision._11010_",
   "u_decision.untrusted_seen$_SDFF_PP0_",
 ]
-reason = "the release 1.1 edit adds the new cones' cells and the flop untrusted_seen, moves no cell and changes no clock-tree cell; the listed cells are the old cones' cells that nothing reads after the edit, which are removed, and the new flop, an added sink of the clock leaf that it shares with its chain neighbour"
+reason = "the release 1.1 edit changes no port, adds the new cones' cells and the flop untrusted_seen, moves no cell and changes no clock-tree cell; the listed cells are the old cones' cells that nothing reads after the edit, which are removed, and the new flop, an added sink of the clock leaf that it shares with its chain neighbour; logic is not kept, because the edit changes the function of four registers and adds a fifth, which equiv proves against the resynthesized netlist instead"
 
 # GOAL
 # The resynthesized netlist's cones of the four changed registers and the

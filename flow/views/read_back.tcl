@@ -120,7 +120,46 @@ switch $::env(DBD_KIND) {
       fail "no timing arcs"
     }
     set library [get_name [$cell liberty_library]]
-    puts "views: $name PASS, library $library, cell dbd with every pin of the abstract, $arcs timing arc sets"
+
+    # LEAKAGE
+    # OpenSTA has no query for a cell's leakage, so it is read as the power of
+    # a one-instance design, which also applies the model's leakage_power_unit.
+    set leakage ""
+    if {[info exists ::env(DBD_LEAKAGE)]} {
+      package require json
+      set corner $::env(DBD_CORNER)
+      set figures [file tail $::env(DBD_LEAKAGE)]
+      set channel [open $::env(DBD_LEAKAGE)]
+      set facts [json::json2dict [read $channel]]
+      close $channel
+      if {[catch {dict get $facts leakage_uw total $corner} expected] || ![string is double -strict $expected] ||
+          $expected <= 0} {
+        fail "no standard-cell leakage at $corner in $figures"
+      }
+      set channel [open $view]
+      set attributes [regexp -all -line {^\s*cell_leakage_power\s*:} [read $channel]]
+      close $channel
+      if {$attributes != 1} {
+        fail "$attributes cell_leakage_power attributes, expected 1"
+      }
+      set channel [file tempfile probe_netlist .v]
+      puts $channel "module leakage_probe ();\n  dbd probe ();\nendmodule"
+      close $channel
+      set problems [messages_of {
+        read_verilog $probe_netlist
+        link_design leakage_probe
+      }]
+      file delete $probe_netlist
+      if {[llength $problems]} {
+        fail "[llength $problems] messages while linking one instance of dbd, first: [lindex $problems 0]"
+      }
+      set read [expr {[lindex [sta::instance_power [sta::find_instance probe] [sta::cmd_scene]] 2] * 1e6}]
+      if {abs($read - $expected) > 1e-6 * $expected} {
+        fail [format "leakage %.3f uW read, %.3f uW at %s in %s" $read $expected $corner $figures]
+      }
+      set leakage [format ", leakage %.3f uW as in %s at %s" $read $figures $corner]
+    }
+    puts "views: $name PASS, library $library, cell dbd with every pin of the abstract, $arcs timing arc sets$leakage"
   }
 
   netlist {

@@ -55,6 +55,14 @@ if plant lib_pin "$views/dbd_SS.lib" "$work/dbd_SS.lib" sed 's/pin("vrd_valid")/
   run_case lib_pin "missing" DBD_KIND=liberty DBD_VIEW="$work/dbd_SS.lib" DBD_LEF="$views/dbd.lef" "${session[@]}"
 fi
 
+# TIMING MODEL WITHOUT LEAKAGE
+# The copy loses any leakage it had, and the read-back is told to expect it.
+# The figure in the planted JSON is never reached.
+sed '/cell_leakage_power/d' "$views/dbd_SS.lib" > "$work/dbd_SS_leakage.lib"
+printf '{"leakage_uw": {"total": {"SS": 1000.0}}}\n' > "$work/leakage.json"
+run_case lib_leakage "cell_leakage_power" DBD_KIND=liberty DBD_VIEW="$work/dbd_SS_leakage.lib" DBD_LEF="$views/dbd.lef" \
+  DBD_LEAKAGE="$work/leakage.json" DBD_CORNER=SS "${session[@]}"
+
 # NETLIST WITH AN UNKNOWN CELL
 if plant netlist_cell "$views/dbd.v" "$work/dbd.v" sed '0,/^ BUFx2_ASAP7_75t_R /s// BUFx2_ASAP7_75t_Q /'; then
   run_case netlist_cell "not found" DBD_KIND=netlist DBD_PHYSICAL=0 DBD_VIEW="$work/dbd.v" "${session[@]}"
@@ -76,4 +84,4 @@ if plant sdc_pin "$views/dbd_func.sdc" "$work/dbd_func.sdc" sed '0,/-reference_p
 fi
 
 echo "$passed passed, $failed failed"
-[[ $failed -eq 0 && $passed -eq 7 ]]
+[[ $failed -eq 0 && $passed -eq 8 ]]

@@ -1,0 +1,230 @@
+Release 1.2
+===========
+
+Release 1.2 recovers standard-cell leakage for standby (specification, Release 1.2). It
+is a threshold-swap ECO on the release 1.1 database: cells move in place to the next
+higher threshold variant of the same function and drive, and no cell, pin, wire or via
+changes. Before it, the points that the review of release 1.1 left open were closed. All
+timing and power rest on the SRAMs' typical-only models and are estimates.
+
+Release 1.1 review points
+-------------------------
+
+``signoff/dbd_failsafe.toml`` now keeps ``ports`` in its ``[frozen]`` table. ``logic``
+stays out, because the edit changes the function of four registers and adds a fifth,
+which ``equiv`` proves against the resynthesized netlist instead. The reason says so.
+
+The mutants check of ``so-fs-3`` leaves the six survivors of release 1.0 under the same
+numbers. They were matched by content, each was applied by hand to a patched copy, and
+the unit tests that catch them in release 1.0 catch them there. None is new, so no test
+was added. The design review lists them (Mutant survivors of release 1.1).
+
+Timing of the stage against the sign-off
+----------------------------------------
+
+The stage times one mode at one corner in each session, on that corner's Liberty and the
+release 1.1 database's own extraction under the updated rules, as the sign-off does. The
+extraction is the sign-off's byte for byte once the date and the divider's escapes are
+set aside. The worst slack of each session on the release 1.1 database (run ``lk-1``,
+``timing_before``) against ``so-fs-3``, in ps::
+
+  mode   corner   setup stage  setup sign-off   hold stage  hold sign-off
+  func   SS             3.038           3.038       14.518         14.518
+  func   TT           218.510         218.510        8.779          8.779
+  func   FF           335.692         335.692        6.525          6.525
+  shift  SS           624.481         628.779       14.419         14.419
+  shift  TT           732.990         734.289        8.681          8.681
+  shift  FF           793.179         795.658        6.438          6.438
+
+Only the shift setup figures differ, by 4.3, 1.3 and 2.5 ps. In every session the worst
+shift setup path is the same, from ``rst_core_n`` to the first synchronizer stage under
+its ``set_max_delay`` of 4 ns, and the paths differ only in the register that
+``at_mean_arrival`` takes as the reference of the input delay. The stage's session, which
+leaves ``test_mode`` free, takes ``u_rst_core_sync/stage1_q`` (late clock arrival
+300.2 ps at SS). The sign-off's session takes ``u_prepath/path_mag[8]`` (295.9 ps) at SS,
+``g_lane[7].u_lane/square_low_i[1]`` at TT and ``g_lane[3].u_lane/align_addr[3]`` at FF.
+The slack moves by the difference of the two arrivals. The mean clock arrival itself is
+the same in both settings (274.86 ps at SS). The stage's figure is the smaller, so its
+decisions are not optimistic there.
+
+The release 1.1 record gave hold 0.2 ps below the sign-off's in both modes (6.3 and
+6.2 ps at FF against 6.5 and 6.4). ``flow/failsafe_timing.tcl`` loads SS and FF in one
+session and read the parasitics once. The fast corner then did not get them: in the
+worst hold path at FF the clock input's net shows 25.46 fF against 28.36 fF in a session
+of FF alone, and the data arrives 5.9 ps early against a capture clock 5.7 ps early. With
+``read_spef -corner`` for each corner the same session gives 6.5246 ps, the sign-off's
+figure. The script now reads the parasitics so, and its record on the same databases
+gives hold 6.5 ps in func and 6.4 ps in shift at FF (setup at FF 335.7 ps, where it
+printed 347.5 before).
+
+Trial on release 1.1
+--------------------
+
+``scripts/leakage.py`` sums each cell's leakage from its Liberty at the corner. A cell's
+leakage is the expectation over its ``leakage_power`` states with every input at
+probability 0.5. Where the states are the full input minterms, as for combinational
+cells and most flops, that is their plain mean. The clock gates list only the reachable
+states, and each minterm's weight is shared among its states. The SS, TT and FF files
+are at 100 C and 0.63 V, 25 C and 0.7 V, and 0 C and 0.77 V. The release 1.1 database,
+in uW::
+
+  class              cells      SS uW      TT uW      FF uW
+  clock network       1539     94.291      9.773      5.321
+  flops               9639    264.989     28.798     16.042
+  hold buffers        6992     13.186      0.954      0.608
+  port buffers         411      5.292      0.550      0.300
+  other logic        68400    964.707    103.195     57.186
+  total              86981   1342.465    143.270     79.457
+
+The 93,360 fill, decap and tap cells have no Liberty and are not in the sum. The ten
+SRAM macros give 1,289 uW from their typical view at every corner, an estimate, and are
+not in it either. By threshold the cells are 78,589 LVT, 7,556 RVT (the 6,992 hold
+buffers among them) and 836 SLVT.
+
+Of the 77,796 cells that may be swapped (not in the clock network, with a higher
+variant, and not a flop with under 10 ps of hold slack at some corner), the worst setup
+slack through each at SS in func spreads as below, with the saving if every cell of the
+row were swapped::
+
+  slack (ps)       cells        SS        TT        FF
+  20 to 50          1657     51.77      7.84      4.87
+  50 to 100         6458    115.43     14.82      8.60
+  100 to 150       11942    162.22     17.89      9.60
+  150 to 200       12772    160.10     17.23      9.10
+  200 to 300       19151    238.63     25.71     13.59
+  300 and over     25752    312.03     33.81     17.94
+  all              77732   1040.19    117.30     63.69
+
+64 cells lie under 20 ps and keep their cells. Three setup endpoints lie within 20 ps at
+SS, the lanes' root-gate enable at +3.0 ps among them. At SS an RVT buffer or inverter
+is 24 to 36% slower than its LVT twin (Liberty, ``BUFx2``, ``BUFx4f`` and ``INVx1``), so a
+path of about 700 ps can take a full swap only from some 200 ps of slack. The trial
+therefore bounds the saving at 1,040 uW at SS (77%), of which the 312 uW of the cells
+with 300 ps or more can go whole. The saving that the stage reached, 920.7 uW at SS, is
+88% of that bound.
+
+The stage
+---------
+
+``make leakage`` runs ``scripts/leakage_stage.py`` on the release 1.1 database under the
+updated platform:
+
+- ``scripts/leakage_masters.py`` compares every cell of the kit with its next higher
+  variant: class, size, site, symmetry, origin, pins and their shapes, and the
+  obstructions on routing and cut layers. The implant layers are left out. All 424 pairs
+  (SL to L and L to R) are the same. A run-time copy of the RVT LEF with one pin of
+  ``BUFx2_ASAP7_75t_R`` moved by a track fails it.
+- ``flow/leakage_sta.tcl`` times one mode at one corner a session and writes, for every
+  cell, the worst setup and hold slack of any path through it, the endpoints within
+  20 ps of setup and below 0 of hold, the electrical violators, and the count of
+  register clock pins without a rising clock arrival. In shift ``test_mode`` is left
+  free. A session that holds it at 1 stops with 9,628 of 9,649 clock pins unclocked,
+  which is the check's self-test. ``check_setup -no_clock`` lists none of these,
+  because the clock still reaches the pins in the graph.
+- ``flow/leakage.tcl`` decides the swaps at SS in func, in a session of that corner
+  alone. Cells with 300 ps or more are swapped at once. The rest are tried one at a
+  time, largest saving first, and a swap stays if every path through the cell keeps
+  20 ps. Drivers of nets over a slew or capacitance limit go back.
+- Both modes are then timed at the three corners. A swapped cell that has less than
+  20 ps on a path through it at SS in either mode, or that captures a hold miss at any
+  corner, or that drives a net over a limit, is undone (``flow/leakage_undo.tcl``), and
+  the six sessions run again.
+- Excluded are every cell on a clock net up to the sink pins (1,539 buffers and clock
+  gates), tie cells (none), cells with no higher variant, and flops with under 10 ps of
+  hold slack at any corner or mode (71), because an RVT capture flop needs up to 7.5 ps
+  more hold time on SI at SS.
+
+Run ``lk-1`` is ``make build/dbd_leakage/6_leakage.gds THREADS=8`` in a copy of the build
+folder of ``full-7``, on the working tree before commit. The stage took 1,965 s::
+
+  candidates: 77796; kept: clock 1539 tie 0 no_variant 7556 hold_guard 71 excluded 0
+  batch: 25752 cells with over 300.0 ps swapped
+  one at a time: 51943 tried in 1601 s, 69141 swapped in all
+  electrical and hold round 1: 242 undone
+  slow corner, functional mode: setup 3.604 ps, hold 17.844 ps, 68899 cells swapped
+  leakage stage: check 1: 49 swaps to undo
+  leakage stage: check 2: 17 swaps to undo
+  leakage stage: check 3: 0 swaps to undo
+  leakage stage: 68833 swaps kept, 66 undone
+
+The 242 cells that went back in the session drove nets over the 320 ps slew limit at SS.
+All 66 swaps undone by the checks had 19.6 to 20.0 ps at SS in func in a fresh session, where the session that
+swapped them had seen 20 ps or more after its incremental updates. No swap failed hold,
+shift setup or an electrical limit in the checks. A scratch run of the swap session
+gave the same 68,899 swaps, so the decisions repeat.
+
+Results
+-------
+
+``leakage.rpt`` of ``lk-1``, release 1.1 against release 1.2::
+
+  figure                               release 1.1   release 1.2
+  leakage SS 100 C (uW)                    1342.47        421.79   (-68.6%)
+  leakage TT 25 C (uW)                      143.27         40.52   (-71.7%)
+  leakage FF 0 C (uW)                        79.46         23.99   (-69.8%)
+  cells LVT / RVT / SLVT          78589/7556/836  10770/75882/329
+  idle standard-cell power TT (mW)          0.3918        0.2854
+  full-load standard-cell power TT (mW)    22.1946       21.3905
+  idle share                                 1.77%         1.33%
+  setup SS func / shift (ps)         3.038/624.481 3.604/609.000
+  hold SS func / shift (ps)          14.518/14.419 17.844/17.744
+  hold TT func / shift (ps)            8.779/8.681 10.715/10.617
+  hold FF func / shift (ps)            6.525/6.438   7.468/7.468
+  setup endpoints within 20 ps at SS             3             2
+  clk_core skew / insertion (ps)       74.0/337.3    74.0/337.3
+  clk_reg against clk_core (ps)               11.6          11.6
+
+The swaps are 507 SLVT to LVT and 68,326 LVT to RVT: 9,171 flops, 409 port buffers and
+59,253 cells of other logic. Hold rose at every corner, because the swapped data paths
+are slower and the swapped flops' clock-to-Q too. The clock figures move by under
+0.1 ps, since the RVT flops' clock pins load the leaves about 3% less. The extraction of
+the new database equals release 1.1's apart from its date and the masters named on the
+pins, which the stage checks.
+
+The leakage that remains at SS (421.8 uW) is 94.3 uW in the clock network (22%), which
+keeps its LVT buffers and gates so that insertion and skew stay as signed off, 168.9 uW
+in RVT cells (40%), which have no higher variant in the kit, and 158.7 uW in 9,231 LVT
+and 329 SLVT cells of logic and flops (38%), which sit on paths that cannot give up more
+delay with 20 ps kept. A larger recovery needs a smaller setup margin, RVT clock
+buffers with the tree balanced again, or sizing down, which changes placement.
+
+Sign-off
+--------
+
+``so-lk-1`` is ``signoff run signoff/dbd_leakage.toml --record`` on ``lk-1``: SIGNOFF
+PASS, 29 checks passed, in 13 min with 12.9 GB resident at most. It recorded setup
++0.003604 ns, hold +0.007468 ns, power 49.4257 mW (49.9458 mW for release 1.1) and
+``leakage_cells_changed`` 0. ``frozen`` passed 27 items with ports, logic, clock tree,
+placement, pins, pin order, outline and every routing and cut layer kept. ``drc`` and
+``lvs`` passed on the GDS with the three threshold libraries merged.
+
+Every project check passed on ``lk-1``: banned cells 0, change share 0 of 86,981 with
+68,833 threshold swaps (``--threshold-swaps --limit-pct 0``), scan shift 16 of 16
+chains, four-state reset clean, skew 74.0 ps, insertion 337.3 ps, ``clk_reg`` 11.6 ps,
+idle 1.33%, gating 99.78%, SLVT 0.38% (329 of 86,981), floorplan, and leakage not above
+release 1.1 at any corner. ``make leakage-selftest`` showed the master check failing on
+a moved pin, the stage's timing on a shift session with ``test_mode`` held at 1, and the
+leakage check on six bad inputs.
+
+Views
+-----
+
+Run ``views-lk-1`` is ``make views-leakage THREADS=4`` on ``lk-1``. Every view was built
+and read back. The Liberty models carry the standard cells' leakage of ``leakage.rpt``,
+and the read-back links one instance of ``dbd`` against each and reads it back::
+
+  views: dbd_SS.lib PASS, library dbd_SS, cell dbd with every pin of the abstract, 645 timing arc sets, leakage 421.793 uW as in after.json at SS
+  views: dbd_TT.lib PASS, library dbd_TT, cell dbd with every pin of the abstract, 645 timing arc sets, leakage 40.516 uW as in after.json at TT
+  views: dbd_FF.lib PASS, library dbd_FF, cell dbd with every pin of the abstract, 645 timing arc sets, leakage 23.990 uW as in after.json at FF
+
+The SRAMs' 1,289 uW (typical view, an estimate) is not in the models and is left to the
+chip. The view self-test now plants a model without leakage too, and its read-back
+fails (8 of 8 planted faults caught, on the release 1.1 views as a stand-in).
+
+Not done
+--------
+
+- ``make signoff`` of the four databases in one clean checkout has not finished. Run
+  ``full-8`` started it on commit of this record's stage; its figures are for the next
+  record.
+- ``make release`` was not run on any of the four configurations.

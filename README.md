@@ -11,8 +11,10 @@ block in ASAP7 at 1.0625 GHz (941 ps) with ten SRAM macros and an AXI4-Lite regi
 
 Release 1.0 holds two signed-off databases: the frozen database and its kit-update ECO.
 Release 1.1 is a functional ECO on the kit-update ECO database, in which every verdict of
-an untrusted segment reports an attack (specification, Release 1.1). The RTL and the
-outline are frozen: die 192.942 x 128.520 um (24,797 um2), core 188.622 x 124.200 um.
+an untrusted segment reports an attack (specification, Release 1.1). Release 1.2 is a
+leakage-recovery ECO on the release 1.1 database, which swaps cells in place to a higher
+threshold variant and changes no function, cell place or wire (specification, Release
+1.2). The RTL and the outline are frozen: die 192.942 x 128.520 um (24,797 um2), core 188.622 x 124.200 um.
 
 ## How the figures are made
 
@@ -20,8 +22,9 @@ The released figures are made by `make signoff` on 8 threads. The detailed route
 another database on another thread count, so 8 is the Makefile's default and `make
 signoff` stops on any other. Detailed routing peaks at about 30 GB resident and a
 sign-off run at about 24 GB, so two routing builds do not fit beside each other on a
-47 GB machine. The frozen stages take about 3 h 15 min, the kit-update ECO about 1 h and
-the release 1.1 stage about 50 min.
+47 GB machine. The frozen stages take about 3 h 15 min, the kit-update ECO about 1 h,
+the release 1.1 stage about 50 min and the release 1.2 stage about 35 min, with some
+30 min more for its power and clock figures.
 
 Run `full-7` is `make signoff THREADS=8` in a clean checkout of commit 4ef1f0b, with
 `build/` empty. It built the frozen database, the kit-update ECO (`eco-6`) and release 1.1
@@ -39,42 +42,57 @@ steps, around a fault in the `-j3` order that commit bfd60b3 mends. `make releas
 Every figure below is from run `full-7` at commit 4ef1f0b: the frozen database from
 `so-11` and its checks, the kit-update ECO from `eco-6` and `so-eco-7` under the updated
 RC, and release 1.1 from `fs-3` and `so-fs-3`. Runs `full-5`, `full-6b`, `eco-4` and
-`fs-1` gave the same databases and figures. All timing and power rest on the SRAMs' typical-only models and are
-estimates.
+`fs-1` gave the same databases and figures. Release 1.2 is from run `lk-1`, its stage run by
+make on a copy of the `full-7` build folder before commit, and from its sign-off `so-lk-1`
+(SIGNOFF PASS) and checks. Its leakage is the standard cells' at each corner from the
+libraries' state-dependent leakage (`scripts/leakage.py`), without the SRAMs. All timing
+and power rest on the SRAMs' typical-only models and are estimates.
 
-| Target | Requirement | Frozen database | Kit-update ECO | Release 1.1 |
-|---|---|---|---|---|
-| Core clock, setup at SS | 941 ps (frozen aim +20 ps for the kit update) | worst slack +22.5 ps | +3.1 ps (-20.9 ps before the ECO) | +3.0 ps (+3.1 ps before the edit) |
-| Hold at SS, TT and FF | no miss | +5.9 ps in func and shift (FF) | +6.4 ps in shift, +6.5 ps in func (FF) | +6.4 ps in shift, +6.5 ps in func (FF) |
-| Verdict latency | at most 136 cycles | 101 cycles (bench, all runs) | same RTL | 101 cycles (patched bench) |
-| Verdict interval, sustained | 136 cycles | 136 cycles, every interval | same RTL | 136 cycles |
-| Placed cells | about 50,000 (estimate) | 86,965 (77,425 synthesized, planned about 78,000 at CORR_LANES 7) | 86,972 (7 buffers added, 226 cells to SLVT, 3 larger drives) | 86,981 (14 added, 5 removed) |
-| Outline | 1.5:1 at 53% | 192.942 x 128.520 um die, 52.79% starting utilization, frozen | kept | kept |
-| Core clock skew | at most 80 ps | 71.2 ps over every flop and SRAM clock pin | 74.1 ps | 74.0 ps |
-| Core insertion delay | at most 350 ps (frozen aim 330) | 327.3 ps | 337.3 ps | 337.3 ps |
-| clk_reg against clk_core | mean within 20 ps | 6.8 ps ahead | 11.6 ps ahead | 11.6 ps ahead |
-| Clock-pin slew at TT | 60 ps | 48.5 ps | 50.6 ps | 50.6 ps |
-| Slew, all pins | 320 ps | 319.3 ps at SS | 315.4 ps at SS | 315.4 ps at SS |
-| SLVT share | at most 25% | 0.70% | 0.96% (836 of 86,972) | 0.96% (836 of 86,981) |
-| Idle power | at most 15% of full load | 1.77% (0.386 against 21.83 mW of standard cells) | 1.77% (0.392 against 22.19 mW of standard cells) | 1.77% (0.392 against 22.19 mW of standard cells) |
-| Flops behind clock gates | at least 90% | 99.78% | 99.78% | 99.78% (9,618 of 9,639) |
-| Static IR drop | 3% per rail, M9 ends fed | 2.27% VDD, 2.43% VSS | 2.27% VDD, 2.43% VSS | 2.27% VDD, 2.43% VSS |
-| Power, sustained workload | | 49.72 mW at TT | 49.95 mW at TT | 49.95 mW at TT |
-| DRC, LVS, routing | clean | 0 markers beyond the stock classes, LVS pass, 0 router markers | 0 markers beyond the stock classes, LVS pass, 0 router markers | 0 markers beyond the stock classes, LVS pass, 0 router markers |
-| Banned cells of the kit update | 0 | 0 (the flow never uses them) | 0 | 0 |
-| ECO change share | at most 10% beyond banned replacements | | 236 of 86,965 standard cells, 0.27% (237 by the command's count) | 19 of 86,972 cells of the kit-update ECO database, 0.02% (19 by the command's count) |
+| Target | Requirement | Frozen database | Kit-update ECO | Release 1.1 | Release 1.2 (`lk-1`, `so-lk-1`) |
+|---|---|---|---|---|---|
+| Core clock, setup at SS | 941 ps (frozen aim +20 ps for the kit update) | worst slack +22.5 ps | +3.1 ps (-20.9 ps before the ECO) | +3.0 ps (+3.1 ps before the edit) | +3.6 ps (+3.0 ps before the swaps) |
+| Hold at SS, TT and FF | no miss | +5.9 ps in func and shift (FF) | +6.4 ps in shift, +6.5 ps in func (FF) | +6.4 ps in shift, +6.5 ps in func (FF) | +7.5 ps in func and shift (FF) |
+| Verdict latency | at most 136 cycles | 101 cycles (bench, all runs) | same RTL | 101 cycles (patched bench) | same RTL as release 1.1 |
+| Verdict interval, sustained | 136 cycles | 136 cycles, every interval | same RTL | 136 cycles | same RTL as release 1.1 |
+| Placed cells | about 50,000 (estimate) | 86,965 (77,425 synthesized, planned about 78,000 at CORR_LANES 7) | 86,972 (7 buffers added, 226 cells to SLVT, 3 larger drives) | 86,981 (14 added, 5 removed) | 86,981 (68,833 swapped in place, 0 added, removed or moved) |
+| Outline | 1.5:1 at 53% | 192.942 x 128.520 um die, 52.79% starting utilization, frozen | kept | kept | kept |
+| Core clock skew | at most 80 ps | 71.2 ps over every flop and SRAM clock pin | 74.1 ps | 74.0 ps | 74.0 ps |
+| Core insertion delay | at most 350 ps (frozen aim 330) | 327.3 ps | 337.3 ps | 337.3 ps | 337.3 ps |
+| clk_reg against clk_core | mean within 20 ps | 6.8 ps ahead | 11.6 ps ahead | 11.6 ps ahead | 11.6 ps ahead |
+| Clock-pin slew at TT | 60 ps | 48.5 ps | 50.6 ps | 50.6 ps | 49.7 ps |
+| Slew, all pins | 320 ps | 319.3 ps at SS | 315.4 ps at SS | 315.4 ps at SS | 319.8 ps at SS |
+| SLVT share | at most 25% | 0.70% | 0.96% (836 of 86,972) | 0.96% (836 of 86,981) | 0.38% (329 of 86,981) |
+| Idle power | at most 15% of full load | 1.77% (0.386 against 21.83 mW of standard cells) | 1.77% (0.392 against 22.19 mW of standard cells) | 1.77% (0.392 against 22.19 mW of standard cells) | 1.33% (0.285 against 21.39 mW of standard cells) |
+| Flops behind clock gates | at least 90% | 99.78% | 99.78% | 99.78% (9,618 of 9,639) | 99.78% (9,618 of 9,639) |
+| Static IR drop | 3% per rail, M9 ends fed | 2.27% VDD, 2.43% VSS | 2.27% VDD, 2.43% VSS | 2.27% VDD, 2.43% VSS | 2.27% VDD, 2.43% VSS |
+| Power, sustained workload | | 49.72 mW at TT | 49.95 mW at TT | 49.95 mW at TT | 49.43 mW at TT |
+| DRC, LVS, routing | clean | 0 markers beyond the stock classes, LVS pass, 0 router markers | 0 markers beyond the stock classes, LVS pass, 0 router markers | 0 markers beyond the stock classes, LVS pass, 0 router markers | `drc`, `lvs` and `routing` passed, every wire kept (`frozen` layers) |
+| Banned cells of the kit update | 0 | 0 (the flow never uses them) | 0 | 0 | 0 |
+| ECO change share | at most 10% beyond banned replacements | | 236 of 86,965 standard cells, 0.27% (237 by the command's count) | 19 of 86,972 cells of the kit-update ECO database, 0.02% (19 by the command's count) | 0 of 86,981 cells of the release 1.1 database beyond 68,833 threshold swaps (0 by the command's count of added, removed, moved and rerouted) |
+| Standard-cell leakage, SS 100 C | lower than release 1.1 | | | 1,342.5 uW | 421.8 uW (-68.6%) |
+| Standard-cell leakage, TT 25 C | lower than release 1.1 | | | 143.3 uW | 40.5 uW (-71.7%) |
+| Standard-cell leakage, FF 0 C | lower than release 1.1 | | | 79.5 uW | 24.0 uW (-69.8%) |
+| Idle standard-cell power at TT | | | | 0.392 mW | 0.285 mW |
+| Cells LVT / RVT / SLVT | | | | 78,589 / 7,556 / 836 | 10,770 / 75,882 / 329 |
 
 The size estimate of the requirements and the cause of the planned size are given in the
 specification (Sizing). `signoff/pending` holds no row. Points that are open but not
 misses: the
 kit-update ECO's setup slack at SS is +3.1 ps and release 1.1's +3.0 ps, both on the
-lanes' root-gate enable; the release 1.1 record's own hold figures lie 0.2 ps below the
-sign-off's in both modes (6.2 against 6.4 ps in shift), and the sign-off's stand; six mutants of release 1.0 survive the command's check,
-four caught by unit tests and two equivalent (design review, Mutant survivors). The views
-of all three databases are built and read back (release 1.1 in run `views-fs-1`). The runs are listed in `runs/README.rst`, the kit
-update and the ECO in `runs/2026-12-24-kit-update-eco.rst`, release 1.1 in
-`runs/2026-12-25-release-1-1.rst`, and the worst paths of each database in
-`runs/paths/`.
+lanes' root-gate enable, and release 1.2's +3.6 ps on the same path; six mutants of release
+1.0 survive the command's check, and the same six in release 1.1, four caught by unit
+tests and two equivalent (design review, Mutant survivors). The release 1.1 record read
+its parasitics into the fast corner wrongly and gave hold 0.2 ps below the sign-off's;
+it now reads them for each corner and agrees (`runs/2026-12-26-release-1-2.rst`). The views
+of the first three databases are built and read back (release 1.1 in run `views-fs-1`).
+Release 1.2 is signed off from a make run on a copy of an earlier build folder (`lk-1`,
+`so-lk-1`); `make signoff` of all four databases in one clean checkout (run `full-8`) and
+`make release` on the four configurations have not finished. Its views are built and read
+back, the Liberty models with the standard cells' leakage at each corner (run
+`views-lk-1`). The runs are listed in `runs/README.rst`,
+the kit update and the ECO in `runs/2026-12-24-kit-update-eco.rst`, release 1.1 in
+`runs/2026-12-25-release-1-1.rst`, release 1.2 in `runs/2026-12-26-release-1-2.rst`, and
+the worst paths of each database in `runs/paths/`.
 
 ## Layout of the repository
 
@@ -105,20 +123,23 @@ Debian packages that the scripts use.
 | `make test` | the model tests, the unit tests and the RTL at 7 and 12 lanes against the model |
 | `make place` | synthesis, floorplan, power grid and placement with scan, into `build/dbd/` |
 | `make finish` | the clock tree, routing, finishing and the GDS, after `make place` |
-| `make signoff` | on 8 threads, the frozen database, the kit-update ECO and the release 1.1 ECO in that order, each with `signoff run` on its configuration and its own checks beside the build of the next |
-| `make release` | `signoff run --release` on the three configurations, after `make signoff` |
+| `make signoff` | on 8 threads, the frozen database, the kit-update ECO, the release 1.1 ECO and the release 1.2 ECO in that order, each with `signoff run` on its configuration and its own checks beside the build of the next |
+| `make release` | `signoff run --release` on the four configurations, after `make signoff` |
 | `make eco` | the kit update (`scripts/kit_update.py`) and the kit-update ECO database from the frozen one |
 | `make failsafe` | the release 1.1 patch applied to a copy, its synthesis, the netlist edit on the kit-update ECO database, incremental routing, extraction, GDS and the record `failsafe.rpt` |
 | `make failsafe-function` | `signoff/dbd_failsafe.toml` design and bench on the patched copy, as in CI |
-| `make views` / `make views-eco` / `make views-failsafe` | GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of each database, each read back |
-| `make selftest` / `make eco-selftest` | each own check once against its planted fault, on the frozen or the ECO database |
+| `make leakage` | the threshold swaps on the release 1.1 database, each mode timed at each corner in its own session, the GDS with the three threshold libraries, and the record `leakage.rpt` |
+| `make views` / `make views-eco` / `make views-failsafe` / `make views-leakage` | GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of each database, each read back; the release 1.2 models carry the standard cells' leakage |
+| `make selftest` / `make eco-selftest` / `make leakage-selftest` | each own check once against its planted fault, on the frozen, the ECO or the release 1.1 database |
 | `make views-selftest` | each view's read-back once against a planted fault |
 
 The project's own checks cover what the sign-off command does not measure. Each prints
 its figure and fails on a miss. The kit-update ECO database gets every one of them as
-`check-eco-NAME` and the release 1.1 database as `check-failsafe-NAME`, timed and
-extracted under the updated RC, and both get the two below them. The release 1.1 change
-share counts against the kit-update ECO database.
+`check-eco-NAME`, the release 1.1 database as `check-failsafe-NAME` and the release 1.2
+database as `check-leakage-NAME`, timed and extracted under the updated RC, and all three
+get the two below them. The release 1.1 change share counts against the kit-update ECO
+database, and release 1.2's against release 1.1, where only upward threshold swaps may
+differ (`--threshold-swaps --limit-pct 0`). Release 1.2 also gets the leakage check.
 
 | Check | Script | Target |
 |---|---|---|
@@ -131,6 +152,7 @@ share counts against the kit-update ECO database.
 | `check-floorplan` | `scripts/check_floorplan.py` | utilization, keep-outs, pin sides, macro orientation, chains, routing layers |
 | `check-eco-banned` | `scripts/banned_cells.py` | no instance of a banned cell in the ECO database |
 | `check-eco-change_share` | `scripts/change_share.py` | at most 10% of the frozen standard cells added, removed, resized or moved beyond the banned replacements |
+| `check-leakage-leakage` | `scripts/leakage.py` | standard-cell leakage of release 1.2 not above release 1.1 at SS, TT or FF |
 
 A stage reruns only when the content of its inputs changes. `build/` should be a link to a
 folder outside the checkout.
