@@ -79,15 +79,20 @@ set fanout_violations [sta::max_fanout_violation_count]
 
 # ENDPOINTS NEAR THE LIMITS
 # Every setup endpoint within 20 ps and every hold endpoint below 0, with
-# the instances on its worst path. worst_slack and the paths are in ps.
+# the instances on its worst path, endpoint first. The path's pins run back
+# to the clock source, so they are taken up to the startpoint and the launch
+# clock's tree is left out.
 proc path_insts {path_end} {
   set names {}
+  set start [get_property $path_end startpoint]
   foreach pin [[$path_end path] pins] {
-    if {[$pin is_top_level_port]} continue
-    set name [get_full_name [$pin instance]]
-    if {[lindex $names end] ne $name} {
-      lappend names $name
+    if {![$pin is_top_level_port]} {
+      set name [get_full_name [$pin instance]]
+      if {[lindex $names end] ne $name} {
+        lappend names $name
+      }
     }
+    if {$pin eq $start} break
   }
   return $names
 }

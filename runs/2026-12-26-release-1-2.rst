@@ -153,6 +153,16 @@ swapped them had seen 20 ps or more after its incremental updates. No swap faile
 shift setup or an electrical limit in the checks. A scratch run of the swap session
 gave the same 68,899 swaps, so the decisions repeat.
 
+Two faults of ``lk-1``'s scripts were found after it and mended before commit. The
+session's checks of paths under the margin took only each path's endpoint, because they
+read the path's pins wrongly, and the slack in ``ends.tsv`` was printed in seconds. The
+fresh-session checks, which read every cell's own slack, were not touched by either. The
+slew round also undid the cell of the violating load pin, which does not change the slew.
+With both mended, the scratch run ``lk-2`` of the swap session undid 65 drivers for slew
+instead of 242 and kept 69,076 swaps, and one check of its database at every corner and
+mode found 38 to undo, all for setup at SS in func, and no slew, capacitance or hold
+miss. The databases of ``lk-1`` and of the committed stage therefore differ.
+
 Results
 -------
 
@@ -227,4 +237,7 @@ Not done
 - ``make signoff`` of the four databases in one clean checkout has not finished. Run
   ``full-8`` started it on commit of this record's stage; its figures are for the next
   record.
-- ``make release`` was not run on any of the four configurations.
+- ``make release`` has not run on the four databases of one build. ``signoff run
+  --release`` on ``lk-1`` with ``signoff/dbd_leakage.toml`` passed (run ``rel-lk-1``,
+  30 checks, 14.5 min). ``frozen`` of ``signoff/dbd_failsafe.toml``, now with ``ports``,
+  passed 7 of 7 items on the release 1.1 database (run ``so-fs-4f``, ``--only frozen``).

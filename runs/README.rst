@@ -515,6 +515,35 @@ on the SRAMs' typical-only Liberty, so it is an estimate.
      - 0 beyond the stock classes
      - 11,544 um2 of cells
      - release 1.2
+   * - ``rel-lk-1``: ``signoff run signoff/dbd_leakage.toml --release`` on ``lk-1``
+     - release, SIGNOFF PASS (30 checks)
+     - 0 (setup +3.604 at SS, as recorded)
+     - 0
+     - +7.468 in func and shift
+     -
+     - 0 beyond the stock classes
+     - 11,544 um2 of cells
+     - release 1.2
+   * - ``so-fs-4f``: ``signoff run signoff/dbd_failsafe.toml --only frozen`` with ``ports``
+       kept, on the release 1.1 database of ``full-7``
+     - sign-off, PARTIAL (frozen 7 of 7 items)
+     -
+     -
+     -
+     -
+     -
+     -
+     - release 1.2
+   * - ``lk-2``: the swap session alone, as committed, on the release 1.1 database of
+       ``full-7``; one check at every corner and mode
+     - swap session
+     - 0 (+3.6)
+     - 0
+     - +7.5 at FF
+     -
+     -
+     - 69,076 swaps, 65 undone for slew in the session, 38 to undo for setup after it
+     - release 1.2
    * - ``views-lk-1``: ``make views-leakage THREADS=4`` on ``lk-1``
      - views
      -

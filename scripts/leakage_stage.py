@@ -71,7 +71,7 @@ def failures(out_dir, swaps):
                 kind, pin, slack, *insts = row
                 if kind != "hold":
                     continue
-                endpoint = insts[-1] if insts else ""
+                endpoint = insts[0] if insts else ""
                 if endpoint not in swaps:
                     raise RuntimeError(f"hold fails at {pin} ({slack} ps, {mode} at {corner}) "
                                        "and its capture register was not swapped")
