@@ -21,9 +21,13 @@ foreach macro $macro_names {
   read_liberty $platform_dir/lib/NLDM/$macro.lib
 }
 read_db $::env(DBD_IN)
+
+# The parasitics come first, as in the sign-off, because the SDC's port
+# delays take their reference register from the clock arrivals at the time
+# it is read. Read after it, they moved the reference by up to 17 ps.
+read_spef $::env(DBD_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(DBD_SDC)
-read_spef $::env(DBD_SPEF)
 
 # SHIFT MODE
 # OpenSTA passes no clock edge through a clock gate whose test enable is

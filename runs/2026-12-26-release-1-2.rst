@@ -25,27 +25,38 @@ Timing of the stage against the sign-off
 The stage times one mode at one corner in each session, on that corner's Liberty and the
 release 1.1 database's own extraction under the updated rules, as the sign-off does. The
 extraction is the sign-off's byte for byte once the date and the divider's escapes are
-set aside. The worst slack of each session on the release 1.1 database (run ``lk-1``,
-``timing_before``) against ``so-fs-3``, in ps::
+set aside. The worst path of every path group in the stage's sessions on the release 1.1
+database was compared with the sign-off's reports of ``so-fs-3`` (start, end and slack),
+for setup and hold at SS, TT and FF in both modes.
+
+The first sessions read the SDC before the parasitics. In func every group then agreed
+but one: the reset input's ``set_max_delay`` path read 607.5 ps at SS against the
+sign-off's 590.3 ps, 684.6 against 692.5 at TT and 752.6 against 746.1 at FF. The SDC
+takes the reference register of its port delays from ``at_mean_arrival`` while it is
+read, and without parasitics that helper picked ``u_ingest/beat_taps[103]`` (276.3 ps at
+SS) where the sign-off picks ``g_lane[5].u_lane/square_low_q[13]`` (293.5 ps). Every port
+delay of a clock moves with its reference, so the stage saw the core inputs up to 17 ps
+too early. The stage now reads the parasitics first, as the sign-off does, and every
+group in func and every hold group in both modes agree to the last digit. The worst
+slack of each session, in ps::
 
   mode   corner   setup stage  setup sign-off   hold stage  hold sign-off
   func   SS             3.038           3.038       14.518         14.518
   func   TT           218.510         218.510        8.779          8.779
   func   FF           335.692         335.692        6.525          6.525
-  shift  SS           624.481         628.779       14.419         14.419
-  shift  TT           732.990         734.289        8.681          8.681
-  shift  FF           793.179         795.658        6.438          6.438
+  shift  SS           624.524         628.779       14.419         14.419
+  shift  TT           733.031         734.289        8.681          8.681
+  shift  FF           793.219         795.658        6.438          6.438
 
-Only the shift setup figures differ, by 4.3, 1.3 and 2.5 ps. In every session the worst
-shift setup path is the same, from ``rst_core_n`` to the first synchronizer stage under
-its ``set_max_delay`` of 4 ns, and the paths differ only in the register that
-``at_mean_arrival`` takes as the reference of the input delay. The stage's session, which
-leaves ``test_mode`` free, takes ``u_rst_core_sync/stage1_q`` (late clock arrival
-300.2 ps at SS). The sign-off's session takes ``u_prepath/path_mag[8]`` (295.9 ps) at SS,
-``g_lane[7].u_lane/square_low_i[1]`` at TT and ``g_lane[3].u_lane/align_addr[3]`` at FF.
-The slack moves by the difference of the two arrivals. The mean clock arrival itself is
-the same in both settings (274.86 ps at SS). The stage's figure is the smaller, so its
-decisions are not optimistic there.
+In shift two causes remain, both from ``test_mode``. The worst path of the reset input
+differs by 4.3, 1.3 and 2.5 ps. While the SDC is read, ``test_mode`` is held at 1, the
+gated flops are unclocked in the stage's session, and ``at_mean_arrival`` takes its
+reference from the ungated ones (``u_rst_core_sync/stage1_q``, 300.2 ps late arrival at
+SS), where the sign-off's clocks every flop and takes ``u_prepath/path_mag[8]``
+(295.9 ps). Once ``test_mode`` is left free, the stage also times paths from the
+``test_mode`` port itself, to the ``scan_out`` gates (3,715 ps at SS) and into the
+register port (6,326 ps), which the sign-off holds constant. Both leave the stage's
+figure the smaller, and every shift path keeps more than 600 ps.
 
 The release 1.1 record gave hold 0.2 ps below the sign-off's in both modes (6.3 and
 6.2 ps at FF against 6.5 and 6.4). ``flow/failsafe_timing.tcl`` loads SS and FF in one
@@ -153,7 +164,7 @@ swapped them had seen 20 ps or more after its incremental updates. No swap faile
 shift setup or an electrical limit in the checks. A scratch run of the swap session
 gave the same 68,899 swaps, so the decisions repeat.
 
-Two faults of ``lk-1``'s scripts were found after it and mended before commit. The
+Two faults of ``lk-1``'s scripts were found after it and mended. The
 session's checks of paths under the margin took only each path's endpoint, because they
 read the path's pins wrongly, and the slack in ``ends.tsv`` was printed in seconds. The
 fresh-session checks, which read every cell's own slack, were not touched by either. The
@@ -161,7 +172,9 @@ slew round also undid the cell of the violating load pin, which does not change 
 With both mended, the scratch run ``lk-2`` of the swap session undid 65 drivers for slew
 instead of 242 and kept 69,076 swaps, and one check of its database at every corner and
 mode found 38 to undo, all for setup at SS in func, and no slew, capacitance or hold
-miss. The databases of ``lk-1`` and of the committed stage therefore differ.
+miss. Both runs also read the SDC before the parasitics, so their decisions took the
+core inputs up to 17 ps too early (see above); ``so-lk-1`` still found no path below
+zero. The databases of ``lk-1`` and of the committed stage therefore differ.
 
 Results
 -------
