@@ -248,8 +248,9 @@ Not done
 --------
 
 - ``make signoff`` of the four databases in one clean checkout has not finished. Run
-  ``full-8`` started it on commit of this record's stage; its figures are for the next
-  record.
+  ``full-8`` builds commit ba6fcc9 in two steps in one build folder. Its first step was
+  stopped in the routing repair, after detailed routing (7,897 s) had written a
+  ``5_route.odb`` equal to ``full-7``'s. The release figures will come from it.
 - ``make release`` has not run on the four databases of one build. ``signoff run
   --release`` on ``lk-1`` with ``signoff/dbd_leakage.toml`` passed (run ``rel-lk-1``,
   30 checks, 14.5 min). ``frozen`` of ``signoff/dbd_failsafe.toml``, now with ``ports``,

@@ -544,6 +544,16 @@ on the SRAMs' typical-only Liberty, so it is an estimate.
      -
      - 69,076 swaps, 65 undone for slew in the session, 38 to undo for setup after it
      - release 1.2
+   * - ``full-8``: ``make signoff THREADS=8`` in a clean checkout of ba6fcc9, ``build/``
+       empty; first step stopped in the routing repair
+     - detailed route
+     -
+     -
+     -
+     -
+     -
+     - ``5_route.odb`` byte-identical to ``full-7``'s (7,897 s)
+     - release 1.2
    * - ``views-lk-1``: ``make views-leakage THREADS=4`` on ``lk-1``
      - views
      -

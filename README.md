@@ -37,6 +37,12 @@ steps, around a fault in the `-j3` order that commit bfd60b3 mends. `make releas
 `signoff run --release` on those databases at bfd60b3 (runs `rel-3`, `rel-eco-3` and
 `rel-fs-2`), and all three configurations passed.
 
+Run `full-8` is `make signoff THREADS=8` in a clean checkout of commit ba6fcc9, the
+release 1.2 stage, with `build/` empty. It is built in two steps in the same build folder
+at that commit. The first step was stopped in the routing repair, after detailed routing
+(7,897 s) had written a `5_route.odb` byte for byte equal to `full-7`'s. The second step
+builds the rest, signs off all four databases and is followed by `make release`.
+
 ## Targets and results
 
 Every figure below is from run `full-7` at commit 4ef1f0b: the frozen database from
@@ -44,7 +50,9 @@ Every figure below is from run `full-7` at commit 4ef1f0b: the frozen database f
 RC, and release 1.1 from `fs-3` and `so-fs-3`. Runs `full-5`, `full-6b`, `eco-4` and
 `fs-1` gave the same databases and figures. Release 1.2 is from run `lk-1`, its stage run by
 make on a copy of the `full-7` build folder before commit, and from its sign-off `so-lk-1`
-(SIGNOFF PASS) and checks. Its leakage is the standard cells' at each corner from the
+(SIGNOFF PASS), its release run `rel-lk-1` (SIGNOFF PASS) and checks. The committed stage
+mends three faults found after `lk-1` (`runs/2026-12-26-release-1-2.rst`), so its database
+will differ from `lk-1`'s. Its leakage is the standard cells' at each corner from the
 libraries' state-dependent leakage (`scripts/leakage.py`), without the SRAMs. All timing
 and power rest on the SRAMs' typical-only models and are estimates.
 
