@@ -95,24 +95,27 @@ buffers among them) and 836 SLVT.
 Of the 77,796 cells that may be swapped (not in the clock network, with a higher
 variant, and not a flop with under 10 ps of hold slack at some corner), the worst setup
 slack through each at SS in func spreads as below, with the saving if every cell of the
-row were swapped::
+row were swapped (``leakage.rpt`` of run ``lk-3``, in ``full-8``)::
 
   slack (ps)       cells        SS        TT        FF
   20 to 50          1657     51.77      7.84      4.87
   50 to 100         6458    115.43     14.82      8.60
   100 to 150       11942    162.22     17.89      9.60
-  150 to 200       12772    160.10     17.23      9.10
-  200 to 300       19151    238.63     25.71     13.59
-  300 and over     25752    312.03     33.81     17.94
+  150 to 200       12773    160.11     17.23      9.10
+  200 to 300       19197    239.37     25.79     13.63
+  300 and over     25705    311.29     33.73     17.89
   all              77732   1040.19    117.30     63.69
+
+``lk-1`` read the SDC before the parasitics and gave 12,772, 19,151 and 25,752 cells in
+the three rows from 150 ps up; the rows below 150 ps and the totals are the same.
 
 64 cells lie under 20 ps and keep their cells. Three setup endpoints lie within 20 ps at
 SS, the lanes' root-gate enable at +3.0 ps among them. At SS an RVT buffer or inverter
 is 24 to 36% slower than its LVT twin (Liberty, ``BUFx2``, ``BUFx4f`` and ``INVx1``), so a
 path of about 700 ps can take a full swap only from some 200 ps of slack. The trial
-therefore bounds the saving at 1,040 uW at SS (77%), of which the 312 uW of the cells
-with 300 ps or more can go whole. The saving that the stage reached, 920.7 uW at SS, is
-88% of that bound.
+therefore bounds the saving at 1,040 uW at SS (77%), of which the 311 uW of the cells
+with 300 ps or more can go whole. The saving that the stage reached in ``lk-3``,
+924.0 uW at SS, is 89% of that bound (920.7 uW in ``lk-1``).
 
 The stage
 ---------
@@ -176,20 +179,40 @@ miss. Both runs also read the SDC before the parasitics, so their decisions took
 core inputs up to 17 ps too early (see above); ``so-lk-1`` still found no path below
 zero. The databases of ``lk-1`` and of the committed stage therefore differ.
 
+Run ``lk-3`` is the committed stage (commit ba6fcc9) in the clean build ``full-8``, on a
+release 1.1 database byte for byte that of ``full-7``. The stage took 3,067 s, the
+one-at-a-time pass 2,534 s of it, with the release 1.1 sign-off and checks running
+beside it::
+
+  candidates: 77796; kept: clock 1539 tie 0 no_variant 7556 hold_guard 71 excluded 0
+  batch: 25705 cells with over 300.0 ps swapped
+  batch round 1: 0 undone
+  one at a time: 51990 tried in 2534 s, 69141 swapped in all
+  electrical and hold round 1: 65 undone
+  electrical and hold round 2: 0 undone
+  slow corner, functional mode: setup 3.604 ps, hold 17.844 ps, 69076 cells swapped
+  checks: 3 rounds at every corner and mode, 55 swaps undone, 69021 kept
+
+The swap session gave the 69,076 swaps of ``lk-2``. The checks undid 38 swaps in the
+first round and 17 in the second, all for setup under 20 ps at SS in func, where the
+session's incremental timing had seen 20 ps or more; the third round found none. No
+swap was undone for hold, shift setup or an electrical limit, and no session found an
+unclocked register pin (9,649 clocked in each).
+
 Results
 -------
 
-``leakage.rpt`` of ``lk-1``, release 1.1 against release 1.2::
+``leakage.rpt`` of ``lk-3``, release 1.1 against release 1.2::
 
   figure                               release 1.1   release 1.2
-  leakage SS 100 C (uW)                    1342.47        421.79   (-68.6%)
-  leakage TT 25 C (uW)                      143.27         40.52   (-71.7%)
-  leakage FF 0 C (uW)                        79.46         23.99   (-69.8%)
-  cells LVT / RVT / SLVT          78589/7556/836  10770/75882/329
-  idle standard-cell power TT (mW)          0.3918        0.2854
-  full-load standard-cell power TT (mW)    22.1946       21.3905
+  leakage SS 100 C (uW)                    1342.47        418.43   (-68.8%)
+  leakage TT 25 C (uW)                      143.27         40.11   (-72.0%)
+  leakage FF 0 C (uW)                        79.46         23.76   (-70.1%)
+  cells LVT / RVT / SLVT          78589/7556/836  10594/76064/323
+  idle standard-cell power TT (mW)          0.3918        0.2849
+  full-load standard-cell power TT (mW)    22.1946       21.3864
   idle share                                 1.77%         1.33%
-  setup SS func / shift (ps)         3.038/624.481 3.604/609.000
+  setup SS func / shift (ps)         3.038/624.524 3.604/609.041
   hold SS func / shift (ps)          14.518/14.419 17.844/17.744
   hold TT func / shift (ps)            8.779/8.681 10.715/10.617
   hold FF func / shift (ps)            6.525/6.438   7.468/7.468
@@ -197,18 +220,21 @@ Results
   clk_core skew / insertion (ps)       74.0/337.3    74.0/337.3
   clk_reg against clk_core (ps)               11.6          11.6
 
-The swaps are 507 SLVT to LVT and 68,326 LVT to RVT: 9,171 flops, 409 port buffers and
-59,253 cells of other logic. Hold rose at every corner, because the swapped data paths
+``lk-1`` gave 421.79, 40.52 and 23.99 uW with 68,833 swaps, the same func setup at SS and
+the same hold at every corner, and 609.000 ps of shift setup at SS.
+
+The swaps in ``lk-3`` are 513 SLVT to LVT and 68,508 LVT to RVT: 9,218 flops, 409 port
+buffers and 59,394 cells of other logic. Hold rose at every corner, because the swapped data paths
 are slower and the swapped flops' clock-to-Q too. The clock figures move by under
 0.1 ps, since the RVT flops' clock pins load the leaves about 3% less. The extraction of
 the new database equals release 1.1's apart from its date and the masters named on the
 pins, which the stage checks.
 
-The leakage that remains at SS (421.8 uW) is 94.3 uW in the clock network (22%), which
-keeps its LVT buffers and gates so that insertion and skew stay as signed off, 168.9 uW
-in RVT cells (40%), which have no higher variant in the kit, and 158.7 uW in 9,231 LVT
-and 329 SLVT cells of logic and flops (38%), which sit on paths that cannot give up more
-delay with 20 ps kept. A larger recovery needs a smaller setup margin, RVT clock
+The leakage that remains at SS in ``lk-3`` (418.4 uW) is 94.3 uW in the clock network
+(23%), which keeps its LVT buffers and gates so that insertion and skew stay as signed
+off, 169.3 uW in RVT cells (40%), which have no higher variant in the kit, and 154.8 uW
+in 9,055 LVT and 323 SLVT cells of logic and flops (37%), which sit on paths that cannot
+give up more delay with 20 ps kept. A larger recovery needs a smaller setup margin, RVT clock
 buffers with the tree balanced again, or sizing down, which changes placement.
 
 Sign-off
@@ -229,6 +255,18 @@ release 1.1 at any corner. ``make leakage-selftest`` showed the master check fai
 a moved pin, the stage's timing on a shift session with ``test_mode`` held at 1, and the
 leakage check on six bad inputs.
 
+In ``full-8``, ``so-lk-2`` (``signoff run signoff/dbd_leakage.toml`` on ``lk-3``) gave
+SIGNOFF PASS with 30 checks in 22 min, beside the release runs: setup +0.003604 ns,
+hold +0.007468 ns in func and shift at FF, power 49.4231 mW, ``cells_resized`` 69,021
+and ``cells_added``, ``cells_removed``, ``cells_moved``, ``nets_rerouted`` and
+``leakage_cells_changed`` 0. ``record`` passed 23 items against ``so-lk-1``'s figures.
+Every project check passed on ``lk-3``: banned cells 0, change share 0 of 86,981 with
+69,021 threshold swaps, scan shift 16 of 16 chains, four-state reset clean, skew
+74.0 ps, insertion 337.3 ps, ``clk_reg`` 11.6 ps, idle 1.33% (0.2849 against
+21.3864 mW), gating 99.78%, SLVT 0.37% (323 of 86,981), floorplan, and leakage not above
+release 1.1 at any corner. ``make release`` in the same checkout then passed on all four
+configurations (``rel-lk-2`` for release 1.2, 30 checks).
+
 Views
 -----
 
@@ -244,14 +282,35 @@ The SRAMs' 1,289 uW (typical view, an estimate) is not in the models and is left
 chip. The view self-test now plants a model without leakage too, and its read-back
 fails (8 of 8 planted faults caught, on the release 1.1 views as a stand-in).
 
-Not done
---------
+Run ``views-lk-2`` is ``make views-leakage THREADS=4`` in ``full-8``'s checkout on
+``lk-3``. Every view was built and read back, the models with 418.432, 40.108 and
+23.760 uW at SS, TT and FF, as in ``after.json``.
 
-- ``make signoff`` of the four databases in one clean checkout has not finished. Run
-  ``full-8`` builds commit ba6fcc9 in two steps in one build folder. Its first step was
-  stopped in the routing repair, after detailed routing (7,897 s) had written a
-  ``5_route.odb`` equal to ``full-7``'s. The release figures will come from it.
-- ``make release`` has not run on the four databases of one build. ``signoff run
-  --release`` on ``lk-1`` with ``signoff/dbd_leakage.toml`` passed (run ``rel-lk-1``,
-  30 checks, 14.5 min). ``frozen`` of ``signoff/dbd_failsafe.toml``, now with ``ports``,
-  passed 7 of 7 items on the release 1.1 database (run ``so-fs-4f``, ``--only frozen``).
+Clean build
+-----------
+
+Run ``full-8`` is ``make signoff THREADS=8`` in a clean checkout of commit ba6fcc9 with
+``build/`` empty, built in two steps in one build folder at that commit. The first step
+was stopped in the routing repair, after detailed routing (7,897 s) had written a
+``5_route.odb`` equal to ``full-7``'s. The second step ran the same command again; make
+took up each stage from the first whose output was missing (the resynthesis of
+release 1.1 had run in the first step). The second step's stage times
+(``logs/times.txt``)::
+
+  5_2_route_repair     3829 s
+  6_final               122 s
+  6_eco_extract          40 s
+  6_eco                3278 s
+  6_failsafe           3326 s
+  6_failsafe_extract     63 s
+  6_leakage            3067 s
+
+The routing repair, final, kit-update ECO and release 1.1 databases (odb and DEF) are
+byte for byte those of ``full-7``. The release 1.2 stage began at 11:27 with the
+release 1.1 figures, wrote its database and GDS at 12:25 and its record at 12:36, and
+its sign-off and checks ended at 13:04. The second step exited 0 after 4 h 35 min,
+with 31.9 GB resident at most. Each of the four configurations gave SIGNOFF PASS
+(``so-12``, ``so-eco-8``, ``so-fs-4``, ``so-lk-2``) and every project check passed on each
+database. ``make release`` in the same checkout gave SIGNOFF PASS on the four
+(``rel-4``, ``rel-eco-4``, ``rel-fs-3``, ``rel-lk-2``) in 63 min, partly beside the release
+1.2 sign-off and views.

@@ -545,14 +545,93 @@ on the SRAMs' typical-only Liberty, so it is an estimate.
      - 69,076 swaps, 65 undone for slew in the session, 38 to undo for setup after it
      - release 1.2
    * - ``full-8``: ``make signoff THREADS=8`` in a clean checkout of ba6fcc9, ``build/``
-       empty; first step stopped in the routing repair
-     - detailed route
+       empty, in two steps in one build folder; the first stopped in the routing repair
+       after detailed routing (7,897 s), the second exit 0 after 4 h 35 min; frozen,
+       kit-update ECO and release 1.1 databases byte-identical to ``full-7``
+     - all four databases, their sign-offs and project checks
+     - 0 on every database
+     - 0
+     - +5.9, +6.4, +6.4, +7.5
+     - 0 at global route
+     - 0 router markers
+     - 86,965, 86,972, 86,981 and 86,981 cells
+     - release 1.2
+   * - ``so-12``: ``signoff run signoff/dbd.toml`` in ``full-8``
+     - sign-off, SIGNOFF PASS (29 checks)
+     - 0 (setup +22.479 at SS, as recorded)
+     - 0
+     - +5.891 in func and shift
+     - 0 at global route
+     - 0 beyond the stock classes
+     - 11,541 um2 of cells
+     - release 1.2
+   * - ``eco-7``: the kit-update ECO in ``full-8``, 3,278 s; ``6_eco.odb`` and ``6_eco.def``
+       byte-identical to ``eco-6``
+     - GDS
+     - 0 (worst slack +3.1; -20.9 before the ECO)
+     - 0
+     - +6.3 at FF (``eco.rpt``, parasitics read once; the sign-off gives +6.4)
+     - 0 at global route
+     - 0 router markers
+     - 236 cells changed (0.27%), 86,972 cells
+     - release 1.2
+   * - ``so-eco-8``: ``signoff run signoff/dbd_eco.toml`` in ``full-8``
+     - sign-off, SIGNOFF PASS (30 checks)
+     - 0 (setup +3.063 at SS, as recorded)
+     - 0
+     - +6.4 in shift, +6.5 in func
+     - 0 at global route
+     - 0 beyond the stock classes
+     - 11,543 um2 of cells
+     - release 1.2
+   * - ``fs-4``: the release 1.1 stage in ``full-8``, 3,326 s; ``6_failsafe.odb`` and
+       ``6_failsafe.def`` byte-identical to ``fs-3``
+     - GDS
+     - 0 (worst slack +3.0; +3.1 before the edit)
+     - 0
+     - +6.5 in func, +6.4 in shift at FF (record with each corner's parasitics)
+     - 0 at global route
+     - 0 router markers
+     - 14 cells added, 5 removed, 62 nets routed again, 86,981 cells
+     - release 1.2
+   * - ``so-fs-4``: ``signoff run signoff/dbd_failsafe.toml`` in ``full-8``, with ``ports``
+       frozen
+     - sign-off, SIGNOFF PASS (30 checks)
+     - 0 (setup +3.038 at SS, as recorded)
+     - 0
+     - +6.4 in shift, +6.5 in func
+     - 0 at global route
+     - 0 beyond the stock classes
+     - 11,544 um2 of cells
+     - release 1.2
+   * - ``lk-3``: the release 1.2 stage in ``full-8``, 3,067 s
+     - GDS
+     - 0 (worst slack +3.6; +3.0 before the swaps)
+     - 0
+     - +7.5 at FF in both modes
      -
+     - 0 nets rerouted
+     - 69,021 cells swapped in place, 55 undone by the checks, 86,981 cells; leakage at SS
+       1,342.5 to 418.4 uW
+     - release 1.2
+   * - ``so-lk-2``: ``signoff run signoff/dbd_leakage.toml`` in ``full-8``
+     - sign-off, SIGNOFF PASS (30 checks)
+     - 0 (setup +3.604 at SS)
+     - 0
+     - +7.468 in func and shift
      -
+     - 0 beyond the stock classes
+     - 11,544 um2 of cells
+     - release 1.2
+   * - ``rel-4``, ``rel-eco-4``, ``rel-fs-3``, ``rel-lk-2``: ``make release`` in ``full-8``'s
+       checkout
+     - release, SIGNOFF PASS (29, 30, 30 and 30 checks)
+     - 0 on every database
+     - 0
+     - +5.9, +6.4, +6.4, +7.5
      -
+     - 0 beyond the stock classes
      -
-     -
-     - ``5_route.odb`` byte-identical to ``full-7``'s (7,897 s)
      - release 1.2
    * - ``views-lk-1``: ``make views-leakage THREADS=4`` on ``lk-1``
      - views
@@ -562,6 +641,15 @@ on the SRAMs' typical-only Liberty, so it is an estimate.
      -
      -
      - 11 views read back; leakage 421.793, 40.516 and 23.990 uW in the SS, TT and FF models
+     - release 1.2
+   * - ``views-lk-2``: ``make views-leakage THREADS=4`` in ``full-8``'s checkout, on ``lk-3``
+     - views
+     -
+     -
+     -
+     -
+     -
+     - 11 views read back; leakage 418.432, 40.108 and 23.760 uW in the SS, TT and FF models
      - release 1.2
 
 Records:

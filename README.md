@@ -23,8 +23,8 @@ another database on another thread count, so 8 is the Makefile's default and `ma
 signoff` stops on any other. Detailed routing peaks at about 30 GB resident and a
 sign-off run at about 24 GB, so two routing builds do not fit beside each other on a
 47 GB machine. The frozen stages take about 3 h 15 min, the kit-update ECO about 1 h,
-the release 1.1 stage about 50 min and the release 1.2 stage about 35 min, with some
-30 min more for its power and clock figures.
+the release 1.1 stage about 55 min and the release 1.2 stage about 50 min, with some
+20 min more for its leakage, power and clock figures.
 
 Run `full-7` is `make signoff THREADS=8` in a clean checkout of commit 4ef1f0b, with
 `build/` empty. It built the frozen database, the kit-update ECO (`eco-6`) and release 1.1
@@ -32,73 +32,77 @@ Run `full-7` is `make signoff THREADS=8` in a clean checkout of commit 4ef1f0b, 
 exited 0 after 5 h 34 min with 29.9 GB resident at most. It gave SIGNOFF PASS on
 `signoff/dbd.toml` (`so-11`, 29 checks), `signoff/dbd_eco.toml` (`so-eco-7`, 30 checks)
 and `signoff/dbd_failsafe.toml` (`so-fs-3`, 30 checks), and every project check passed on
-all three databases, so the design is signed off at that commit. Runs `full-6` and `full-6b` had built the same databases in two
-steps, around a fault in the `-j3` order that commit bfd60b3 mends. `make release` ran
+all three databases, so the design is signed off at that commit. Runs `full-6` and
+`full-6b` had built the same databases in two steps, around a fault in the `-j3` order that commit bfd60b3 mends. `make release` ran
 `signoff run --release` on those databases at bfd60b3 (runs `rel-3`, `rel-eco-3` and
 `rel-fs-2`), and all three configurations passed.
 
 Run `full-8` is `make signoff THREADS=8` in a clean checkout of commit ba6fcc9, the
-release 1.2 stage, with `build/` empty. It is built in two steps in the same build folder
-at that commit. The first step was stopped in the routing repair, after detailed routing
-(7,897 s) had written a `5_route.odb` byte for byte equal to `full-7`'s. The second step
-builds the rest, signs off all four databases and is followed by `make release`.
+release 1.2 stage, with `build/` empty. It was built in two steps in the same build
+folder at that commit. The first step was stopped in the routing repair, after detailed
+routing (7,897 s) had written a `5_route.odb` byte for byte equal to `full-7`'s. The
+second step ran the same `make signoff` again from there and exited 0 after 4 h 35 min
+with 31.9 GB resident at most: routing repair 3,829 s, kit-update ECO (`eco-7`) 3,278 s,
+release 1.1 (`fs-4`) 3,326 s and release 1.2 (`lk-3`) 3,067 s (69 min with its
+figures), with every database up to release 1.1 byte for byte as in `full-7`. It gave
+SIGNOFF PASS on `signoff/dbd.toml` (`so-12`, 29 checks), `signoff/dbd_eco.toml`
+(`so-eco-8`, 30 checks), `signoff/dbd_failsafe.toml` (`so-fs-4`, 30 checks) and
+`signoff/dbd_leakage.toml` (`so-lk-2`, 30 checks), and every project check passed on all
+four databases. `make release` then passed on all four
+configurations in the same checkout (runs `rel-4`, `rel-eco-4`, `rel-fs-3` and
+`rel-lk-2`), so release 1.2 is signed off at commit ba6fcc9.
 
 ## Targets and results
 
-Every figure below is from run `full-7` at commit 4ef1f0b: the frozen database from
-`so-11` and its checks, the kit-update ECO from `eco-6` and `so-eco-7` under the updated
-RC, and release 1.1 from `fs-3` and `so-fs-3`. Runs `full-5`, `full-6b`, `eco-4` and
-`fs-1` gave the same databases and figures. Release 1.2 is from run `lk-1`, its stage run by
-make on a copy of the `full-7` build folder before commit, and from its sign-off `so-lk-1`
-(SIGNOFF PASS), its release run `rel-lk-1` (SIGNOFF PASS) and checks. The committed stage
-mends three faults found after `lk-1` (`runs/2026-12-26-release-1-2.rst`), so its database
-will differ from `lk-1`'s. Its leakage is the standard cells' at each corner from the
-libraries' state-dependent leakage (`scripts/leakage.py`), without the SRAMs. All timing
-and power rest on the SRAMs' typical-only models and are estimates.
+Every figure below is from run `full-8` at commit ba6fcc9: the frozen database from
+`so-12` and its checks, the kit-update ECO from `eco-7` and `so-eco-8` under the updated
+RC, release 1.1 from `fs-4` and `so-fs-4`, and release 1.2 from `lk-3`, `so-lk-2` and its
+checks. The first three databases are byte for byte those of `full-7` (commit 4ef1f0b),
+whose sign-offs gave the same figures. Release 1.2's leakage is the standard cells' at
+each corner from the libraries' state-dependent leakage (`scripts/leakage.py`), without
+the SRAMs. All timing and power rest on the SRAMs' typical-only models and are
+estimates.
 
-| Target | Requirement | Frozen database | Kit-update ECO | Release 1.1 | Release 1.2 (`lk-1`, `so-lk-1`) |
+| Target | Requirement | Frozen database | Kit-update ECO | Release 1.1 | Release 1.2 |
 |---|---|---|---|---|---|
 | Core clock, setup at SS | 941 ps (frozen aim +20 ps for the kit update) | worst slack +22.5 ps | +3.1 ps (-20.9 ps before the ECO) | +3.0 ps (+3.1 ps before the edit) | +3.6 ps (+3.0 ps before the swaps) |
 | Hold at SS, TT and FF | no miss | +5.9 ps in func and shift (FF) | +6.4 ps in shift, +6.5 ps in func (FF) | +6.4 ps in shift, +6.5 ps in func (FF) | +7.5 ps in func and shift (FF) |
 | Verdict latency | at most 136 cycles | 101 cycles (bench, all runs) | same RTL | 101 cycles (patched bench) | same RTL as release 1.1 |
 | Verdict interval, sustained | 136 cycles | 136 cycles, every interval | same RTL | 136 cycles | same RTL as release 1.1 |
-| Placed cells | about 50,000 (estimate) | 86,965 (77,425 synthesized, planned about 78,000 at CORR_LANES 7) | 86,972 (7 buffers added, 226 cells to SLVT, 3 larger drives) | 86,981 (14 added, 5 removed) | 86,981 (68,833 swapped in place, 0 added, removed or moved) |
+| Placed cells | about 50,000 (estimate) | 86,965 (77,425 synthesized, planned about 78,000 at CORR_LANES 7) | 86,972 (7 buffers added, 226 cells to SLVT, 3 larger drives) | 86,981 (14 added, 5 removed) | 86,981 (69,021 swapped in place, 0 added, removed or moved) |
 | Outline | 1.5:1 at 53% | 192.942 x 128.520 um die, 52.79% starting utilization, frozen | kept | kept | kept |
 | Core clock skew | at most 80 ps | 71.2 ps over every flop and SRAM clock pin | 74.1 ps | 74.0 ps | 74.0 ps |
 | Core insertion delay | at most 350 ps (frozen aim 330) | 327.3 ps | 337.3 ps | 337.3 ps | 337.3 ps |
 | clk_reg against clk_core | mean within 20 ps | 6.8 ps ahead | 11.6 ps ahead | 11.6 ps ahead | 11.6 ps ahead |
 | Clock-pin slew at TT | 60 ps | 48.5 ps | 50.6 ps | 50.6 ps | 49.7 ps |
 | Slew, all pins | 320 ps | 319.3 ps at SS | 315.4 ps at SS | 315.4 ps at SS | 319.8 ps at SS |
-| SLVT share | at most 25% | 0.70% | 0.96% (836 of 86,972) | 0.96% (836 of 86,981) | 0.38% (329 of 86,981) |
+| SLVT share | at most 25% | 0.70% | 0.96% (836 of 86,972) | 0.96% (836 of 86,981) | 0.37% (323 of 86,981) |
 | Idle power | at most 15% of full load | 1.77% (0.386 against 21.83 mW of standard cells) | 1.77% (0.392 against 22.19 mW of standard cells) | 1.77% (0.392 against 22.19 mW of standard cells) | 1.33% (0.285 against 21.39 mW of standard cells) |
 | Flops behind clock gates | at least 90% | 99.78% | 99.78% | 99.78% (9,618 of 9,639) | 99.78% (9,618 of 9,639) |
 | Static IR drop | 3% per rail, M9 ends fed | 2.27% VDD, 2.43% VSS | 2.27% VDD, 2.43% VSS | 2.27% VDD, 2.43% VSS | 2.27% VDD, 2.43% VSS |
-| Power, sustained workload | | 49.72 mW at TT | 49.95 mW at TT | 49.95 mW at TT | 49.43 mW at TT |
+| Power, sustained workload | | 49.72 mW at TT | 49.95 mW at TT | 49.95 mW at TT | 49.42 mW at TT |
 | DRC, LVS, routing | clean | 0 markers beyond the stock classes, LVS pass, 0 router markers | 0 markers beyond the stock classes, LVS pass, 0 router markers | 0 markers beyond the stock classes, LVS pass, 0 router markers | `drc`, `lvs` and `routing` passed, every wire kept (`frozen` layers) |
 | Banned cells of the kit update | 0 | 0 (the flow never uses them) | 0 | 0 | 0 |
-| ECO change share | at most 10% beyond banned replacements | | 236 of 86,965 standard cells, 0.27% (237 by the command's count) | 19 of 86,972 cells of the kit-update ECO database, 0.02% (19 by the command's count) | 0 of 86,981 cells of the release 1.1 database beyond 68,833 threshold swaps (0 by the command's count of added, removed, moved and rerouted) |
-| Standard-cell leakage, SS 100 C | lower than release 1.1 | | | 1,342.5 uW | 421.8 uW (-68.6%) |
-| Standard-cell leakage, TT 25 C | lower than release 1.1 | | | 143.3 uW | 40.5 uW (-71.7%) |
-| Standard-cell leakage, FF 0 C | lower than release 1.1 | | | 79.5 uW | 24.0 uW (-69.8%) |
+| ECO change share | at most 10% beyond banned replacements | | 236 of 86,965 standard cells, 0.27% (237 by the command's count) | 19 of 86,972 cells of the kit-update ECO database, 0.02% (19 by the command's count) | 0 of 86,981 cells of the release 1.1 database beyond 69,021 threshold swaps (0 by the command's count of added, removed, moved and rerouted) |
+| Standard-cell leakage, SS 100 C | lower than release 1.1 | | | 1,342.5 uW | 418.4 uW (-68.8%) |
+| Standard-cell leakage, TT 25 C | lower than release 1.1 | | | 143.3 uW | 40.1 uW (-72.0%) |
+| Standard-cell leakage, FF 0 C | lower than release 1.1 | | | 79.5 uW | 23.8 uW (-70.1%) |
 | Idle standard-cell power at TT | | | | 0.392 mW | 0.285 mW |
-| Cells LVT / RVT / SLVT | | | | 78,589 / 7,556 / 836 | 10,770 / 75,882 / 329 |
+| Cells LVT / RVT / SLVT | | | | 78,589 / 7,556 / 836 | 10,594 / 76,064 / 323 |
 
 The size estimate of the requirements and the cause of the planned size are given in the
 specification (Sizing). `signoff/pending` holds no row. Points that are open but not
-misses: the
-kit-update ECO's setup slack at SS is +3.1 ps and release 1.1's +3.0 ps, both on the
-lanes' root-gate enable, and release 1.2's +3.6 ps on the same path; six mutants of release
-1.0 survive the command's check, and the same six in release 1.1, four caught by unit
-tests and two equivalent (design review, Mutant survivors). The release 1.1 record read
-its parasitics into the fast corner wrongly and gave hold 0.2 ps below the sign-off's;
-it now reads them for each corner and agrees (`runs/2026-12-26-release-1-2.rst`). The views
-of the first three databases are built and read back (release 1.1 in run `views-fs-1`).
-Release 1.2 is signed off from a make run on a copy of an earlier build folder (`lk-1`,
-`so-lk-1`); `make signoff` of all four databases in one clean checkout (run `full-8`) and
-`make release` on the four configurations have not finished. Its views are built and read
-back, the Liberty models with the standard cells' leakage at each corner (run
-`views-lk-1`). The runs are listed in `runs/README.rst`,
-the kit update and the ECO in `runs/2026-12-24-kit-update-eco.rst`, release 1.1 in
+misses: the kit-update ECO's setup slack at SS is +3.1 ps and release 1.1's +3.0 ps, both
+on the lanes' root-gate enable, and release 1.2's +3.6 ps on the same path; six mutants
+of release 1.0 survive the command's check, and the same six in releases 1.1 and 1.2
+(which share their RTL), four caught by unit tests and two equivalent (design review,
+Mutant survivors). The release 1.1 record read its parasitics into the fast corner
+wrongly and gave hold 0.2 ps below the sign-off's; it now reads them for each corner and
+agrees (`runs/2026-12-26-release-1-2.rst`). The views of the first three databases are
+built and read back (release 1.1 in run `views-fs-1`). Release 1.2's views are built and
+read back in `full-8`'s checkout, the Liberty models with the standard cells' leakage at
+each corner (run `views-lk-2`). The runs are listed in `runs/README.rst`, the kit update
+and the ECO in `runs/2026-12-24-kit-update-eco.rst`, release 1.1 in
 `runs/2026-12-25-release-1-1.rst`, release 1.2 in `runs/2026-12-26-release-1-2.rst`, and
 the worst paths of each database in `runs/paths/`.
 
