@@ -33,9 +33,10 @@ exited 0 after 5 h 34 min with 29.9 GB resident at most. It gave SIGNOFF PASS on
 `signoff/dbd.toml` (`so-11`, 29 checks), `signoff/dbd_eco.toml` (`so-eco-7`, 30 checks)
 and `signoff/dbd_failsafe.toml` (`so-fs-3`, 30 checks), and every project check passed on
 all three databases, so the design is signed off at that commit. Runs `full-6` and
-`full-6b` had built the same databases in two steps, around a fault in the `-j3` order that commit bfd60b3 mends. `make release` ran
-`signoff run --release` on those databases at bfd60b3 (runs `rel-3`, `rel-eco-3` and
-`rel-fs-2`), and all three configurations passed.
+`full-6b` had built the same databases in two steps, around a fault in the `-j3` order
+that commit bfd60b3 mends. `make release` ran `signoff run --release` on those databases
+at bfd60b3 (runs `rel-3`, `rel-eco-3` and `rel-fs-2`), and all three configurations
+passed.
 
 Run `full-8` is `make signoff THREADS=8` in a clean checkout of commit ba6fcc9, the
 release 1.2 stage, with `build/` empty. It was built in two steps in the same build
@@ -48,9 +49,9 @@ figures), with every database up to release 1.1 byte for byte as in `full-7`. It
 SIGNOFF PASS on `signoff/dbd.toml` (`so-12`, 29 checks), `signoff/dbd_eco.toml`
 (`so-eco-8`, 30 checks), `signoff/dbd_failsafe.toml` (`so-fs-4`, 30 checks) and
 `signoff/dbd_leakage.toml` (`so-lk-2`, 30 checks), and every project check passed on all
-four databases. `make release` then passed on all four
-configurations in the same checkout (runs `rel-4`, `rel-eco-4`, `rel-fs-3` and
-`rel-lk-2`), so release 1.2 is signed off at commit ba6fcc9.
+four databases. `make release` then passed on all four configurations in the same
+checkout in 63 min (runs `rel-4`, `rel-eco-4`, `rel-fs-3` and `rel-lk-2`), so release 1.2
+is signed off at commit ba6fcc9.
 
 ## Targets and results
 
