@@ -183,3 +183,25 @@ The floorplan check judges the macros by its own rules (bank pairs, halos, orien
 not against the frozen placement. The ten macro lines of ``6_eco.def`` were compared with
 those of ``6_final.def`` by ``diff`` and are identical, and the command's ``[frozen]``
 check kept the pins, their order and the outline.
+
+Fast-corner figures of the stage
+--------------------------------
+
+``flow/eco.tcl`` times SS and FF in one session and reads each extraction once with a
+plain ``read_spef``, the frozen database's for the repairs and the new database's for the
+report. The sign-off times each corner in a session of its own. On the kit-update ECO
+database of ``full-8``, the stage's report (``eco-7``) and the sign-off (``so-eco-8``)
+give, in ps::
+
+  figure at FF     eco.rpt (func)   sign-off func   sign-off shift
+  hold slack                  6.3           6.525            6.438
+  setup slack               347.5         335.701          795.658
+
+A scratch session on the same database, whose extraction equals ``6_eco.spef`` apart from
+its date, gave the report's fast-corner figures from a single read and the sign-off's from
+a read for each corner (run ``clock-fix-1``, release 1.2 record). The release 1.1
+record's timing had the same fault. The stage's hold guard for the VT swaps and the
+frozen column's +6.3 ps at FF under the updated RC rest on the same timing, and no
+sign-off was run on the frozen database under the updated RC. The stage makes the
+released kit-update ECO database, so it is left as it is, and the figures of the README
+are the sign-off's.

@@ -62,7 +62,11 @@ with the mended stage and gave the figures of ``eco-3``::
   clk_core insertion SS (ps)        337.3      337.3
   clk_core skew SS (ps)              74.3       74.1
 
-Sign-off ``so-eco-4`` recorded setup +0.003063 ns and hold +0.006438 ns, as before.
+Sign-off ``so-eco-4`` recorded setup +0.003063 ns and hold +0.006438 ns, as before. The
+report's fast-corner figures come from a session that reads the parasitics once for both
+corners, so its hold at FF is 0.2 ps under the sign-off's +6.5 ps in func (+6.4 ps in
+shift) and its setup at FF 11.8 ps over it (kit-update ECO record, Fast-corner figures of
+the stage).
 
 Frozen table of the kit-update ECO
 ----------------------------------

@@ -314,3 +314,153 @@ with 31.9 GB resident at most. Each of the four configurations gave SIGNOFF PASS
 database. ``make release`` in the same checkout gave SIGNOFF PASS on the four
 (``rel-4``, ``rel-eco-4``, ``rel-fs-3``, ``rel-lk-2``) in 63 min, partly beside the release
 1.2 sign-off and views.
+
+Reset synchronizers
+-------------------
+
+Release 1.2 was built with the first stage of both reset synchronizers at RVT. The stage
+leaves out clock cells, tie cells, cells without a higher variant and flops short of
+hold slack, but not synchronizer cells, so ``u_rst_core_sync/stage1_q`` and
+``u_rst_reg_sync/stage1_q`` (``DFFHQNx1``) went from LVT to RVT with the logic around
+them. The second stage of the core synchronizer (``u_rst_core_sync/stage2_q``,
+``SDFHx4``) went to RVT too, and that of the register synchronizer stays LVT. An RVT flop
+resolves a metastable state more slowly than an LVT one, so the synchronizers' MTBF is
+lower than in release 1.1. The requirements give no MTBF target, and no MTBF figure was
+computed.
+
+The swaps also cost the reset inputs' max-delay paths in shift. In the sign-off the path
+of ``rst_core_n``, the worst shift path at SS in both releases, went from 628.8 ps
+(``so-fs-4``) to 613.1 ps (``so-lk-2``), 15.7 ps less, and that of ``rst_reg_n`` from
+637.8 to 622.3 ps. The port buffer ``input269`` went to RVT as well (31.3 to 43.5 ps),
+and the flop's setup time rose from 12.3 to 15.7 ps. From ``timing/shift/SS/setup.rpt``
+of ``so-lk-2``, in ns::
+
+   3.0000    3.2960 ^ input external delay
+   0.0317    3.3277 ^ rst_core_n (in)
+   0.0435    3.3712 ^ input269/Y (BUFx2_ASAP7_75t_R)
+   0.0001    3.3712 ^ u_rst_core_sync/stage1_q$_DFF_P_/D (DFFHQNx1_ASAP7_75t_R)
+  -0.0157    3.9843   library setup time
+             0.6131   slack (MET)
+
+The next release swaps both first stages back to LVT in place, and later stages leave
+synchronizer cells alone.
+
+Clock check
+-----------
+
+``scripts/clock_skew.tcl`` loads SS and FF (``read_platform_corners``), and it read its
+extraction once with a plain ``read_spef``, as the release 1.1 record's timing did. It
+now reads the SPEF for each corner with ``read_spef -corner SS`` and ``read_spef -corner
+FF``.
+
+The script also sets apart the clock pins at a constant logic value. A spare flop
+(``spare_<group>_SDFHx1_<index>``) has its clock pin tied low by a ``TIELOx1``, so it gets
+no clock arrival, and ``clock_sink_summary`` would stop with "no propagated clock
+arrival". The script redefines ``clock_sink_pins`` after sourcing ``flow/lib/clock.tcl``,
+so that pins at 0 or 1 (``sta::pin_sim_logic_value``) are left out of the sinks. It prints
+their count and fails on every one whose instance name does not match
+``^spare_[^_]+_SDFHx1_[0-9]+$``. A second self-test (``DBD_SELFTEST=tied``) ties the clock
+pin of one functional flop low through a ``TIELOx1`` of its own, as a spare flop's is
+tied.
+
+Run ``clock-fix-1`` is the new script and the script of commit 2ad81a1 on the four
+released databases of ``full-8``, in a checkout at 2ad81a1 with the new script in the
+working tree before commit. The sessions ran one at a time, each with the platform of its
+make target (the kit for the frozen database, the updated platform for the others) and a
+build folder of its own outside ``build/``. Both scripts gave the same figures, in ps,
+and the same list of sink arrivals (``clock_sinks.rpt``, to 0.1 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - ``clk_core`` sinks
+     - ``clk_core`` insertion
+     - Skew
+     - ``clk_core`` mean
+     - ``clk_reg`` insertion
+     - ``clk_reg`` mean
+     - Gap
+     - Pins at a constant
+   * - frozen
+     - 9,385
+     - 256.1 to 327.3
+     - 71.2
+     - 285.9
+     - 269.0 to 290.9
+     - 279.1
+     - 6.8
+     - 0
+   * - kit-update ECO
+     - 9,385
+     - 263.2 to 337.3
+     - 74.1
+     - 293.5
+     - 272.5 to 293.4
+     - 281.9
+     - 11.6
+     - 0
+   * - release 1.1
+     - 9,386
+     - 263.4 to 337.3
+     - 74.0
+     - 293.5
+     - 272.5 to 293.4
+     - 281.9
+     - 11.6
+     - 0
+   * - release 1.2
+     - 9,386
+     - 263.3 to 337.3
+     - 74.0
+     - 293.4
+     - 272.4 to 293.2
+     - 281.8
+     - 11.6
+     - 0
+
+The check reports the slow corner, which the single read had reached in full. A scratch
+session of ``clock-fix-1`` on the kit-update ECO database extracted it (equal to
+``6_eco.spef`` apart from its date) and read the SPEF once and then for each corner. The
+slow corner gave setup +3.063 ps and hold +14.518 ps both ways. The fast corner gave setup +347.517 ps and hold +6.280 ps after the single read,
+and +335.701 ps and +6.525 ps, the sign-off's figures, after the read for each corner,
+with the ``clk_core`` mean at FF 162.4 ps before and 168.6 ps after. A single read
+therefore leaves the fast corner with too little wire capacitance.
+
+Both self-tests ran on the frozen database, on placement parasitics as before::
+
+  clock_skew: self-test, g_lane[0].u_lane/align_sum_i[4]$_SDFF_PP0_/CLK tied low by selftest_tie
+  clock_skew: clock pins at a constant, set apart from the sinks: 1 (0 on spare flops)
+  clock_skew: FAIL, clock pin g_lane[0].u_lane/align_sum_i[4]$_SDFF_PP0_/CLK at 0 is not on a spare flop
+  clk_core: 9384 sinks, insertion 274.9 to 343.6 ps, mean 306.3 ps
+  clock_skew: self-test PASS, the tied clock pin fails the check
+
+  clock_skew: self-test, eight buffers planted ahead of g_lane[0].u_lane/align_sum_i[4]$_SDFF_PP0_/CLK
+  clk_core skew 199.0 ps (limit 80): FAIL
+  clk_core insertion 473.9 ps (limit 350, aim 330): FAIL
+  clock_skew: self-test PASS, the planted delay fails the check
+
+No released database holds a spare flop, so the pass of a tied pin on a spare flop was not
+seen. In an OpenROAD session on a small netlist, ``sta::pin_sim_logic_value`` gave 0 for
+the clock pin of an ``SDFHx1`` named as a spare and tied to a ``TIELOx1``, X for a clocked
+flop, and 1 after ``set_case_analysis 1`` on its clock pin.
+
+Parasitics read once in the released stages
+-------------------------------------------
+
+``flow/eco.tcl`` and ``flow/route_repair.tcl`` also load SS and FF in one session and read
+each extraction once. They make released databases (the kit-update ECO and the frozen
+database's routing repair), so they are left as they are. Their fast-corner figures are
+not the sign-off's:
+
+- The kit-update ECO's report gives hold +6.3 ps and setup +347.5 ps at FF, where the
+  sign-off ``so-eco-8`` gives +6.525 and +335.701 ps in func (kit-update ECO record). The
+  scratch session above gave the report's figures from the single read.
+- The routing repair's last figures at FF in ``full-8`` are setup +358.2 ps and hold
+  +6.5 ps, with placement estimates on the changed nets. The sign-off ``so-12`` gives
+  +354.8 and +5.9 ps, and the final stage, which reads the parasitics for each corner,
+  the same hold (+5.89 ps in ``final.rpt``). The repair's hold pass
+  (``-hold_margin 6``) worked on that timing.
+
+Every database meets hold at FF in its sign-off, so neither fault causes a miss, and the
+README gives the sign-off's figures.

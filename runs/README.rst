@@ -142,7 +142,7 @@ on the SRAMs' typical-only Liberty, so it is an estimate.
      - GDS
      - -6.7 (1 endpoint; -20.9 before the ECO)
      - -6.7
-     - +6.3 at FF
+     - +6.3 at FF (``eco.rpt``, parasitics read once)
      - 0 at global route
      - 0 router markers
      - 37 cells changed (0.04%), 10 slew pins over 320 ps
@@ -181,7 +181,7 @@ on the SRAMs' typical-only Liberty, so it is an estimate.
      - GDS
      - 0 (worst slack +3.1; -20.9 before the ECO)
      - 0
-     - +6.3 at FF
+     - +6.3 at FF (``eco.rpt``, parasitics read once)
      - 0 at global route
      - 0 router markers
      - 236 cells changed (0.27%), 86,972 cells
@@ -238,7 +238,7 @@ on the SRAMs' typical-only Liberty, so it is an estimate.
      - GDS
      - 0 (worst slack +3.1; -20.9 before the ECO)
      - 0
-     - +6.3 at FF
+     - +6.3 at FF (``eco.rpt``, parasitics read once)
      - 0 at global route
      - 0 router markers
      - 236 cells changed (0.27%), 86,972 cells
@@ -269,7 +269,7 @@ on the SRAMs' typical-only Liberty, so it is an estimate.
      - GDS
      - 0 (worst slack +3.0; +3.1 before the edit)
      - 0
-     - +6.3 at FF
+     - +6.3 at FF (record, parasitics read once)
      - 0 at global route
      - 0 router markers
      - 14 cells added, 5 removed, 62 nets routed again, 86,981 cells
@@ -368,7 +368,7 @@ on the SRAMs' typical-only Liberty, so it is an estimate.
      - GDS
      - 0 (worst slack +3.1; -20.9 before the ECO)
      - 0
-     - +6.3 at FF
+     - +6.3 at FF (``eco.rpt``, parasitics read once)
      - 0 at global route
      - 0 router markers
      - 236 cells changed (0.27%), 86,972 cells
@@ -387,7 +387,7 @@ on the SRAMs' typical-only Liberty, so it is an estimate.
      - GDS
      - 0 (worst slack +3.0; +3.1 before the edit)
      - 0
-     - +6.3 at FF
+     - +6.3 at FF (record, parasitics read once)
      - 0 at global route
      - 0 router markers
      - 14 cells added, 5 removed, 62 nets routed again, 86,981 cells
@@ -453,7 +453,7 @@ on the SRAMs' typical-only Liberty, so it is an estimate.
      - GDS
      - 0 (worst slack +3.1; -20.9 before the ECO)
      - 0
-     - +6.3 at FF
+     - +6.3 at FF (``eco.rpt``, parasitics read once)
      - 0 at global route
      - 0 router markers
      - 236 cells changed (0.27%), 86,972 cells
@@ -472,7 +472,7 @@ on the SRAMs' typical-only Liberty, so it is an estimate.
      - GDS
      - 0 (worst slack +3.0; +3.1 before the edit)
      - 0
-     - +6.3 at FF
+     - +6.3 at FF (record, parasitics read once)
      - 0 at global route
      - 0 router markers
      - 14 cells added, 5 removed, 62 nets routed again, 86,981 cells
@@ -651,6 +651,20 @@ on the SRAMs' typical-only Liberty, so it is an estimate.
      -
      - 11 views read back; leakage 418.432, 40.108 and 23.760 uW in the SS, TT and FF models
      - release 1.2
+   * - ``clock-fix-1``: ``scripts/clock_skew.tcl`` with the parasitics read for each corner
+       and the clock pins at a constant set apart, and the script of 2ad81a1, on the four
+       databases of ``full-8``; checkout at 2ad81a1, new script in the working tree before
+       commit
+     - project check
+     -
+     -
+     -
+     -
+     -
+     - skew 71.2, 74.1, 74.0 and 74.0 ps, insertion 327.3, 337.3, 337.3 and 337.3 ps,
+       ``clk_reg`` 6.8, 11.6, 11.6 and 11.6 ps, the same with both scripts; 0 pins at a
+       constant
+     - release 1.2
 
 Records:
 
@@ -662,4 +676,5 @@ Records:
 * clock balance on the routed database, the frozen database and its sign-off: ``2026-12-24-clock-balance.rst``
 * kit update and ECO (runs ``eco-2`` and ``eco-3``): ``2026-12-24-kit-update-eco.rst``
 * release 1.1, the kit-update ECO rebuilt and the functional ECO: ``2026-12-25-release-1-1.rst``
-* release 1.2, the review points of release 1.1 and the leakage recovery: ``2026-12-26-release-1-2.rst``
+* release 1.2, the review points of release 1.1, the leakage recovery, the reset
+  synchronizers and the clock check: ``2026-12-26-release-1-2.rst``

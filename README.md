@@ -93,19 +93,44 @@ estimates.
 
 The size estimate of the requirements and the cause of the planned size are given in the
 specification (Sizing). `signoff/pending` holds no row. Points that are open but not
-misses: the kit-update ECO's setup slack at SS is +3.1 ps and release 1.1's +3.0 ps, both
-on the lanes' root-gate enable, and release 1.2's +3.6 ps on the same path; six mutants
-of release 1.0 survive the command's check, and the same six in releases 1.1 and 1.2
-(which share their RTL), four caught by unit tests and two equivalent (design review,
-Mutant survivors). The release 1.1 record read its parasitics into the fast corner
-wrongly and gave hold 0.2 ps below the sign-off's; it now reads them for each corner and
-agrees (`runs/2026-12-26-release-1-2.rst`). The views of the first three databases are
-built and read back (release 1.1 in run `views-fs-1`). Release 1.2's views are built and
-read back in `full-8`'s checkout, the Liberty models with the standard cells' leakage at
-each corner (run `views-lk-2`). The runs are listed in `runs/README.rst`, the kit update
-and the ECO in `runs/2026-12-24-kit-update-eco.rst`, release 1.1 in
-`runs/2026-12-25-release-1-1.rst`, release 1.2 in `runs/2026-12-26-release-1-2.rst`, and
-the worst paths of each database in `runs/paths/`.
+misses:
+
+- The kit-update ECO's setup slack at SS is +3.1 ps and release 1.1's +3.0 ps, both on
+  the lanes' root-gate enable, and release 1.2's +3.6 ps on the same path.
+- Six mutants of release 1.0 survive the command's check, and the same six in releases
+  1.1 and 1.2 (which share their RTL), four caught by unit tests and two equivalent
+  (design review, Mutant survivors).
+- Release 1.2 was built with the first stages of both reset synchronizers
+  (`u_rst_core_sync/stage1_q` and `u_rst_reg_sync/stage1_q`, `DFFHQNx1`) swapped to RVT.
+  An RVT flop resolves a metastable state more slowly than an LVT one, and the
+  requirements give no MTBF target. In the sign-off, the max-delay path of the reset
+  input `rst_core_n` in shift went from 628.8 to 613.1 ps of slack (15.7 ps less). The
+  next release swaps both back in place, and later stages leave synchronizer cells alone.
+- `flow/eco.tcl` and `flow/route_repair.tcl` time SS and FF in one session and read the
+  extracted parasitics once, so their fast-corner figures are not the sign-off's. The
+  kit-update ECO's report gives hold +6.3 ps at FF, where its sign-off gives +6.5 ps in
+  func and +6.4 ps in shift. Both stages make released databases, so they stay as they
+  are. The release 1.1 record had the same fault and gave hold 0.2 ps below the
+  sign-off's. It now reads the parasitics for each corner and agrees. The clock check
+  reads them so too, with the same figures as before on all four databases (run
+  `clock-fix-1`, `runs/2026-12-26-release-1-2.rst`).
+- The kit's SIMPLE RVT library at FF is a later release (250407) than the other SIMPLE
+  libraries (211120), linked under the older name. In the kit's `lib/NLDM`, and so in the
+  updated platform, whose `lib` is a link to the kit's,
+  `asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib.gz` is a link to
+  `asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407.lib.gz` (library dated April 2025, the same 56
+  cells). Its XNOR2, XOR2 and HAxp5 cells carry timing arcs that the SS library's cells
+  lack, which sessions with both corners report (STA-1111). Release 1.2's fast-corner
+  timing of its 76,064 RVT cells rests partly on it, since 28,400 of them (8,573 XNOR2
+  and XOR2) are SIMPLE cells. Release 1.1 has no RVT cell of this library.
+
+The views of the first three databases are built and read back (release 1.1 in run
+`views-fs-1`). Release 1.2's views are built and read back in `full-8`'s checkout, the
+Liberty models with the standard cells' leakage at each corner (run `views-lk-2`). The
+runs are listed in `runs/README.rst`, the kit update and the ECO in
+`runs/2026-12-24-kit-update-eco.rst`, release 1.1 in `runs/2026-12-25-release-1-1.rst`,
+release 1.2 in `runs/2026-12-26-release-1-2.rst`, and the worst paths of each database in
+`runs/paths/`.
 
 ## Layout of the repository
 
