@@ -181,11 +181,16 @@ signoff-function:
 OWN_CHECKS = scan_shift reset_four_state clock_skew idle_power gating_share slvt_share floorplan
 .PHONY: $(addprefix check-,$(OWN_CHECKS))
 
-# The four databases are built in order: frozen, kit-update ECO, release
-# 1.1 and release 1.2. Each one's sign-off and checks run beside the build
-# of the next, and -k lets every database finish when one check fails.
+# The five databases are built in order: frozen, kit-update ECO, release
+# 1.1, release 1.2 and release 1.3. Each one's sign-off and checks run
+# beside the build of the next, and -k lets every database finish when one
+# check fails. Release 1.3 routes at about 29 GB, so it starts only once the
+# release 1.2 sign-off has finished.
 signoff: | release-threads
-	$(MAKE) -k -j4 signoff-frozen signoff-eco signoff-failsafe signoff-leakage
+	status=0; \
+	$(MAKE) -k -j4 signoff-frozen signoff-eco signoff-failsafe signoff-leakage || status=1; \
+	$(MAKE) -k signoff-spare || status=1; \
+	exit $$status
 
 signoff-frozen: $(BUILD)/6_final.gds
 	status=0; \
@@ -208,6 +213,7 @@ release:
 	signoff run signoff/dbd_eco.toml --release --out $(BUILD_ECO)/signoff/release || status=1; \
 	signoff run signoff/dbd_failsafe.toml --release --out $(BUILD_FS)/signoff/release || status=1; \
 	signoff run signoff/dbd_leakage.toml --release --out $(BUILD_LK)/signoff/release || status=1; \
+	signoff run signoff/dbd_spare.toml --release --out $(BUILD_SP)/signoff/release || status=1; \
 	exit $$status
 
 FINAL_ODB = $(BUILD)/6_final.odb
@@ -238,6 +244,7 @@ selftest: $(FINAL_ODB)
 	$(PYTHON) scripts/scan_shift_sim.py --odb $(FINAL_ODB) --selftest
 	$(PYTHON) scripts/reset_x_sim.py --odb $(FINAL_ODB) --selftest
 	DBD_SELFTEST=1 DBD_IN=$(FINAL_ODB) DBD_BUILD=$(BUILD) openroad -no_init -no_splash -exit scripts/clock_skew.tcl
+	DBD_SELFTEST=tied DBD_IN=$(FINAL_ODB) DBD_BUILD=$(BUILD) openroad -no_init -no_splash -exit scripts/clock_skew.tcl
 	$(PYTHON) scripts/power_idle.py --odb $(FINAL_ODB) --selftest
 	$(PYTHON) scripts/gating_share.py --odb $(FINAL_ODB) --selftest
 	$(PYTHON) scripts/slvt_share.py --odb $(FINAL_ODB) --selftest
@@ -269,4 +276,5 @@ FORCE:
 include flow/eco.mk
 include flow/failsafe.mk
 include flow/leakage.mk
+include flow/spare.mk
 include flow/views.mk

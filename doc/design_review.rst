@@ -455,3 +455,75 @@ registers and from the new flop before and after the edit, at SS and FF under th
 extraction rules. The least setup slack among them is +122.1 ps and the least hold slack
 +29.1 ps, and the worst slack of the design went from +3.063 to +3.038 ps in the sign-off
 (``so-fs-1``).
+
+Release 1.3
+-----------
+
+The spare-cell release was reviewed in the same form, against the requirements, the sign-off
+command's rules for the ``[frozen]`` table, the project's ECO and clock scripts, the
+records of the earlier ECOs and the kit's LEF and Liberty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 29 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-25
+     - The command counts every net whose shapes differ between the start and final
+       databases as rerouted, and a net that exists only in the final one counts too. Each
+       group adds a tie net, so a goal of no rerouted net fails on every correct build.
+     - serious
+     - The goals hold ``nets_rerouted`` at exactly the number of tie nets and
+       ``cells_added`` at exactly the spare and tie count, so that any kept net routed
+       again shows. Tie nets are named ``tie_<group>`` and no ``except`` pattern names
+       them.
+     - ``goals`` of ``signoff/dbd_spare.toml``
+   * - DR-26
+     - The ECO router works out the pin access of every cell that a new cell touches and
+       reroutes its nets (24 nets for 10 changed cells in ``eco-3``, 27 for 14 added
+       ones in ``fs-1``). Spares dropped into the fill gaps, which average about six
+       sites, would reroute hundreds of kept nets, on M4 and above too.
+     - serious
+     - Every run of spares keeps one free site to either side, a site is used only where
+       each spare input has an access point clear of the kept M1 and M2 shapes, and a
+       group without one is packed again elsewhere and listed as moved. The stage fails
+       if any kept net changes its pins or wires.
+     - ``frozen`` layers and the ``nets_rerouted`` goal of ``signoff/dbd_spare.toml``;
+       ``scripts/spare_wires.py`` in ``make spare``; the moved groups in ``spare.rpt``
+   * - DR-27
+     - The worst slew of release 1.2 is 319.8 ps against the 320 ps limit at SS. About
+       0.6 um of tie wire on the next M2 track adds enough load to fail it.
+     - serious
+     - Groups stay 1 um clear of the wires of every net within 5 ps of the slew limit
+       and of every cell on a setup path within 10 ps, and of the nets those cells
+       drive. The same boxes get no global routing capacity on M2 and M3 for the tie
+       nets, and the stage fails if a tie wire enters one.
+     - ``electrical`` and ``slack`` of the sign-off; the worst slew and setup before and
+       after in ``spare.rpt``
+   * - DR-28
+     - The spare flop's clock pin is tied low, so it has no clock arrival. The project's
+       clock sink walk stops at the first spare flop, and the leakage stage's
+       unclocked-register count stops with 73 pins.
+     - serious
+     - ``scripts/clock_skew.tcl`` and ``flow/leakage_sta.tcl`` set apart register clock
+       pins at a constant value, print their count, and fail if one is not on a spare
+       flop.
+     - ``check-spare-clock_skew``; the self-tests of both scripts with a functional
+       flop's clock tied
+   * - DR-29
+     - ``spare_<group>_<cell>`` gives the doubled NAND2, NOR2 and INV two instances of
+       one name, and the database refuses the second.
+     - minor
+     - Spares are named ``spare_<group>_<master>_<index>``.
+     - ``scripts/spare_check.py``; the spare map's read-back in ``make views-spare``
+   * - DR-30
+     - The combinational spares and the tie are neither logic end points nor clock sinks
+       and are absent from the start database, so a blanket ``spare*`` pattern can match
+       nothing, and the command fails an ``except`` pattern that matches no change.
+     - minor
+     - ``except`` names only what the command's own failures print for spare instances.
+     - ``frozen`` of ``signoff/dbd_spare.toml``

@@ -38,14 +38,32 @@ if {$mode eq "shift" && ![info exists ::env(DBD_HOLD_TEST_MODE)]} {
   unset_case_analysis [get_ports test_mode]
 }
 
+# The constant-clock rule's self-test holds one functional flop's clock at 0.
+if {[info exists ::env(DBD_TIE_CLOCK)]} {
+  set_case_analysis 0 [get_pins $::env(DBD_TIE_CLOCK)/CLK]
+}
+
 # UNCLOCKED REGISTERS
 # Every register and macro of the block takes the rising edge, so a clock
 # pin without a rising arrival is unclocked. check_setup -no_clock does not
 # list these, because the clock still reaches the pin in the graph.
+# A spare flop's clock pin is tied low, so it has no arrival either. Such
+# pins are set apart and counted, and a constant clock pin on any other
+# register stops the session.
 set unclocked 0
 set clock_pins 0
+set constant_pins 0
+set constant_errors {}
 set listing [open $out_dir/unclocked.txt w]
 foreach pin [all_registers -clock_pins] {
+  if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+    set inst [$pin instance]
+    if {![regexp {^spare_[^_]+_SDFHx1_[0-9]+$} [get_full_name $inst]]} {
+      lappend constant_errors [get_full_name $pin]
+    }
+    incr constant_pins
+    continue
+  }
   incr clock_pins
   if {[string match -nocase *inf* [get_property $pin arrival_max_rise]]} {
     incr unclocked
@@ -55,6 +73,11 @@ foreach pin [all_registers -clock_pins] {
 close $listing
 if {$clock_pins == 0} {
   error "no register clock pin found"
+}
+puts "register clock pins: $clock_pins clocked, $constant_pins at a constant value"
+if {[llength $constant_errors] > 0} {
+  puts "Error: constant clock pin on a register that is not a spare flop: [join $constant_errors {, }]"
+  exit 1
 }
 
 # WORST PATHS
@@ -78,6 +101,19 @@ foreach line [split [read [open $out_dir/electrical.rpt]] \n] {
 }
 close $electrical
 set slew_violations [sta::max_slew_violation_count]
+
+# The worst slew against its limit, from the single worst pin.
+report_check_types -max_slew -no_line_splits > $out_dir/worst_slew.rpt
+set worst_slew ""
+foreach line [split [read [open $out_dir/worst_slew.rpt]] \n] {
+  if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> pin_name limit slew slack]} {
+    set worst_slew [list $slew $slack $pin_name]
+    break
+  }
+}
+if {$worst_slew eq ""} {
+  error "no worst slew in $out_dir/worst_slew.rpt"
+}
 set cap_violations [sta::max_capacitance_violation_count]
 set fanout_violations [sta::max_fanout_violation_count]
 
@@ -148,10 +184,27 @@ puts $summary [join [list setup_within_20ps $setup_near] \t]
 puts $summary [join [list hold_below_0ps $hold_below] \t]
 puts $summary [join [list register_clock_pins $clock_pins] \t]
 puts $summary [join [list unclocked_register_pins $unclocked] \t]
+puts $summary [join [list constant_clock_pins $constant_pins] \t]
 puts $summary [join [list max_slew_violations $slew_violations] \t]
+puts $summary [join [list worst_slew_ps [lindex $worst_slew 0]] \t]
+puts $summary [join [list worst_slew_slack_ps [lindex $worst_slew 1]] \t]
 puts $summary [join [list max_capacitance_violations $cap_violations] \t]
 puts $summary [join [list max_fanout_violations $fanout_violations] \t]
 close $summary
+
+# PINS NEAR THE SLEW LIMIT
+# Taken after the figures above, with the limit tightened by 5 ps, so that
+# every pin within 5 ps of the Liberty limit is listed with its net.
+set_max_transition 315 [current_design]
+report_check_types -max_slew -violators -no_line_splits > $out_dir/near_slew.rpt
+set near_slew [open $out_dir/near_slew.tsv w]
+foreach line [split [read [open $out_dir/near_slew.rpt]] \n] {
+  if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+-?[0-9.]+ \(VIOLATED\)} $line -> pin_name limit slew]} continue
+  foreach pin [get_pins -quiet $pin_name] {
+    puts $near_slew [join [list $pin_name $slew [get_full_name [get_nets -of_objects $pin]]] \t]
+  }
+}
+close $near_slew
 
 if {$unclocked > 0} {
   puts "Error: $unclocked unclocked register pins in $mode at $corner"

@@ -3,6 +3,7 @@
 # updated platform, so their parasitics and timing models use the updated RC.
 BUILD_ECO ?= build/dbd_eco
 BUILD_LK ?= build/dbd_leakage
+BUILD_SP ?= build/dbd_spare
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEW_SESSION = openroad -no_init -no_splash -threads $(THREADS) -exit
@@ -123,7 +124,26 @@ endef
 $(eval $(call view_rules,views-leakage,$(BUILD_LK),6_leakage,$(BUILD_ECO)/kit/platform,$(BUILD_LK)/after.json))
 $(eval $(call view_leakage_rules,$(BUILD_LK),$(BUILD_LK)/after.json))
 
-views: views-frozen views-eco views-failsafe views-leakage
+$(eval $(call view_rules,views-spare-base,$(BUILD_SP),6_spare,$(BUILD_ECO)/kit/platform,$(BUILD_SP)/after.json))
+$(eval $(call view_leakage_rules,$(BUILD_SP),$(BUILD_SP)/after.json))
+
+# SPARE MAP
+# Every spare and tie instance of release 1.3 with its master, group and
+# place, for the engineer who makes a metal-only fix.
+$(BUILD_SP)/views/dbd_spares.tsv: $(BUILD_SP)/6_spare.odb | $(BUILD_SP)/views/logs
+	cp $(BUILD_SP)/spare_map.tsv $@.tmp
+	mv $@.tmp $@
+
+$(BUILD_SP)/views/checks/dbd_spares.tsv.txt: $(BUILD_SP)/views/dbd_spares.tsv $(BUILD_SP)/views/dbd.v flow/views/read_spares.py
+	@mkdir -p $(@D)
+	$(call view_step,$(BUILD_SP)/views/logs/read_spares.log,$(PYTHON) flow/views/read_spares.py --map $< --netlist $(BUILD_SP)/views/dbd.v)
+	tail -1 $(BUILD_SP)/views/logs/read_spares.log | grep '^views: .* PASS, ' > $@
+
+.PHONY: views-spare views-spare-base
+views-spare: views-spare-base $(BUILD_SP)/views/checks/dbd_spares.tsv.txt
+	@cat $(BUILD_SP)/views/checks/dbd_spares.tsv.txt
+
+views: views-frozen views-eco views-failsafe views-leakage views-spare
 
 # Each read-back once against a planted fault in a copy of its view.
 views-selftest: $(views-frozen_CHECKS)

@@ -16,6 +16,8 @@ DECOMPOSED_PREFIX = "eco_banned_"
 DRIVE_AND_VT = re.compile(r"^(\w+?)(x\d+(p\d+)?|xp\d+)([A-Za-z]*)_ASAP7_75t_(L|R|SL)$")
 KINDS = ("added", "removed", "resized", "moved")
 THRESHOLD_STEPS = {("SL", "L"): "SL to L", ("L", "R"): "L to R"}
+SPARE_NAME = re.compile(r"^spare_r\d+c\d+_[A-Za-z0-9]+_\d+$")
+SYNCHRONIZER = re.compile(r"^u_rst_(core|reg)_sync/")
 
 
 # DATABASE READ
@@ -56,6 +58,21 @@ def read_database(odb_path):
         return json.loads(facts_path.read_text())
 
 
+# Release 1.2's swap list, as cell, master before and master after. Only
+# the reset synchronizers' lines are kept.
+def read_synchronizer_swaps(path):
+    swaps = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if len(fields) != 3:
+            raise ValueError(f"{path} line {number}: {line!r} is not 'CELL BEFORE AFTER'")
+        if SYNCHRONIZER.match(fields[0]):
+            swaps[fields[0]] = (fields[1], fields[2])
+    if not swaps:
+        raise ValueError(f"{path} lists no synchronizer cell")
+    return swaps
+
+
 def read_banned(banned_path):
     banned = set()
     for number, line in enumerate(banned_path.read_text().splitlines(), 1):
@@ -89,7 +106,8 @@ def threshold_step(old, new, pins):
     return THRESHOLD_STEPS.get((old_name[5], new_name[5]))
 
 
-def check(frozen, eco, banned, limit_pct=CHANGE_LIMIT_PCT, threshold_swaps=False):
+def check(frozen, eco, banned, limit_pct=CHANGE_LIMIT_PCT, threshold_swaps=False, spares=False,
+          synchronizer_swaps=None):
     pins = dict(frozen["pins"], **eco["pins"])
 
     def split(instances):
@@ -105,6 +123,8 @@ def check(frozen, eco, banned, limit_pct=CHANGE_LIMIT_PCT, threshold_swaps=False
     replaced = Counter()
     swaps = Counter()
     swap_examples = []
+    spare_cells = []
+    swapped_back = []
     examples = {kind: [] for kind in KINDS}
     banned_removed = 0
     for name, record in before.items():
@@ -119,11 +139,14 @@ def check(frozen, eco, banned, limit_pct=CHANGE_LIMIT_PCT, threshold_swaps=False
         new = after[name]
         if new[0] != record[0]:
             step = threshold_step(record[0], new[0], pins) if threshold_swaps and new[1:] == record[1:] else None
+            listed = (synchronizer_swaps or {}).get(name) if SYNCHRONIZER.match(name) else None
             if record[0] in banned and new[0] not in banned and same_function(record[0], new[0], pins):
                 replaced["resized"] += 1
             elif step:
                 swaps[step] += 1
                 swap_examples.append(f"{name} ({record[0]} -> {new[0]})")
+            elif listed and (new[0], record[0]) == listed and new[1:] == record[1:]:
+                swapped_back.append(f"{name} ({record[0]} -> {new[0]})")
             else:
                 changed["resized"] += 1
                 examples["resized"].append(f"{name} ({record[0]} -> {new[0]})")
@@ -135,6 +158,8 @@ def check(frozen, eco, banned, limit_pct=CHANGE_LIMIT_PCT, threshold_swaps=False
             continue
         if name.startswith(DECOMPOSED_PREFIX) and banned_removed > 0:
             replaced["added"] += 1
+        elif spares and SPARE_NAME.match(name):
+            spare_cells.append(name)
         else:
             changed["added"] += 1
             examples["added"].append(name)
@@ -150,6 +175,12 @@ def check(frozen, eco, banned, limit_pct=CHANGE_LIMIT_PCT, threshold_swaps=False
     if threshold_swaps:
         print("threshold swap: a master changed in place to the same family, drive and pins one threshold step up"
               " (SL to L or L to R), not counted; a swap down or by two steps counts as resized")
+    if spares:
+        print("spare: a new instance named spare_<group>_<master>_<index>, a spare cell or its group's tie,"
+              " not counted")
+    if synchronizer_swaps is not None:
+        print("synchronizer swap back: a reset synchronizer cell changed in place back to its master before the"
+              " listed swap, not counted")
     print(f"{'change':8} {'counted':>8} {'banned replacement':>19}")
     for kind in KINDS:
         print(f"{kind:8} {changed[kind]:8d} {replaced[kind]:19d}" +
@@ -158,21 +189,49 @@ def check(frozen, eco, banned, limit_pct=CHANGE_LIMIT_PCT, threshold_swaps=False
         steps = ", ".join(f"{swaps[step]} {step}" for step in THRESHOLD_STEPS.values())
         print(f"{'vt swap':8} {'-':>8} {'-':>19}  {sum(swaps.values())} threshold swaps ({steps}) not counted" +
               (f", e.g. {', '.join(sorted(swap_examples)[:2])}" if swap_examples else ""))
+    if spares:
+        groups = {name.split("_")[1] for name in spare_cells}
+        print(f"{'spare':8} {'-':>8} {'-':>19}  {len(spare_cells)} spare and tie cells added in {len(groups)} groups,"
+              f" not counted, by master {spare_masters(spare_cells, after)}")
+    if synchronizer_swaps is not None:
+        print(f"{'sync':8} {'-':>8} {'-':>19}  {len(swapped_back)} synchronizer swaps back, not counted" +
+              (f": {', '.join(sorted(swapped_back))}" if swapped_back else ""))
     total = sum(changed.values())
     share = 100.0 * total / len(before)
     passed = share <= limit_pct
-    shown = f"{share:.2f}" if total == 0 or share >= 0.01 else f"{share:.4f}"
-    excluded = f"{sum(replaced.values())} banned replacements"
+    excluded = [f"{sum(replaced.values())} banned replacements"]
     if threshold_swaps:
-        excluded += f" and {sum(swaps.values())} threshold swaps"
-    print(f"{'PASS' if passed else 'FAIL'} change share: {total} of {len(before)} standard cells, {shown}%"
-          f" against at most {limit_pct}% ({excluded} not counted)")
+        excluded.append(f"{sum(swaps.values())} threshold swaps")
+    if spares:
+        excluded.append(f"{len(spare_cells)} spare cells")
+    if synchronizer_swaps is not None:
+        excluded.append(f"{len(swapped_back)} synchronizer swaps back")
+    excluded = ", ".join(excluded[:-1]) + " and " + excluded[-1] if len(excluded) > 1 else excluded[0]
+    also = ""
+    if spares or synchronizer_swaps is not None:
+        counted = total + len(spare_cells) + len(swapped_back)
+        also = (f"; with the spare cells and synchronizer swaps counted, {counted} of {len(before)},"
+                f" {percent(counted, len(before))}%")
+    print(f"{'PASS' if passed else 'FAIL'} change share: {total} of {len(before)} standard cells,"
+          f" {percent(total, len(before))}% against at most {limit_pct}% ({excluded} not counted){also}")
     return passed
 
 
-def run(frozen_path, eco_path, banned_path, limit_pct, threshold_swaps):
+def percent(count, total):
+    share = 100.0 * count / total
+    return f"{share:.2f}" if count == 0 or share >= 0.01 else f"{share:.4f}"
+
+
+def spare_masters(names, instances):
+    masters = Counter(instances[name][0] for name in names)
+    return ", ".join(f"{count} {master}" for master, count in sorted(masters.items())) or "none"
+
+
+def run(frozen_path, eco_path, banned_path, limit_pct, threshold_swaps, spares, swaps_path):
     banned = read_banned(banned_path)
-    return 0 if check(read_database(frozen_path), read_database(eco_path), banned, limit_pct, threshold_swaps) else 1
+    synchronizer_swaps = read_synchronizer_swaps(swaps_path) if swaps_path else None
+    return 0 if check(read_database(frozen_path), read_database(eco_path), banned, limit_pct, threshold_swaps,
+                      spares, synchronizer_swaps) else 1
 
 
 # SELF-TEST
@@ -280,6 +339,46 @@ def plant_threshold_swaps(frozen, extra=None):
     return frozen, {"instances": instances, "macros": frozen["macros"], "pins": pins}
 
 
+# The synchronizer cells go one threshold step up in the copy taken as the
+# earlier release, as the leakage swaps did, and come back in the other
+# copy, which also gains two spare groups. The extra change, if any, is a
+# listed swap back of a cell outside the synchronizers or an added cell
+# that is not a spare.
+def plant_spares(frozen, extra=None):
+    pins = frozen["pins"]
+    before = {name: list(record) for name, record in frozen["instances"].items()}
+    after = {name: list(record) for name, record in frozen["instances"].items()}
+    swaps = {}
+    for name in sorted(before):
+        stem = DRIVE_AND_VT.match(before[name][0])
+        if not SYNCHRONIZER.match(name) or stem is None or stem[5] != "L":
+            continue
+        twin = before[name][0][:stem.start(5)] + "R"
+        if pins.get(twin) is not None and pins[twin] == pins.get(before[name][0]):
+            swaps[name] = (before[name][0], twin)
+            before[name][0] = twin
+    if not swaps:
+        raise RuntimeError("no LVT synchronizer cell with an RVT twin to plant")
+    for group in ("r0c00", "r0c01"):
+        for master, count in (("NAND2xp5", 2), ("SDFHx1", 1), ("TIELOx1", 1)):
+            for index in range(count):
+                after[f"spare_{group}_{master}_{index}"] = [f"{master}_ASAP7_75t_R", 0, 0, "R0"]
+    label = ""
+    if extra == "swap back":
+        name = next(name for name in sorted(before) if not SYNCHRONIZER.match(name) and not PHYSICAL_ONLY.match(
+            before[name][0]) and DRIVE_AND_VT.match(before[name][0]) and before[name][0].endswith("_L")
+            and pins.get(before[name][0][:-1] + "R") == pins.get(before[name][0]))
+        swaps[name] = (before[name][0], before[name][0][:-1] + "R")
+        before[name][0] = swaps[name][1]
+        label = f", {name} swapped back as well"
+    elif extra == "added":
+        after["planted_buffer"] = ["BUFx2_ASAP7_75t_R", 0, 0, "R0"]
+        label = ", planted_buffer added"
+    print(f"selftest: {len(swaps)} listed swaps back and 8 spare cells in 2 groups planted{label}")
+    return ({"instances": before, "macros": frozen["macros"], "pins": pins},
+            {"instances": after, "macros": frozen["macros"], "pins": pins}, swaps)
+
+
 def selftest(frozen_path, banned_path):
     banned = read_banned(banned_path)
     frozen = read_database(frozen_path)
@@ -308,10 +407,24 @@ def selftest(frozen_path, banned_path):
     print("selftest: the same swaps and one SL to R swap, --threshold-swaps --limit-pct 0")
     results.append(not check(*plant_threshold_swaps(frozen, "two steps"), banned, 0.0, True))
 
+    # Release 1.3 settings
+    def spare_check(extra=None):
+        before, after, swaps = plant_spares(frozen, extra)
+        return check(before, after, banned, 0.0, True, True, swaps)
+
+    print("selftest: spare groups and synchronizer swaps back, --threshold-swaps --spares --limit-pct 0")
+    results.append(spare_check())
+
+    print("selftest: the same and a listed swap back outside the synchronizers")
+    results.append(not spare_check("swap back"))
+
+    print("selftest: the same and an added cell that is not a spare")
+    results.append(not spare_check("added"))
+
     if not all(results):
         print("selftest FAIL: a planted change set was judged wrongly")
         return 1
-    print("selftest PASS: the four change sets that break their limit failed and the three others passed")
+    print("selftest PASS: the six change sets that break their limit failed and the four others passed")
     return 0
 
 
@@ -328,9 +441,14 @@ def main():
                         help=f"largest share of counted changes in percent (default {CHANGE_LIMIT_PCT})")
     parser.add_argument("--threshold-swaps", action="store_true",
                         help="leave in-place swaps one threshold step up (SL to L, L to R) out of the share")
+    parser.add_argument("--spares", action="store_true",
+                        help="leave added spare cells and ties (spare_<group>_<master>_<index>) out of the share")
+    parser.add_argument("--synchronizer-swaps", type=Path, metavar="SWAPS_TSV",
+                        help="release 1.2 swap list; a reset synchronizer cell that takes back its listed master"
+                             " of before the swap is left out of the share")
     parser.add_argument("--selftest", action="store_true",
-                        help="plant change sets at the default settings and at --threshold-swaps --limit-pct 0,"
-                             " and expect a FAIL wherever a limit is broken")
+                        help="plant change sets at the default settings, at --threshold-swaps --limit-pct 0 and"
+                             " with spares and synchronizer swaps back, and expect a FAIL wherever a limit is broken")
     args = parser.parse_args()
     try:
         if args.selftest:
@@ -339,7 +457,8 @@ def main():
             raise ValueError("--eco is needed")
         if not 0.0 <= args.limit_pct <= 100.0:
             raise ValueError(f"--limit-pct {args.limit_pct} is not between 0 and 100")
-        return run(args.frozen, args.eco, args.banned, args.limit_pct, args.threshold_swaps)
+        return run(args.frozen, args.eco, args.banned, args.limit_pct, args.threshold_swaps, args.spares,
+                   args.synchronizer_swaps)
     except (OSError, ValueError, KeyError, RuntimeError, subprocess.TimeoutExpired) as error:
         print(f"FAIL cannot check: {error}")
         return 1

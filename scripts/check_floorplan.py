@@ -18,6 +18,7 @@ CLOCK_PORTS = ("clk_core", "clk_reg")
 RESET_PORTS = ("rst_core_n", "rst_reg_n")
 TOP_SIGNAL_LAYER = 7
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB[0-9]|CKINV)")
+SPARE_NAME = re.compile(r"^spare_r\d+c\d+_[A-Za-z0-9]+_\d+$")
 
 
 # DESIGN EXTRACTION
@@ -352,7 +353,13 @@ def check_pins(facts, checks):
 
 
 def check_scan(facts, chains, exempt, checks):
-    flops = {f["name"]: f for f in facts["flops"]}
+    # Spare flops are on no chain, so they are set apart from full scan.
+    flops = {f["name"]: f for f in facts["flops"] if not SPARE_NAME.match(f["name"])}
+    spares = {f["name"] for f in facts["flops"] if SPARE_NAME.match(f["name"])}
+    chained = sorted(spares & {name for chain in chains for name in chain["flops"]})
+    checks.item("spare flops on no chain", not chained,
+                f"{len(spares)} spare flops (spare_*) set apart, {len(chained)} of them in the chain list"
+                + (f", first {chained[0]}" if chained else ""))
 
     non_scan = [f["name"] for f in flops.values() if not f["master"].startswith("SDFH") and f["name"] not in exempt]
     checks.item("every flop a scan flop", not non_scan,

@@ -15,6 +15,7 @@ CLOCK_PORTS = ("clk_core", "clk_reg")
 CLOCK_GATE = re.compile(r"^ICG")
 FLOP_NAME = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF)")
 PASS_THROUGH = re.compile(r"^(BUF|HB[0-9]|INV|CKINV)")
+SPARE_NAME = re.compile(r"^spare_r\d+c\d+_[A-Za-z0-9]+_\d+$")
 
 
 # DATABASE READ
@@ -146,7 +147,8 @@ def module_prefix(name):
 
 
 def check(facts):
-    flops = facts["flops"]
+    flops = [flop for flop in facts["flops"] if not SPARE_NAME.match(flop["name"])]
+    spares = [flop for flop in facts["flops"] if SPARE_NAME.match(flop["name"])]
     if not flops:
         raise ValueError("the database holds no flop")
     ports = {f"port {port}" for port in CLOCK_PORTS}
@@ -155,6 +157,11 @@ def check(facts):
     ungated = [flop for flop in flops if flop["source"] in ports and flop["gates"] == 0]
 
     print(f"{len(flops)} flops (sequential cells without clock gates and macros), {facts['clock_gates']} clock gates")
+    # Spare flops have their clock pin on their group's tie net.
+    sources = Counter(re.sub(r"spare_r\d+c\d+_", "spare_<group>_", flop["source"]) for flop in spares)
+    print(f"{len(spares)} spare flops (spare_*) listed apart, not in the share"
+          + (": " + ", ".join(f"{count} clocked from {source}" for source, count in sources.most_common()) if spares
+             else ""))
     for port in CLOCK_PORTS:
         in_domain = [flop for flop in flops if flop["source"] == f"port {port}"]
         behind = sum(1 for flop in in_domain if flop["gates"] > 0)

@@ -24,9 +24,15 @@ CLOCK_PORTS = ("clk_core", "clk_reg")
 HOLD_NAME = re.compile(r"(^|/)hold[0-9]+$")
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 VT_NAMES = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
-CLASSES = {"clock": "clock network", "flops": "flops", "hold": "hold buffers", "port": "port buffers",
-           "other": "other logic"}
+CLASSES = {"spare": "spare cells", "clock": "clock network", "flops": "flops", "hold": "hold buffers",
+           "port": "port buffers", "other": "other logic"}
+SPARE_NAME = re.compile(r"^spare_r\d+c\d+_[A-Za-z0-9]+_\d+$")
+SYNCHRONIZER = re.compile(r"^u_rst_(core|reg)_sync/")
 POWER_SCALE = {"pW": 1e-3, "nW": 1.0, "uW": 1e3, "mW": 1e6, "W": 1e9}  # to nW
+# Sums taken in another order differ in their last bits, so a rise may pass
+# its allowance by this share of the total, far below the leakage of any
+# one cell of the kit.
+ROUNDING_SHARE = 1e-12
 
 # A state's leakage is the sum of its leakage_power groups over related_pg_pin
 # (the kit gives VDD and VSS, and VSS is zero). The states of combinational
@@ -42,6 +48,8 @@ LEAKAGE_RULE = (
     "(combinational cells, most flops) this is the plain mean of the states, and a cell whose states "
     "leave an input minterm out or do not name every input stops the run")
 CLASS_RULES = {
+    "spare": "every cell whose instance name is spare_<group>_<master>_<index> (a spare cell or its group's "
+             "tie), taken first, so that no spare is in another class",
     "clock": "every cell reached from the ports clk_core and clk_reg by following nets through the inputs "
              "and outputs of cells that are neither flops, latches nor macros (buffers, inverters, clock "
              "gates and any other cell on the way); the walk stops at flop, latch and macro pins",
@@ -457,7 +465,9 @@ def classify(design, liberty):
     for index in standard:
         name, master, pins = instances[index]
         cell = cells[master]
-        if index in clock:
+        if SPARE_NAME.match(name):
+            classes[index] = "spare"
+        elif index in clock:
             classes[index] = "clock"
         elif cell["sequential"]:
             classes[index] = "flops"
@@ -526,6 +536,8 @@ def figures(design, liberty):
                    "instances": dict(sorted(found["macros"].items())),
                    "leakage_uw": macro_total / 1e3},
         "masters": {kind: dict(sorted(counter.items())) for kind, counter in by_class.items()},
+        "synchronizers": {name: {"master": master, "leakage_nw": cells[master]["leakage_nw"]}
+                          for name, master, _ in design["instances"] if SYNCHRONIZER.match(name) and master in cells},
         "seconds": round(time.monotonic() - started, 1),
     }
 
@@ -576,7 +588,7 @@ def load_figures(source, liberty_loader):
     else:
         facts = figures(read_database(source), liberty_loader())
     try:
-        for kind in list(CLASSES) + ["total"]:
+        for kind in kinds(facts) + ["total"]:
             for corner in CORNERS:
                 value = facts["leakage_uw"][kind][corner]
                 if not isinstance(value, (int, float)) or not math.isfinite(value) or value < 0:
@@ -590,15 +602,21 @@ def load_figures(source, liberty_loader):
     return facts
 
 
+# Figures written before the spare class was added lack it.
+def kinds(*facts):
+    return [kind for kind in CLASSES if kind != "spare" or all(kind in item["leakage_uw"] for item in facts)]
+
+
 # CHECK
 
-def compare(before, after):
+def compare(before, after, allow_spares=False):
     print(f"before: {before['database']}")
     print(f"after:  {after['database']}")
     if before["libraries"]["digest"] != after["libraries"]["digest"]:
         raise ValueError("the two figures were computed from different Liberty files")
+    allowed = spare_allowance(before, after) if allow_spares else None
     print(f"{'class':16} {'corner':6} {'before uW':>11} {'after uW':>11} {'change':>9}")
-    for kind in list(CLASSES) + ["total"]:
+    for kind in kinds(before, after) + ["total"]:
         for corner in CORNERS:
             old = before["leakage_uw"][kind][corner]
             new = after["leakage_uw"][kind][corner]
@@ -608,6 +626,20 @@ def compare(before, after):
     for vt in THRESHOLDS:
         print(f"{vt:16} {'':6} {before['thresholds']['total'][vt]:11d} {after['thresholds']['total'][vt]:11d}")
     old, new = before["leakage_uw"]["total"], after["leakage_uw"]["total"]
+    if allowed is not None:
+        print(f"{'corner':6} {'spare uW':>11} {'sync uW':>11} {'allowed uW':>11} {'rise uW':>11}")
+        for corner in CORNERS:
+            spare, sync = allowed[corner]
+            print(f"{corner:6} {spare:11.4f} {sync:11.4f} {spare + sync:11.4f} {new[corner] - old[corner]:11.4f}")
+        worse = [corner for corner in CORNERS
+                 if new[corner] - old[corner] > sum(allowed[corner]) + ROUNDING_SHARE * old[corner]]
+        if worse:
+            print(f"FAIL standard-cell leakage rises by more than the spare cells and the synchronizer swaps back"
+                  f" at {', '.join(worse)}")
+            return False
+        print("PASS standard-cell leakage rises by no more than the spare cells and the synchronizer swaps back"
+              " at SS, TT or FF")
+        return True
     worse = [corner for corner in CORNERS if new[corner] > old[corner]]
     if worse:
         print(f"FAIL standard-cell leakage rises at {', '.join(worse)}")
@@ -616,7 +648,31 @@ def compare(before, after):
     return True
 
 
-def check(before_source, after_source):
+# The rise allowed at each corner, as the spare cells' own leakage and the
+# change of the reset synchronizers' cells, both taken from the figures.
+def spare_allowance(before, after):
+    for facts in (before, after):
+        if "spare" not in facts["leakage_uw"] or "synchronizers" not in facts:
+            raise ValueError(f"{facts['database']}: the figures have no spare class or synchronizer cells;"
+                             " make them with this script or give the database")
+    old, new = before["synchronizers"], after["synchronizers"]
+    names = sorted(new)
+    if not names or names != sorted(old):
+        raise ValueError(f"synchronizer cells differ: {len(old)} before, {len(new)} after")
+    swapped = [name for name in names if old[name]["master"] != new[name]["master"]]
+    print(f"allowance: {after['cells']['spare']} spare cells after against {before['cells']['spare']} before,"
+          f" and {len(swapped)} of {len(names)} synchronizer cells with another master")
+    for name in swapped:
+        print(f"  {name:40} {old[name]['master']} -> {new[name]['master']}")
+    allowed = {}
+    for corner in CORNERS:
+        spare = after["leakage_uw"]["spare"][corner] - before["leakage_uw"]["spare"][corner]
+        sync = sum(new[name]["leakage_nw"][corner] - old[name]["leakage_nw"][corner] for name in names) / 1e3
+        allowed[corner] = (spare, sync)
+    return allowed
+
+
+def check(before_source, after_source, allow_spares=False):
     loaded = {}
 
     def liberty_loader():
@@ -626,14 +682,17 @@ def check(before_source, after_source):
 
     before = load_figures(before_source, liberty_loader)
     after = load_figures(after_source, liberty_loader)
-    return compare(before, after)
+    return compare(before, after, allow_spares)
 
 
 # SELF-TEST
 # The planted designs are made in memory from the real one. Swapping the
 # other-logic LVT cells to their RVT twins is the good ECO. That pair
 # exchanged, and one hold buffer swapped back to LVT after it, must fail,
-# and so must every input that cannot be computed.
+# and so must every input that cannot be computed. For --allow-spares the
+# earlier release has its synchronizer cells one step up, and the later one
+# has them back and two spare groups: that passes with the allowance, fails
+# without it, and fails with one more cell made worse.
 
 BROKEN_LIBERTY = """library (broken) {
   leakage_power_unit : "1pW";
@@ -680,6 +739,16 @@ def selftest(odb_path):
     print("\nselftest: one cell made worse after the good ECO")
     outcomes.append(not compare(improved, worse))
 
+    spared_before, spared_after, spared_worse = plant_spares(design, found, liberty)
+    print("\nselftest: spare groups and synchronizer swaps back, --allow-spares")
+    good_spares = compare(spared_before, spared_after, True)
+
+    print("\nselftest: the same without --allow-spares")
+    outcomes.append(not compare(spared_before, spared_after))
+
+    print("\nselftest: the same and one more cell made worse, --allow-spares")
+    outcomes.append(not compare(spared_before, spared_worse, True))
+
     planted = [
         ("an after database that is missing", lambda: load_figures(Path(odb_path).with_name("missing.odb"),
                                                                    lambda: liberty)),
@@ -700,11 +769,38 @@ def selftest(odb_path):
             print(f"FAIL cannot check: {error}")
             outcomes.append(True)
 
-    if not good or not all(outcomes):
-        print("\nselftest FAIL: " + ("the good ECO failed" if not good else "a bad input passed"))
+    if not good or not good_spares or not all(outcomes):
+        print("\nselftest FAIL: " + ("a good ECO failed" if not good or not good_spares else "a bad input passed"))
         return 1
-    print(f"\nselftest PASS: the good ECO passed and all {len(outcomes)} bad inputs failed")
+    print(f"\nselftest PASS: both good ECOs passed and all {len(outcomes)} bad inputs failed")
     return 0
+
+
+def plant_spares(design, found, liberty):
+    cells = liberty["cells"]
+    before = dict(design, instances=[list(item) for item in design["instances"]])
+    swapped = 0
+    for item in before["instances"]:
+        stem = VT_SUFFIX.search(item[1])
+        if SYNCHRONIZER.match(item[0]) and stem and stem[1] == "L" and item[1][:-1] + "R" in cells:
+            item[1] = item[1][:-1] + "R"
+            swapped += 1
+    if not swapped:
+        raise RuntimeError("no LVT synchronizer cell with an RVT twin to plant")
+    before["database"] = f"{design['database']} with {swapped} synchronizer cells swapped to RVT in memory"
+    spares = []
+    for group in ("r0c00", "r0c01"):
+        for master, count in (("SDFHx1", 1), ("NAND2xp5", 2), ("INVx2", 2), ("TIELOx1", 1)):
+            spares += [[f"spare_{group}_{master}_{index}", f"{master}_ASAP7_75t_R", []] for index in range(count)]
+    after = dict(design, instances=[list(item) for item in design["instances"]] + spares)
+    after["database"] = f"{design['database']} with {len(spares)} spare cells in 2 groups added in memory"
+    worse = dict(after, instances=[list(item) for item in after["instances"]])
+    index = next(index for index, kind in found["classes"].items() if kind == "other"
+                 and re.search(r"_ASAP7_75t_L$", worse["instances"][index][1])
+                 and worse["instances"][index][1][:-1] + "SL" in cells)
+    worse["instances"][index][1] = worse["instances"][index][1][:-1] + "SL"
+    worse["database"] = f"the same with {worse['instances'][index][0]} swapped to SLVT"
+    return figures(before, liberty), figures(after, liberty), figures(worse, liberty)
 
 
 def parse_broken_liberty():
@@ -725,6 +821,9 @@ def main():
     parser.add_argument("--masters", type=Path, help="write the leakage of every kit master here (TSV, nW)")
     parser.add_argument("--check", nargs=2, metavar=("BEFORE", "AFTER"),
                         help="fail if AFTER (.odb or .json) leaks more than BEFORE at any corner")
+    parser.add_argument("--allow-spares", action="store_true",
+                        help="with --check, allow a rise up to AFTER's spare cells' own leakage and the change"
+                             " of the reset synchronizers' cells")
     parser.add_argument("--selftest", action="store_true",
                         help="expect the check to pass a good ECO and fail bad inputs made from --odb")
     args = parser.parse_args()
@@ -732,8 +831,10 @@ def main():
     try:
         if args.selftest:
             return selftest(args.odb or ROOT / "build" / "dbd_failsafe" / "6_failsafe.odb")
+        if args.allow_spares and not args.check:
+            parser.error("--allow-spares needs --check")
         if args.check:
-            return 0 if check(*args.check) else 1
+            return 0 if check(*args.check, args.allow_spares) else 1
         if not (args.odb or args.masters):
             parser.error("give --odb, --masters, --check or --selftest")
         liberty = load_liberty()

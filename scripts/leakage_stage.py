@@ -133,6 +133,29 @@ def selftest(args):
     return 1
 
 
+# A functional flop whose clock pin is held at 0 must stop the session,
+# because only a spare flop's clock may be constant.
+
+def selftest_tied_clock(args):
+    args.work.mkdir(parents=True, exist_ok=True)
+    flop = "u_ingest/beat_valid$_DFF_P_"
+    env = {"DBD_IN": str(args.start), "DBD_SPEF": str(args.spef), "DBD_SDC": str(args.flow / "constraints/dbd_func.sdc"),
+           "DBD_MODE": "func", "DBD_CORNER": "SS", "DBD_OUT": str(args.work / "clock_tied"),
+           "DBD_THREADS": str(args.threads), "DBD_PLATFORM": str(args.platform), "DBD_TIE_CLOCK": flop}
+    log = args.work / "clock_tied.log"
+    try:
+        openroad(args.flow / "leakage_sta.tcl", env, log, args.threads)
+    except RuntimeError:
+        for line in log.read_text().splitlines():
+            if line.startswith("Error: constant clock pin on a register that is not a spare flop") and flop in line:
+                print(f"constant-clock self-test: PASS, the session with the clock of {flop} tied stopped: {line[7:]}")
+                return 0
+        print("constant-clock self-test: FAIL, the session stopped for another reason")
+        return 1
+    print("constant-clock self-test: FAIL, the session with a functional flop's clock tied passed")
+    return 1
+
+
 def main():
     parser = argparse.ArgumentParser(description="Threshold swaps on a routed database, checked at every corner and mode.")
     parser.add_argument("--start", required=True, type=Path)
@@ -149,7 +172,7 @@ def main():
     parser.add_argument("--selftest", action="store_true")
     args = parser.parse_args()
     if args.selftest:
-        return selftest(args)
+        return max(selftest(args), selftest_tied_clock(args))
     if args.time_only:
         return time_only(args)
     if None in (args.before, args.pairs, args.master_leakage, args.out):

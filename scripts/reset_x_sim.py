@@ -3,6 +3,7 @@ import argparse
 import re
 import sys
 import time
+from collections import Counter
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -10,6 +11,10 @@ from scan_shift_sim import ROOT, Failure, cell_models, compile_bench, run, write
 
 BENCH = ROOT / "tests" / "scan" / "reset_x_tb.sv"
 SELFTEST_FLOP = "vrd_valid"
+SELFTEST_SPARE = "spare_r99c99_INVx2_0"
+SPARE_NAME = re.compile(r"^spare_r\d+c\d+_[A-Za-z0-9]+_\d+$")
+INSTANCE = re.compile(r"^ (\w+) (\\\S+|\w+) +\((.*?)\);$", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\(([^()]*)\)")
 
 # Trace columns after the core edge count and the phase, with the clock of
 # each output and whether an unknown fails the run. vrd_data and vrd_seg_data
@@ -113,6 +118,66 @@ def simulate(netlist, models, work):
     return unknown
 
 
+# SPARE CELLS
+# A spare flop's clock is tied low, so it never loads and stays unknown.
+# Spares are set apart from the simulation's figures, but every net that a
+# spare drives must reach spare inputs only.
+def spare_outputs(text, models):
+    outputs = {}
+    for module in re.finditer(r"^module (\w+)\(.*?\);(.*?)^endmodule", models.read_text(), re.M | re.S):
+        outputs[module.group(1)] = set(re.findall(r"^\s*output (?:\[[^]]*\] )?(\w+);", module.group(2), re.M))
+    declared = re.findall(r"^\s*(?:input|output|inout) (?:\[[^]]*\] )?(\S+);", text, re.M)
+    ports = {port.lstrip("\\") for port in declared}
+    assigned = set(re.findall(r"[^\s=;]+", " ".join(re.findall(r"^\s*assign (.*);$", text, re.M))))
+    pins = {}
+    driven = {}
+    spares = Counter()
+    for instance in INSTANCE.finditer(text):
+        master, name = instance.group(1), instance.group(2).lstrip("\\")
+        spare = SPARE_NAME.match(name) is not None
+        if spare:
+            if master not in outputs:
+                raise Failure(f"spare {name} is a {master}, which has no cell model")
+            spares["flops" if master.startswith("SDF") else "cells"] += 1
+        for pin, net in CONNECTION.findall(instance.group(3)):
+            net = net.strip()
+            if not net:
+                continue
+            pins.setdefault(net, []).append((name, pin, spare and pin in outputs[master]))
+            if spare and pin in outputs[master]:
+                driven[net] = f"{name}/{pin}"
+
+    # Any other pin of a functional cell, or another spare output, on a net
+    # that a spare drives is a fault.
+    problems = []
+    for net, source in sorted(driven.items()):
+        others = [f"{name}/{pin}" for name, pin, output in pins[net]
+                  if f"{name}/{pin}" != source and (output or not SPARE_NAME.match(name))]
+        if net.split("[")[0] in ports or net in assigned:
+            others.append(f"port or assign {net}")
+        if others:
+            problems.append(f"{source} drives {', '.join(others[:3])}")
+    print(f"  {'spare cells':14s} {spares['flops']} flops with the clock tied low, unknown and set apart,"
+          f" {spares['cells']} other cells; {len(driven)} nets driven by spares,"
+          f" {len(problems)} reaching a functional pin" + (f", first {problems[0]}" if problems else ""))
+    return problems
+
+
+# A functional inverter is renamed as a spare, so its loads become
+# functional pins driven by a spare.
+def plant_spare(netlist, work):
+    text = netlist.read_text()
+    found = next((instance for instance in INSTANCE.finditer(text) if instance.group(1).startswith("INVx")
+                  and re.search(r"\.Y\([^()\s]+", instance.group(3))), None)
+    if found is None:
+        raise Failure(f"no connected inverter in {netlist}")
+    start, end = found.span(2)
+    copy = work / f"{netlist.stem}_spare.v"
+    copy.write_text(text[:start] + SELFTEST_SPARE + text[end:])
+    print(f"planted fault: inverter {found.group(2).strip()} renamed {SELFTEST_SPARE}")
+    return copy
+
+
 def plant_fault(netlist, work):
     # The flop behind the output loses its reset and takes its own output
     # instead, so it holds the unknown start value.
@@ -153,10 +218,16 @@ def main():
             netlists.append(write_netlist(args.odb, work))
         models = cell_models(work)
         for netlist in netlists:
+            final = netlist != args.synth
             if args.selftest:
+                if final:
+                    print(f"netlist: {netlist}")
+                    spare_caught = bool(spare_outputs(plant_spare(netlist, work).read_text(), models[0]))
                 netlist = plant_fault(netlist, work)
             print(f"netlist: {netlist}")
             results[netlist.name] = simulate(netlist, models, work)
+            if final and not args.selftest and spare_outputs(netlist.read_text(), models[0]):
+                results[netlist.name].append("spare outputs")
     except (Failure, OSError) as error:
         print(f"FAIL cannot check: {error} ({time.monotonic() - start:.0f} s)")
         return 1
@@ -165,7 +236,11 @@ def main():
     if args.selftest:
         passed = all(SELFTEST_FLOP in unknown for unknown in results.values())
         summary = ", ".join(f"{name} unknown {unknown or 'none'}" for name, unknown in results.items())
-        print(f"{'PASS' if passed else 'FAIL'} selftest: {summary}, expected {SELFTEST_FLOP} ({seconds:.0f} s)")
+        if args.odb:
+            passed = passed and spare_caught
+            summary += f", {SELFTEST_SPARE} {'caught' if spare_caught else 'passed'}"
+        print(f"{'PASS' if passed else 'FAIL'} selftest: {summary}, expected {SELFTEST_FLOP}"
+              + (f" and {SELFTEST_SPARE}" if args.odb else "") + f" ({seconds:.0f} s)")
     else:
         passed = not any(results.values())
         summary = ", ".join(f"{name} {'unknown ' + ' '.join(unknown) if unknown else 'clean'}"

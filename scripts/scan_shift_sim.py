@@ -18,6 +18,7 @@ BENCH = ROOT / "tests" / "scan" / "scan_shift_tb.sv"
 CHAIN_COUNT = 16
 PATTERN_MARGIN = 64
 SELFTEST_CHAIN = 9
+SPARE_NAME = re.compile(r"^spare_r\d+c\d+_[A-Za-z0-9]+_\d+$")
 TIMEOUT_S = 1800
 
 
@@ -186,10 +187,19 @@ def check(odb, chain_file, work, seed, break_chain=None):
     print(f"chains: {chain_file}, lengths and polarity taken from this list")
     netlist = write_netlist(odb, work)
     text = netlist.read_text()
-    scan_flops = len(re.findall(r"^ SDFH\w+ ", text, re.M))
+
+    # Spare flops are on no chain, so they are counted apart.
+    names = re.findall(r"^ SDFH\w+ \\?(\S+) ", text, re.M)
+    spares = [name for name in names if SPARE_NAME.match(name)]
+    scan_flops = len(names) - len(spares)
     listed = sum(chain["length"] for chain in chains.values())
     if scan_flops != listed:
-        raise Failure(f"netlist has {scan_flops} scan flops, the chain list {listed}")
+        raise Failure(f"netlist has {scan_flops} scan flops besides {len(spares)} spare flops, the chain list {listed}")
+    chained = [name for chain in chains.values() for name in chain["members"] if SPARE_NAME.match(name)]
+    if chained:
+        raise Failure(f"the chain list holds spare flops, first {chained[0]}")
+    print(f"scan flops: {scan_flops} in the netlist, as many as in the chain list;"
+          f" {len(spares)} spare flops (spare_*) on no chain, set apart")
 
     if break_chain is not None:
         # Planted fault: one flop in the middle of the chain takes the scan

@@ -14,11 +14,12 @@ SLVT_LIMIT_PCT = 25.0
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 VT_NAMES = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
+SPARE_NAME = re.compile(r"^spare_r\d+c\d+_[A-Za-z0-9]+_\d+$")
 
 
 # DATABASE READ
 # This part runs inside openroad -python and writes the instance count of
-# every master as JSON.
+# every master as JSON, with the spare cells counted apart.
 
 def extract(odb_path, json_path):
     import odb
@@ -29,10 +30,16 @@ def extract(odb_path, json_path):
     block = db.getChip().getBlock()
     masters = Counter()
     macros = Counter()
+    spares = Counter()
     for inst in block.getInsts():
         master = inst.getMaster()
-        (macros if master.isBlock() else masters)[master.getName()] += 1
-    Path(json_path).write_text(json.dumps({"masters": masters, "macros": macros}))
+        if master.isBlock():
+            macros[master.getName()] += 1
+        elif SPARE_NAME.match(inst.getName()):
+            spares[master.getName()] += 1
+        else:
+            masters[master.getName()] += 1
+    Path(json_path).write_text(json.dumps({"masters": masters, "macros": macros, "spares": spares}))
 
 
 def read_database(odb_path):
@@ -52,22 +59,27 @@ def read_database(odb_path):
 
 # CHECK
 
-def check(facts):
+def vt_counts(masters):
     by_vt = Counter()
-    physical = 0
-    for master, count in facts["masters"].items():
-        if PHYSICAL_ONLY.match(master):
-            physical += count
-            continue
+    for master, count in masters.items():
         suffix = VT_SUFFIX.search(master)
         if suffix is None:
             raise ValueError(f"master {master} has no ASAP7 Vt suffix")
         by_vt[VT_NAMES[suffix[1]]] += count
+    return by_vt
+
+
+def check(facts):
+    physical = sum(count for master, count in facts["masters"].items() if PHYSICAL_ONLY.match(master))
+    by_vt = vt_counts({master: count for master, count in facts["masters"].items() if not PHYSICAL_ONLY.match(master)})
+    spares = vt_counts(facts["spares"])
     total = sum(by_vt.values())
     if total == 0:
         raise ValueError("the database holds no standard cell")
 
     print(f"{physical} physical-only cells (taps, fillers, decaps) and {sum(facts['macros'].values())} macros left out")
+    print(f"{sum(spares.values())} spare cells (spare_*) listed apart, not in the share"
+          + (": " + ", ".join(f"{spares[vt]} {vt}" for vt in ("LVT", "RVT", "SLVT")) if spares else ""))
     print(f"{'Vt':6} {'cells':>8} {'share':>8}")
     for vt in ("LVT", "RVT", "SLVT"):
         print(f"{vt:6} {by_vt[vt]:8d} {100.0 * by_vt[vt] / total:7.2f}%")
@@ -103,11 +115,11 @@ def selftest(odb_path):
     caught = []
 
     print("selftest: cell list with LVT cells renamed to SLVT up to 30%")
-    caught.append(not check({"masters": masters, "macros": facts["macros"]}))
+    caught.append(not check({"masters": masters, "macros": facts["macros"], "spares": facts["spares"]}))
 
     print("selftest: cell list with a master that has no Vt suffix")
     try:
-        check({"masters": dict(facts["masters"], PLANTED_CELL=1), "macros": facts["macros"]})
+        check({"masters": dict(facts["masters"], PLANTED_CELL=1), "macros": facts["macros"], "spares": facts["spares"]})
         caught.append(False)
     except ValueError as error:
         print(f"FAIL cannot check: {error}")

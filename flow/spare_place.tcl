@@ -1,0 +1,492 @@
+# Geometry, grid and placement of spare groups.
+
+# The spare mix, largest first so that the packing fills gaps well. The
+# tie is part of every group.
+set spare_mix {
+  SDFHx1 1 XOR2xp5 1 BUFx4f 1 NOR2xp67 2 AOI22xp5 1 OAI22xp5 1
+  AND2x2 1 OR2x2 1 NAND2xp5 2 INVx2 2 TIELOx1 1
+}
+
+proc spare_master {name} {
+  set master [[ord::get_db] findMaster ${name}_ASAP7_75t_R]
+  if {$master eq "NULL"} {
+    error "spare: no master ${name}_ASAP7_75t_R"
+  }
+  return $master
+}
+
+proc box_list {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc widen {box margin} {
+  lassign $box x0 y0 x1 y1
+  return [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+}
+
+proc boxes_overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+# Shapes of a net's wire as {layer x0 y0 x1 y1}. A via gives one entry on
+# each of its two metal layers and one on its cut layer.
+proc wire_shapes {net} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $shapes
+  }
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+          lappend shapes [list [$layer getName] {*}$box]
+        }
+        foreach via_box [$via getBoxes] {
+          set layer [$via_box getTechLayer]
+          if {$layer ne "NULL" && [$layer getType] eq "CUT"} {
+            lappend shapes [list [$layer getName] {*}$box]
+            break
+          }
+        }
+      } else {
+        lappend shapes [list [[$shape getTechLayer] getName] {*}$box]
+      }
+    }
+  }
+  return $shapes
+}
+
+# ROWS AND SPANS
+# Rows as a dict by y of {x0 site_width site_count orient height}, and
+# taken sites as a dict by y of {first last} ranges, last exclusive.
+proc site_rows {} {
+  set segments {}
+  foreach row [[ord::get_db_block] getRows] {
+    lassign [$row getOrigin] x0 y0
+    set site [$row getSite]
+    dict lappend segments $y0 [list $x0 [expr {$x0 + [$row getSiteCount] * [$site getWidth]}] [$site getWidth] [$row getOrient] [$site getHeight]]
+  }
+  set rows {}
+  dict for {y parts} $segments {
+    set parts [lsort -integer -index 0 $parts]
+    lassign [lindex $parts 0] x0 - site_width orient height
+    set x1 [tcl::mathfunc::max {*}[lmap part $parts {lindex $part 1}]]
+    dict set rows $y [list $x0 $site_width [expr {($x1 - $x0) / $site_width}] $orient $height]
+  }
+  return $rows
+}
+
+# Sites of each row that no row segment covers, where the rows are cut
+# around macros.
+proc row_holes {spans_var rows} {
+  upvar $spans_var spans
+  set segments {}
+  foreach row [[ord::get_db_block] getRows] {
+    lassign [$row getOrigin] x0 y0
+    dict lappend segments $y0 [list $x0 [expr {$x0 + [$row getSiteCount] * [[$row getSite] getWidth]}]]
+  }
+  dict for {y parts} $segments {
+    lassign [dict get $rows $y] row_x0 site_width
+    set next $row_x0
+    foreach part [lsort -integer -index 0 $parts] {
+      lassign $part x0 x1
+      if {$x0 > $next} {
+        dict lappend spans $y [list [expr {($next - $row_x0) / $site_width}] [expr {($x0 - $row_x0) / $site_width}]]
+      }
+      set next [expr {max($next, $x1)}]
+    }
+  }
+}
+
+proc add_spans {spans_var rows box} {
+  upvar $spans_var spans
+  lassign $box x0 y0 x1 y1
+  set ys [lsort -integer [dict keys $rows]]
+  set base [lindex $ys 0]
+  set height [lindex [dict get $rows $base] 4]
+  set first_row [expr {max(0, ($y0 - $base) / $height)}]
+  set last_row [expr {min([llength $ys] - 1, ($y1 - $base) / $height)}]
+  for {set index $first_row} {$index <= $last_row} {incr index} {
+    set y [lindex $ys $index]
+    lassign [dict get $rows $y] row_x0 site_width count orient row_height
+    if {$y >= $y1 || $y + $row_height <= $y0} {
+      continue
+    }
+    set first [expr {max(0, ($x0 - $row_x0) / $site_width)}]
+    set last [expr {min($count, ($x1 - $row_x0 + $site_width - 1) / $site_width)}]
+    if {$last > $first} {
+      dict lappend spans $y [list $first $last]
+    }
+  }
+}
+
+# Free gaps of a row as {first last}.
+proc row_gaps {rows spans y} {
+  set count [lindex [dict get $rows $y] 2]
+  set taken {}
+  if {[dict exists $spans $y]} {
+    set taken [lsort -integer -index 0 [dict get $spans $y]]
+  }
+  set gaps {}
+  set next 0
+  foreach span $taken {
+    lassign $span first last
+    if {$first > $next} {
+      lappend gaps [list $next $first]
+    }
+    set next [expr {max($next, $last)}]
+  }
+  if {$next < $count} {
+    lappend gaps [list $next $count]
+  }
+  return $gaps
+}
+
+# Adds the sites of first to last, split by grid column, to key of cells.
+proc count_sites {cells_var row_key x0 site_width first last column_x0 column_width key} {
+  upvar $cells_var cells
+  set site $first
+  while {$site < $last} {
+    set x [expr {$x0 + $site * $site_width}]
+    set column [expr {int(($x - $column_x0) / $column_width)}]
+    set column_end [expr {$column_x0 + ($column + 1) * $column_width}]
+    set stop [expr {min($last, int(ceil(($column_end - $x0) / double($site_width))))}]
+    if {$stop <= $site} {
+      set stop [expr {$site + 1}]
+    }
+    set cell [format "r%dc%02d" $row_key $column]
+    dict incr cells "$cell $key" [expr {$stop - $site}]
+    if {$key eq "row_sites"} {
+      set middle [expr {$x0 + ($site + $stop) * $site_width / 2.0}]
+      dict set cells "$cell x_sum" [expr {[dict_get_or $cells "$cell x_sum" 0.0] + $middle * ($stop - $site)}]
+    }
+    set site $stop
+  }
+}
+
+proc dict_get_or {values key default} {
+  if {[dict exists $values $key]} {
+    return [dict get $values $key]
+  }
+  return $default
+}
+
+# Grid cells of about pitch um with their row, free, usable and keep-out
+# sites. row_sites are outside macros, halos and channel blockages; free
+# sites are also clear of cells; usable sites lie one site inside a gap;
+# keep-out sites are free of cells but inside a keep-out box.
+proc site_grid {rows area_spans taken_spans open_spans core pitch} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign $core core_x0 core_y0 core_x1 core_y1
+  set columns [expr {max(1, round(($core_x1 - $core_x0) / ($pitch * $dbu)))}]
+  set grid_rows [expr {max(1, round(($core_y1 - $core_y0) / ($pitch * $dbu)))}]
+  set column_width [expr {($core_x1 - $core_x0) / double($columns)}]
+  set row_height [expr {($core_y1 - $core_y0) / double($grid_rows)}]
+  set counts {}
+  dict for {y row} $rows {
+    lassign $row x0 site_width count orient height
+    set row_key [expr {min($grid_rows - 1, int(($y - $core_y0) / $row_height))}]
+    foreach {spans key} [list $area_spans row_sites $taken_spans free_sites $open_spans open_sites] {
+      foreach gap [row_gaps $rows $spans $y] {
+        lassign $gap first last
+        count_sites counts $row_key $x0 $site_width $first $last $core_x0 $column_width $key
+        if {$key eq "free_sites" && $last - $first > 2} {
+          count_sites counts $row_key $x0 $site_width [expr {$first + 1}] [expr {$last - 1}] $core_x0 $column_width usable_sites
+        }
+      }
+    }
+  }
+  # Centroids in y come from a second pass that weights each row.
+  set weighted {}
+  dict for {y row} $rows {
+    lassign $row x0 site_width count orient height
+    set row_key [expr {min($grid_rows - 1, int(($y - $core_y0) / $row_height))}]
+    set per_row {}
+    foreach gap [row_gaps $rows $area_spans $y] {
+      lassign $gap first last
+      count_sites per_row $row_key $x0 $site_width $first $last $core_x0 $column_width row_sites
+    }
+    dict for {key value} $per_row {
+      if {[lindex $key 1] eq "row_sites"} {
+        set cell [lindex $key 0]
+        dict set weighted $cell [expr {[dict_get_or $weighted $cell 0.0] + ($y + $height / 2.0) * $value}]
+      }
+    }
+  }
+  set site_width [lindex [dict get $rows [lindex [dict keys $rows] 0]] 1]
+  set height [lindex [dict get $rows [lindex [dict keys $rows] 0]] 4]
+  set capacity [expr {($column_width / $site_width) * ($row_height / $height)}]
+  set cells {}
+  for {set row_key 0} {$row_key < $grid_rows} {incr row_key} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set cell [format "r%dc%02d" $row_key $column]
+      set row_sites [dict_get_or $counts "$cell row_sites" 0]
+      set free [dict_get_or $counts "$cell free_sites" 0]
+      set open [dict_get_or $counts "$cell open_sites" 0]
+      set usable [dict_get_or $counts "$cell usable_sites" 0]
+      if {$row_sites > 0} {
+        set cx [expr {[dict get $counts "$cell x_sum"] / $row_sites}]
+        set cy [expr {[dict get $weighted $cell] / $row_sites}]
+      } else {
+        set cx [expr {$core_x0 + ($column + 0.5) * $column_width}]
+        set cy [expr {$core_y0 + ($row_key + 0.5) * $row_height}]
+      }
+      dict set cells $cell [dict create centre [list [expr {round($cx)}] [expr {round($cy)}]] \
+        row_sites $row_sites free_sites $free usable_sites $usable keepout_sites [expr {$open - $free}] \
+        capacity [expr {round($capacity)}] group 0]
+    }
+  }
+  return [dict create columns $columns rows $grid_rows column_width $column_width row_height $row_height cells $cells]
+}
+
+# Cells whose rows cover at least share of the cell hold a group.
+proc grid_groups {grid_var share} {
+  upvar $grid_var grid
+  set groups {}
+  dict for {cell values} [dict get $grid cells] {
+    if {[dict get $values row_sites] >= $share * [dict get $values capacity]} {
+      dict set grid cells $cell group 1
+      lappend groups [list $cell {*}[dict get $values centre]]
+    }
+  }
+  return $groups
+}
+
+# PACKING
+# Each group's cells go into the usable parts of the gaps nearest its
+# point, within reach um in y and about reach in x. A gap holds one run,
+# grown from the site nearest the point. banned lists, by group, site
+# ranges {y first last} that an earlier round found without access.
+proc pack_groups {groups rows taken_spans banned reach} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set reach [expr {round($reach * $dbu)}]
+  set cells {}
+  foreach {name count} $::spare_mix {
+    set master [spare_master $name]
+    for {set index 0} {$index < $count} {incr index} {
+      lappend cells [list $name $index [expr {[$master getWidth]}]]
+    }
+  }
+  set spares {}
+  foreach group $groups {
+    lassign $group name cx cy
+    set spans $taken_spans
+    if {[dict exists $banned $name]} {
+      foreach entry [dict get $banned $name] {
+        lassign $entry y first last
+        dict lappend spans $y [list $first $last]
+      }
+    }
+    set candidates {}
+    dict for {y row} $rows {
+      lassign $row x0 site_width count orient height
+      set dy [expr {abs($y + $height / 2 - $cy)}]
+      if {$dy > $reach} {
+        continue
+      }
+      foreach gap [row_gaps $rows $spans $y] {
+        lassign $gap first last
+        set low [expr {$first + 1}]
+        set high [expr {$last - 1}]
+        if {$high - $low < 3} {
+          continue
+        }
+        set x_low [expr {$x0 + $low * $site_width}]
+        set x_high [expr {$x0 + $high * $site_width}]
+        set dx [expr {max(0, $x_low - $cx, $cx - $x_high)}]
+        if {$dx > $reach} {
+          continue
+        }
+        set start [expr {min($high, max($low, ($cx - $x0) / $site_width))}]
+        lappend candidates [list [expr {$dx + $dy}] $y $low $high $start $start]
+      }
+    }
+    set candidates [lsort -integer -index 0 $candidates]
+    foreach cell $cells {
+      lassign $cell master index width
+      set placed 0
+      for {set i 0} {$i < [llength $candidates]} {incr i} {
+        lassign [lindex $candidates $i] distance y low high left right
+        lassign [dict get $rows $y] x0 site_width count orient
+        set sites [expr {$width / $site_width}]
+        if {$right + $sites <= $high} {
+          set site $right
+          lset candidates $i 5 [expr {$right + $sites}]
+        } elseif {$left - $sites >= $low} {
+          set site [expr {$left - $sites}]
+          lset candidates $i 4 $site
+        } else {
+          continue
+        }
+        lappend spares [list $name $master $index [expr {$x0 + $site * $site_width}] $y $orient $site [expr {$site + $sites}]]
+        set placed 1
+        break
+      }
+      if {!$placed} {
+        error "spare: group $name has no room for $master $index within reach of its point"
+      }
+    }
+  }
+  return $spares
+}
+
+# Spare and tie instances and the group's tie net. Every input of a spare
+# is on the tie net, and no output is connected.
+proc create_spares {spares} {
+  set block [ord::get_db_block]
+  set added {}
+  set ties {}
+  foreach spare $spares {
+    lassign $spare group name index x y orient
+    set inst [odb::dbInst_create $block [spare_master $name] spare_${group}_${name}_${index}]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend added $inst
+    if {![dict exists $ties $group]} {
+      set net [odb::dbNet_create $block tie_$group]
+      $net setSigType SIGNAL
+      dict set ties $group $net
+    }
+  }
+  foreach inst $added {
+    regexp {^spare_([^_]+)_} [$inst getName] -> group
+    set net [dict get $ties $group]
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[string match *TIELOx1* [$inst getName]]} {
+        if {[$mterm getIoType] eq "OUTPUT"} {
+          $iterm connect $net
+        }
+      } elseif {[$mterm getIoType] eq "INPUT"} {
+        $iterm connect $net
+      }
+    }
+  }
+  # dont_touch keeps later repairs from sweeping the unloaded spares.
+  foreach inst $added {
+    $inst setDoNotTouch 1
+  }
+  dict for {group net} $ties {
+    $net setDoNotTouch 1
+  }
+  return $added
+}
+
+# Takes a group's cells and tie net out again.
+proc remove_group {group} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[string match spare_${group}_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  set net [$block findNet tie_$group]
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
+  }
+}
+
+# ACCESS
+# A spare input is clear when one of its preferred access points has room
+# for a V1 via without touching a kept M1 or M2 shape. The box is the via's
+# landing widened by a little less than one track, so that a kept wire on
+# the next track still passes.
+proc blocked_inputs {added} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round(1.0 * $dbu)}]
+  set group_boxes {}
+  foreach inst $added {
+    regexp {^spare_([^_]+)_} [$inst getName] -> group
+    set box [widen [box_list [$inst getBBox]] $reach]
+    if {[dict exists $group_boxes $group]} {
+      lassign [dict get $group_boxes $group] x0 y0 x1 y1
+      lassign $box bx0 by0 bx1 by1
+      set box [list [expr {min($x0, $bx0)}] [expr {min($y0, $by0)}] [expr {max($x1, $bx1)}] [expr {max($y1, $by1)}]]
+    }
+    dict set group_boxes $group $box
+  }
+  set kept {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [string match tie_* [$net getName]] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach shape [wire_shapes $net] {
+      lassign $shape layer x0 y0 x1 y1
+      if {$layer ni {M1 M2 V1}} {
+        continue
+      }
+      dict for {group box} $group_boxes {
+        if {[boxes_overlap $box [lrange $shape 1 4]]} {
+          dict lappend kept $group $shape
+        }
+      }
+    }
+  }
+  set pins {}
+  set inputs 0
+  set clear 0
+  set blocked_groups {}
+  set sites {}
+  foreach inst $added {
+    regexp {^spare_([^_]+)_} [$inst getName] -> group
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      incr inputs
+      set points [$iterm getPrefAccessPoints]
+      set clear_points 0
+      foreach point $points {
+        lassign [$point getPoint] x y
+        set landing [list [expr {$x - 45}] [expr {$y - 26}] [expr {$x + 45}] [expr {$y + 26}]]
+        set pin_box [list [expr {$x - 26}] [expr {$y - 45}] [expr {$x + 26}] [expr {$y + 45}]]
+        set hit 0
+        foreach shape [dict_get_or $kept $group {}] {
+          lassign $shape layer
+          if {$layer in {M2 V1} && [boxes_overlap $landing [lrange $shape 1 4]]} {
+            set hit 1
+            break
+          }
+          if {$layer eq "M1" && [boxes_overlap $pin_box [lrange $shape 1 4]]} {
+            set hit 1
+            break
+          }
+        }
+        if {!$hit} {
+          incr clear_points
+        }
+      }
+      if {$clear_points > 0} {
+        incr clear
+      } else {
+        if {$group ni $blocked_groups} {
+          lappend blocked_groups $group
+        }
+        set box [$inst getBBox]
+        set row [dict get [site_rows] [$box yMin]]
+        lassign $row row_x0 site_width
+        lappend sites [list $group [$box yMin] [expr {([$box xMin] - $row_x0) / $site_width}] [expr {([$box xMax] - $row_x0) / $site_width}]]
+      }
+      lappend pins [list [$inst getName]/[[$iterm getMTerm] getName] $group [llength $points] $clear_points]
+    }
+  }
+  return [dict create pins $pins inputs $inputs clear $clear groups $blocked_groups sites $sites]
+}
