@@ -490,8 +490,9 @@ records of the earlier ECOs and the kit's LEF and Liberty.
      - serious
      - Every run of spares keeps one free site to either side, a site is used only where
        each spare input has an access point clear of the kept M1 and M2 shapes, and a
-       group without one is packed again elsewhere and listed as moved. The stage fails
-       if any kept net changes its pins or wires.
+       group without one is packed again elsewhere and listed as moved. The tie nets are
+       routed in a scratch database in which every kept net is a special net. The stage
+       fails if any kept net changes its pins or wires.
      - ``frozen`` layers and the ``nets_rerouted`` goal of ``signoff/dbd_spare.toml``;
        ``scripts/spare_wires.py`` in ``make spare``; the moved groups in ``spare.rpt``
    * - DR-27
@@ -500,8 +501,8 @@ records of the earlier ECOs and the kit's LEF and Liberty.
      - serious
      - Groups stay 1 um clear of the wires of every net within 5 ps of the slew limit
        and of every cell on a setup path within 10 ps, and of the nets those cells
-       drive. The same boxes get no global routing capacity on M2 and M3 for the tie
-       nets, and the stage fails if a tie wire enters one.
+       drive. The tie nets are routed inside guides of their own over their group, and
+       the stage fails if a tie wire comes within 0.5 um of such a net or cell.
      - ``electrical`` and ``slack`` of the sign-off; the worst slew and setup before and
        after in ``spare.rpt``
    * - DR-28
@@ -527,3 +528,7 @@ records of the earlier ECOs and the kit's LEF and Liberty.
      - minor
      - ``except`` names only what the command's own failures print for spare instances.
      - ``frozen`` of ``signoff/dbd_spare.toml``
+
+The release 1.3 database has not yet been built, so the sign-off items named above have
+not run on it. The trial, the runs of the stage and the checks on the trial database are
+in the release 1.3 record (``runs/2026-12-26-release-1-3.rst``).

@@ -32,21 +32,33 @@ $(BUILD_SP)/keepout.tsv: $(BUILD_SP)/timing_before/summary.tsv scripts/spare_kee
 spare-trial: $(BUILD_SP)/keepout.tsv | $(LK_ODB)
 	mkdir -p $(BUILD_SP)/trial
 	DBD_IN=$(LK_ODB) DBD_OUT=$(BUILD_SP)/trial/6_spare.odb DBD_THREADS=$(THREADS) DBD_PLATFORM=$(ECO_PLATFORM) \
-	  DBD_KEEPOUT=$(BUILD_SP)/keepout.tsv DBD_SWAPS=$(BUILD_LK)/swaps.tsv DBD_SPARE_TRIAL=1 \
+	  DBD_KEEPOUT=$(BUILD_SP)/keepout.tsv DBD_SWAPS=$(BUILD_LK)/swaps.tsv DBD_SPARE_MOVES=flow/spare_moves.tsv DBD_SPARE_TRIAL=1 \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/spare.tcl 2>&1 | tee $(BUILD_SP)/logs/spare_trial.log
 
 # SPARES
 # Placed and tied in free sites, the tie nets routed incrementally, and
 # the synchronizers back on their release 1.1 cells. The kept nets'
 # connections and wires must equal release 1.2's.
-$(eval $(call sp_stamp,6_spare,$(BUILD_LK)/6_leakage.md5 $(BUILD_SP)/keepout.tsv flow/spare.tcl flow/spare_place.tcl flow/lib/reroute.tcl $(PLACE_LIB),,$(LK_ODB) $(BUILD_SP)/keepout.tsv))
+$(eval $(call sp_stamp,6_spare,$(BUILD_LK)/6_leakage.md5 $(BUILD_SP)/keepout.tsv flow/spare.tcl flow/spare_place.tcl flow/spare_ties.tcl flow/spare_finish.tcl flow/spare_moves.tsv flow/lib/reroute.tcl $(PLACE_LIB),,$(LK_ODB) $(BUILD_SP)/keepout.tsv))
+
+# Three sessions: placement in the database, the tie nets routed in a
+# scratch database read from DEF with every kept net held as a special
+# net, and their wiring taken back.
+SP_SESSION = openroad -no_init -no_splash -threads $(THREADS) -exit
 
 $(SP_ODB): $(BUILD_SP)/6_spare.md5 | $(LK_ODB) $(BUILD_SP)/keepout.tsv
 	@start=$$(date +%s); \
 	copy=$(BUILD_SP)/scripts/6_spare; rm -rf $$copy; mkdir -p $$copy; cp -r flow $$copy/; \
 	DBD_IN=$(LK_ODB) DBD_OUT=$@ DBD_THREADS=$(THREADS) DBD_PLATFORM=$(ECO_PLATFORM) \
-	  DBD_KEEPOUT=$(BUILD_SP)/keepout.tsv DBD_SWAPS=$(BUILD_LK)/swaps.tsv \
-	  openroad -no_init -no_splash -threads $(THREADS) -exit $$copy/flow/spare.tcl 2>&1 | tee $(BUILD_SP)/logs/6_spare.log; \
+	  DBD_KEEPOUT=$(BUILD_SP)/keepout.tsv DBD_SWAPS=$(BUILD_LK)/swaps.tsv DBD_SPARE_MOVES=flow/spare_moves.tsv \
+	  $(SP_SESSION) $$copy/flow/spare.tcl 2>&1 | tee $(BUILD_SP)/logs/6_spare.log; \
+	test -s $(BUILD_SP)/6_spare_placed.odb; \
+	DBD_DEF_IN=$(BUILD_SP)/6_spare_placed.def DBD_OUT_DIR=$(BUILD_SP) DBD_THREADS=$(THREADS) DBD_PLATFORM=$(ECO_PLATFORM) \
+	  $(SP_SESSION) $$copy/flow/spare_ties.tcl 2>&1 | tee $(BUILD_SP)/logs/6_spare_ties.log; \
+	test -s $(BUILD_SP)/spare_ties.def; \
+	DBD_IN=$(BUILD_SP)/6_spare_placed.odb DBD_OUT=$@ DBD_THREADS=$(THREADS) DBD_PLATFORM=$(ECO_PLATFORM) \
+	  DBD_STATE=$(BUILD_SP)/spare_state.tcl DBD_TIES_DEF=$(BUILD_SP)/spare_ties.def DBD_TIES_DRC=$(BUILD_SP)/spare_ties_drc.rpt \
+	  $(SP_SESSION) $$copy/flow/spare_finish.tcl 2>&1 | tee $(BUILD_SP)/logs/6_spare_finish.log; \
 	test -s $@; \
 	$(PYTHON) scripts/spare_wires.py --start $(BUILD_LK)/6_leakage.def --final $(BUILD_SP)/6_spare.def | tee $(BUILD_SP)/logs/spare_wires.log || { rm -f $@; exit 1; }; \
 	echo "6_spare $$(( $$(date +%s) - start )) s" | tee -a $(BUILD_SP)/logs/times.txt

@@ -40,7 +40,9 @@ puts "spare: [dict size $start_cells] standard cells in [file tail $::env(DBD_IN
 # near their limit with the nets that they drive, widened by the margin.
 # No spare is placed there, and no tie wire may enter.
 set keepout_margin [expr {round(1.0 * $dbu)}]
+set tie_margin [expr {round(0.5 * $dbu)}]
 set keepout_boxes {}
+set tie_keepout {}
 set keepout_nets {}
 set keepout_cells {}
 set keepout_file [open $::env(DBD_KEEPOUT)]
@@ -64,6 +66,7 @@ foreach line [split [read $keepout_file] \n] {
     }
     dict set keepout_cells $name $reason
     lappend keepout_boxes [widen [box_list [$inst getBBox]] $keepout_margin]
+    lappend tie_keepout [widen [box_list [$inst getBBox]] $tie_margin]
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![dict exists $keepout_nets [[$iterm getNet] getName]]} {
         dict set keepout_nets [[$iterm getNet] getName] "driven by $name"
@@ -77,6 +80,7 @@ close $keepout_file
 dict for {name reason} $keepout_nets {
   foreach shape [wire_shapes [$block findNet $name]] {
     lappend keepout_boxes [widen [lrange $shape 1 4] $keepout_margin]
+    lappend tie_keepout [widen [lrange $shape 1 4] $tie_margin]
   }
 }
 puts "spare: keep-out of [dict size $keepout_nets] nets and [dict size $keepout_cells] cells in [llength $keepout_boxes] boxes"
@@ -128,18 +132,6 @@ foreach key [lsort [dict keys [dict get $grid cells]]] {
 }
 close $map
 
-# ROUTING SETUP
-# The global router gets the layers and adjustments of the routed database.
-# Capacity taken away from M4 and above or from the keep-out boxes made the
-# incremental router rip up and route again every kept net (87,541 of them
-# lost their wires in a first attempt), so the tie nets' guides and wires
-# are checked against the keep-out boxes and the layers instead.
-set_routing_layers -signal M2-M7 -clock M6-M7
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-M7 0.15
-global_route -start_incremental
-
 # PLACEMENT
 # Each group is packed into the free gaps nearest its point. A run of
 # spares keeps one free site to each side, so that no existing cell gains
@@ -148,10 +140,41 @@ global_route -start_incremental
 # cell, up to three rounds, and listed as moved.
 set banned {}
 set moved {}
+
+# Groups whose tie nets the router could not route clear of the kept wires
+# are listed with a shift of their point in flow/spare_moves.tsv.
+set moves_file [open $::env(DBD_SPARE_MOVES)]
+set shifted {}
+foreach line [split [read $moves_file] \n] {
+  if {$line eq "" || [string match "#*" $line]} {
+    continue
+  }
+  lassign [split $line \t] group dx dy reason
+  if {![string is double -strict $dx] || ![string is double -strict $dy] || $reason eq ""} {
+    error "spare: cannot read move line: $line"
+  }
+  dict set shifted $group [list [expr {round($dx * $dbu)}] [expr {round($dy * $dbu)}]]
+  dict set moved $group "shifted by $dx, $dy um: $reason"
+}
+close $moves_file
+set groups [lmap group $groups {
+  lassign $group name cx cy
+  if {[dict exists $shifted $name]} {
+    lassign [dict get $shifted $name] dx dy
+    dict unset shifted $name
+    list $name [expr {$cx + $dx}] [expr {$cy + $dy}]
+  } else {
+    set group
+  }
+}]
+if {[dict size $shifted] > 0} {
+  error "spare: moves name groups that do not exist: [dict keys $shifted]"
+}
 set pending $groups
 for {set round 1} {$round <= 3 && [llength $pending] > 0} {incr round} {
   set spares [pack_groups $pending $rows $taken_spans $banned 6.0]
   set new [create_spares $spares]
+  connect_ties $new
   pin_access
   set blocked [blocked_inputs $new]
   puts "spare: round $round, [llength $pending] groups, [dict get $blocked inputs] spare inputs,\
@@ -267,148 +290,30 @@ if {[llength $synchronizer_swaps] == 0} {
   error "spare: no synchronizer cell among the release 1.2 swaps"
 }
 
+# dont_touch keeps later repairs from sweeping the unloaded spares.
+foreach inst $added {
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [string match tie_* [[$iterm getNet] getName]]} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+}
+
 if {$trial} {
   write_db $out_dir/spare_trial.odb
   exit
 }
 
-# ROUTING
-# Only the tie nets may be left without wires, and their guides must stay
-# on M1 to M3.
-global_route -end_incremental -congestion_report_file $out_dir/spare_congestion.rpt
-set unrouted {}
-set guide_errors {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    continue
-  }
-  if {![string match tie_* [$net getName]]} {
-    if {[$net getWire] eq "NULL"} {
-      lappend unrouted [$net getName]
-    }
-    continue
-  }
-  foreach guide [$net getGuides] {
-    set layer [[$guide getLayer] getName]
-    if {$layer ni {M1 M2 M3}} {
-      lappend guide_errors "[$net getName] has a guide on $layer"
-      break
-    }
-  }
+# HAND-OVER
+# The tie nets are routed in a scratch database of their own
+# (spare_ties.tcl) and taken back by spare_finish.tcl, which gets the
+# start records and the keep-out from this file.
+set state [open $out_dir/spare_state.tcl w]
+foreach name {start_cells start_nets tie_keepout synchronizer_swaps moved farthest} {
+  puts $state [list set $name [set $name]]
 }
-if {[llength $unrouted] > 0} {
-  error "spare: [llength $unrouted] kept nets lost their wires in global routing, first [lindex $unrouted 0]"
-}
-if {[llength $guide_errors] > 0} {
-  error "spare: [join $guide_errors {; }]"
-}
-write_db $out_dir/6_spare_global.odb
-detailed_route \
-  -output_drc $out_dir/spare_route_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
-
-set markers 0
-set drc_file [open $out_dir/spare_route_drc.rpt]
-foreach line [split [read $drc_file] \n] {
-  if {[string match "violation type*" $line]} {
-    incr markers
-  }
-}
-close $drc_file
-
-# TIE WIRES
-# Every tie net is routed on M1 to M3 only and keeps out of the keep-out
-# boxes.
-set tie_nets 0
-set tie_errors {}
-foreach net [$block getNets] {
-  if {![string match tie_* [$net getName]]} {
-    continue
-  }
-  incr tie_nets
-  if {[$net getWire] eq "NULL"} {
-    lappend tie_errors "[$net getName] has no wire"
-    continue
-  }
-  foreach shape [wire_shapes $net] {
-    lassign $shape layer
-    if {$layer ni {M1 V1 M2 V2 M3}} {
-      lappend tie_errors "[$net getName] has a shape on $layer"
-      break
-    }
-    foreach box $keepout_boxes {
-      if {[boxes_overlap $box [lrange $shape 1 4]]} {
-        lappend tie_errors "[$net getName] runs into a keep-out box on $layer"
-        break
-      }
-    }
-  }
-}
-if {[llength $tie_errors] > 0} {
-  error "spare: [join $tie_errors {; }]"
-}
-
-# FILL
-set fill_cells {}
-foreach vt {L R SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fill_cells
-global_connect
-check_supply_connections
-
-# CHANGES
-set moved_cells 0
-set resized 0
-set present 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $start_cells $name]} {
-    continue
-  }
-  incr present
-  lassign [dict get $start_cells $name] master x y orient
-  if {[[$inst getMaster] getName] ne $master} {
-    incr resized
-  } elseif {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
-    incr moved_cells
-  }
-}
-set changed_nets 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [string match tie_* [$net getName]]} {
-    continue
-  }
-  if {![dict exists $start_nets [$net getName]] || [dict get $start_nets [$net getName]] ne [net_pins $net]} {
-    incr changed_nets
-  }
-}
-
-set summary [open $out_dir/spare_edit.txt w]
-puts $summary "groups [llength $groups]"
-puts $summary "groups_moved [dict size $moved]"
-puts $summary [format "farthest_cell_um %.2f %s %s" [expr {[lindex $farthest 0] / $dbu}] [lindex $farthest 1] [lindex $farthest 2]]
-puts $summary "cells_added [llength $added]"
-puts $summary "cells_removed [expr {[dict size $start_cells] - $present}]"
-puts $summary "cells_resized $resized"
-puts $summary "cells_moved $moved_cells"
-puts $summary "tie_nets $tie_nets"
-puts $summary "nets_with_changed_pins $changed_nets"
-puts $summary "route_markers $markers"
-foreach swap $synchronizer_swaps {
-  puts $summary "swapped [join $swap { }]"
-}
-close $summary
-if {$changed_nets > 0 || $moved_cells > 0 || $present != [dict size $start_cells] || $markers > 0} {
-  error "spare: $changed_nets kept nets changed pins, $moved_cells cells moved, [expr {[dict size $start_cells] - $present}] removed, $markers route markers"
-}
-
-# VIEWS
-# Extraction follows in a session of its own.
-write_def $final.def
-write_verilog $final.v
-write_db $final.tmp.odb
-file rename -force $final.tmp.odb $::env(DBD_OUT)
+puts $state [list set group_count [llength $groups]]
+close $state
+write_def $out_dir/6_spare_placed.def
+write_db $out_dir/6_spare_placed.odb

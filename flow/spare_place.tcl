@@ -343,12 +343,10 @@ proc pack_groups {groups rows taken_spans banned reach} {
   return $spares
 }
 
-# Spare and tie instances and the group's tie net. Every input of a spare
-# is on the tie net, and no output is connected.
+# Spare and tie instances, placed and not yet connected.
 proc create_spares {spares} {
   set block [ord::get_db_block]
   set added {}
-  set ties {}
   foreach spare $spares {
     lassign $spare group name index x y orient
     set inst [odb::dbInst_create $block [spare_master $name] spare_${group}_${name}_${index}]
@@ -356,14 +354,22 @@ proc create_spares {spares} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     lappend added $inst
+  }
+  return $added
+}
+
+# Each group's tie net. Every input of a spare is on it, driven by the
+# group's tie, and no output is connected.
+proc connect_ties {added} {
+  set block [ord::get_db_block]
+  set ties {}
+  foreach inst $added {
+    regexp {^spare_([^_]+)_} [$inst getName] -> group
     if {![dict exists $ties $group]} {
       set net [odb::dbNet_create $block tie_$group]
       $net setSigType SIGNAL
       dict set ties $group $net
     }
-  }
-  foreach inst $added {
-    regexp {^spare_([^_]+)_} [$inst getName] -> group
     set net [dict get $ties $group]
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
@@ -379,14 +385,7 @@ proc create_spares {spares} {
       }
     }
   }
-  # dont_touch keeps later repairs from sweeping the unloaded spares.
-  foreach inst $added {
-    $inst setDoNotTouch 1
-  }
-  dict for {group net} $ties {
-    $net setDoNotTouch 1
-  }
-  return $added
+  return [dict size $ties]
 }
 
 # Takes a group's cells and tie net out again.
@@ -489,4 +488,101 @@ proc blocked_inputs {added} {
     }
   }
   return [dict create pins $pins inputs $inputs clear $clear groups $blocked_groups sites $sites]
+}
+
+# WIRING FROM DEF
+# The regular wiring of the nets of a DEF whose names match pattern is
+# encoded into the same nets of the open database, which must have none.
+# Returns the count of nets.
+proc import_def_wiring {path pattern} {
+  set block [ord::get_db_block]
+  set tech [$block getTech]
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  set start [string first "\nNETS " $text]
+  set stop [string first "\nEND NETS" $text]
+  if {$start < 0 || $stop < 0} {
+    error "spare: $path has no NETS section"
+  }
+  set count 0
+  foreach entry [split [string range $text $start $stop] ";"] {
+    if {![regexp {^\s*-\s+(\S+)\s} [string trimleft [regsub {^\nNETS[^\n]*\n} $entry ""]] -> name]} {
+      continue
+    }
+    if {![string match $pattern $name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "spare: net $name of $path is not in the database"
+    }
+    if {[$net getWire] ne "NULL"} {
+      error "spare: net $name already has a wire"
+    }
+    set wiring [string first "+ ROUTED" $entry]
+    if {$wiring < 0} {
+      error "spare: net $name has no routed wiring in $path"
+    }
+    set tokens [regexp -all -inline {\(|\)|[^\s()]+} [string range $entry $wiring end]]
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    set x ""
+    set y ""
+    set index 0
+    while {$index < [llength $tokens]} {
+      set token [lindex $tokens $index]
+      incr index
+      if {$token eq "+"} {
+        set token [lindex $tokens $index]
+        incr index
+        if {$token ne "ROUTED"} {
+          error "spare: net $name has wiring of kind $token"
+        }
+        $encoder newPath [$tech findLayer [lindex $tokens $index]] ROUTED
+        incr index
+      } elseif {$token eq "NEW"} {
+        $encoder newPath [$tech findLayer [lindex $tokens $index]] ROUTED
+        incr index
+      } elseif {$token eq "("} {
+        set values {}
+        while {[lindex $tokens $index] ne ")"} {
+          lappend values [lindex $tokens $index]
+          incr index
+        }
+        incr index
+        lassign $values new_x new_y extension
+        if {$new_x ne "*"} {
+          set x $new_x
+        }
+        if {$new_y ne "*"} {
+          set y $new_y
+        }
+        if {$extension eq ""} {
+          $encoder addPoint $x $y
+        } else {
+          $encoder addPoint $x $y $extension
+        }
+      } elseif {$token eq "RECT"} {
+        set values [lrange $tokens [expr {$index + 1}] [expr {$index + 4}]]
+        set index [expr {$index + 6}]
+        $encoder addRect {*}$values
+      } else {
+        set via [$tech findVia $token]
+        if {$via ne "NULL"} {
+          $encoder addTechVia $via
+        } else {
+          set via [$block findVia $token]
+          if {$via eq "NULL"} {
+            error "spare: via $token of net $name is not in the database"
+          }
+          $encoder addVia $via
+        }
+      }
+    }
+    $encoder end
+    incr count
+  }
+  return $count
 }

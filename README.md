@@ -14,7 +14,10 @@ Release 1.1 is a functional ECO on the kit-update ECO database, in which every v
 an untrusted segment reports an attack (specification, Release 1.1). Release 1.2 is a
 leakage-recovery ECO on the release 1.1 database, which swaps cells in place to a higher
 threshold variant and changes no function, cell place or wire (specification, Release
-1.2). The RTL and the outline are frozen: die 192.942 x 128.520 um (24,797 um2), core 188.622 x 124.200 um.
+1.2). Release 1.3, tied-off spare cells in the free sites of the release 1.2 database as
+the base for metal-only fixes, is not yet built: its stage, checks and sign-off
+configuration are in place, and the router still disturbs kept wires (section Release
+1.3 below). The RTL and the outline are frozen: die 192.942 x 128.520 um (24,797 um2), core 188.622 x 124.200 um.
 
 ## How the figures are made
 
@@ -92,7 +95,8 @@ estimates.
 | Cells LVT / RVT / SLVT | | | | 78,589 / 7,556 / 836 | 10,594 / 76,064 / 323 |
 
 The size estimate of the requirements and the cause of the planned size are given in the
-specification (Sizing). `signoff/pending` holds no row. Points that are open but not
+specification (Sizing). `signoff/pending` holds one row, the release 1.3 database that
+is not yet built (section Release 1.3). Points that are open but not
 misses:
 
 - The kit-update ECO's setup slack at SS is +3.1 ps and release 1.1's +3.0 ps, both on
@@ -132,6 +136,28 @@ runs are listed in `runs/README.rst`, the kit update and the ECO in
 release 1.2 in `runs/2026-12-26-release-1-2.rst`, and the worst paths of each database in
 `runs/paths/`.
 
+## Release 1.3
+
+Release 1.3 adds 73 groups of tied-off RVT spare cells (13 spares and a TIELOx1 each,
+1,022 cells) in free sites of the release 1.2 database, one per grid cell of about 16 um,
+as the base for later metal-only fixes, and swaps the two reset synchronizers back to
+their release 1.1 cells (integration notes, Release 1.3 and
+metal-only fixes). Its trial (`sp-trial`, on `full-8`'s release 1.2 database) placed
+every group with one free site to either side of each run and found a clear access point
+for every one of the 2,117 spare inputs, so no group had to move. The project checks,
+run on that database with the tie nets not yet routed, all pass with the spares listed
+apart (`checks-trial-1`).
+
+The release 1.3 database is not built. In six runs of `make spare` (`sp-1` to `sp-6`) the
+incremental global router or the detailed router's repair took the wires of kept nets,
+which the sign-off's `[frozen]` layers and its rerouted-nets goal forbid. The stage now
+routes the tie nets in a scratch database with every kept net held as a special net and
+takes their wiring back, and its first run of that routing (`sp-ties-1`) still left 22
+to 29 markers on tie nets after seven passes, at up to 39 GB. So `signoff/dbd_spare.toml`,
+the checks on the routed database, `make views-spare` and the five-database `make
+signoff` and `make release` have not run, and `signoff/pending` holds the row. The runs
+are in `runs/2026-12-26-release-1-3.rst`.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -161,14 +187,16 @@ Debian packages that the scripts use.
 | `make test` | the model tests, the unit tests and the RTL at 7 and 12 lanes against the model |
 | `make place` | synthesis, floorplan, power grid and placement with scan, into `build/dbd/` |
 | `make finish` | the clock tree, routing, finishing and the GDS, after `make place` |
-| `make signoff` | on 8 threads, the frozen database, the kit-update ECO, the release 1.1 ECO and the release 1.2 ECO in that order, each with `signoff run` on its configuration and its own checks beside the build of the next |
-| `make release` | `signoff run --release` on the four configurations, after `make signoff` |
+| `make signoff` | on 8 threads, the frozen database, the kit-update ECO, the release 1.1 ECO and the release 1.2 ECO in that order, each with `signoff run` on its configuration and its own checks beside the build of the next, then the release 1.3 stage and its sign-off once the release 1.2 sign-off has finished |
+| `make release` | `signoff run --release` on the five configurations, after `make signoff` |
 | `make eco` | the kit update (`scripts/kit_update.py`) and the kit-update ECO database from the frozen one |
 | `make failsafe` | the release 1.1 patch applied to a copy, its synthesis, the netlist edit on the kit-update ECO database, incremental routing, extraction, GDS and the record `failsafe.rpt` |
 | `make failsafe-function` | `signoff/dbd_failsafe.toml` design and bench on the patched copy, as in CI |
 | `make leakage` | the threshold swaps on the release 1.1 database, each mode timed at each corner in its own session, the GDS with the three threshold libraries, and the record `leakage.rpt` |
-| `make views` / `make views-eco` / `make views-failsafe` / `make views-leakage` | GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of each database, each read back; the release 1.2 models carry the standard cells' leakage |
-| `make selftest` / `make eco-selftest` / `make leakage-selftest` | each own check once against its planted fault, on the frozen, the ECO or the release 1.1 database |
+| `make spare-trial` | the spare groups placed and tied on the release 1.2 database with the router's pin access, without routing: the free-site grid (`spare_grid.tsv`), the spare map and each spare input's access |
+| `make spare` | the release 1.3 stage: the spare groups and their tie nets, the tie nets routed in a scratch database with every kept net held as a special net, the synchronizers back on their release 1.1 cells, extraction, GDS and the record `spare.rpt` |
+| `make views` / `make views-eco` / `make views-failsafe` / `make views-leakage` / `make views-spare` | GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of each database, each read back; the release 1.2 models carry the standard cells' leakage |
+| `make selftest` / `make eco-selftest` / `make leakage-selftest` / `make spare-selftest` | each own check once against its planted fault, on the frozen, the ECO, the release 1.1 or the release 1.3 database |
 | `make views-selftest` | each view's read-back once against a planted fault |
 
 The project's own checks cover what the sign-off command does not measure. Each prints
@@ -178,6 +206,10 @@ database as `check-leakage-NAME`, timed and extracted under the updated RC, and 
 get the two below them. The release 1.1 change share counts against the kit-update ECO
 database, and release 1.2's against release 1.1, where only upward threshold swaps may
 differ (`--threshold-swaps --limit-pct 0`). Release 1.2 also gets the leakage check.
+Release 1.3 gets them all as `check-spare-NAME`, with the spares listed apart, its
+change share against release 1.2 with the spares and the synchronizer cells apart, its
+leakage allowed to rise by the spares' own and the synchronizers' swap back, and the
+spare check below.
 
 | Check | Script | Target |
 |---|---|---|
@@ -191,6 +223,7 @@ differ (`--threshold-swaps --limit-pct 0`). Release 1.2 also gets the leakage ch
 | `check-eco-banned` | `scripts/banned_cells.py` | no instance of a banned cell in the ECO database |
 | `check-eco-change_share` | `scripts/change_share.py` | at most 10% of the frozen standard cells added, removed, resized or moved beyond the banned replacements |
 | `check-leakage-leakage` | `scripts/leakage.py` | standard-cell leakage of release 1.2 not above release 1.1 at SS, TT or FF |
+| `check-spare-spares` | `scripts/spare_check.py` | every group complete with its mix, every spare input on its group's tie net, no spare output connected, every placed cell within 22.6 um of a complete group (45.2 um in the channels between the SRAM pairs) |
 
 A stage reruns only when the content of its inputs changes. `build/` should be a link to a
 folder outside the checkout.
