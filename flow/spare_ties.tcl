@@ -45,14 +45,12 @@ foreach net [$block getNets] {
 puts "spare ties: $converted kept nets held as special nets"
 
 # GUIDES
-# The box of the tie net's pins widened by two routing cells, on M1 to M3.
-# With one cell the router left 17 shorts on M2 against kept wires after
-# seven passes.
+# The box of the tie net's pins widened by one routing cell, on M1 to M3.
 set grid [$block getGCellGrid]
 set grid_x [$grid getGridX]
 set grid_y [$grid getGridY]
-set step_x [expr {2 * ([lindex $grid_x 1] - [lindex $grid_x 0])}]
-set step_y [expr {2 * ([lindex $grid_y 1] - [lindex $grid_y 0])}]
+set step_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+set step_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
 proc snap_down {value lines} {
   set best [lindex $lines 0]
   foreach line $lines {

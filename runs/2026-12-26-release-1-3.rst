@@ -138,13 +138,34 @@ The stage now routes the tie nets in a scratch database instead, in three sessio
    any marker that the scratch router left.
 
 Run ``sp-ties-1`` tried the second session alone on the DEF of ``sp-6``'s database ahead
-of detailed routing. It held all 87,879 kept nets as special nets, and pin access then covered
-only the tie nets' pins. The first pass of detailed routing took 3 minutes and left 297
-violations, which fell over the next passes to 73, 55, 41, 29, 22 and 24, at up to
-39 GB. It had not finished when this record was written. Those violations lie on tie
-nets alone, so they mark the groups that must be moved, which the stage does not yet do
-on its own. The first and third sessions have not been run as now written, and the
-wiring import (``import_def_wiring`` in ``flow/spare_place.tcl``) has not been run.
+of detailed routing. It held all 87,879 kept nets as special nets, and pin access then
+covered only the tie nets' pins. The first pass of detailed routing took 3 minutes and
+left 297 violations, which fell over the next passes to 73, 55, 41, 29, 22 and 24, at up
+to 39 GB, and it was stopped in the eighth. Run ``sp-ties-2`` did the same with guides
+two routing cells around the pins and eight passes, and gave 303, 71, 55, 41, 29, 22, 24
+and 22, so the wider guides changed nothing. Its report (``spare_ties_drc.rpt``) holds::
+
+  violation type        count
+  Short (M2)               17
+  Metal Spacing (M3)        1
+  SpacingEndOfLine (M3)     1
+  EolKeepOut (M3)           3
+
+Every marker is between a tie net and a kept net, on 16 of the 73 groups: r0c09 (6),
+r6c00 (2), and r0c06, r1c03, r1c07, r1c08, r1c09, r2c04, r2c07, r3c03, r3c10, r4c02,
+r4c07, r5c05, r5c07 and r7c11 (1 each). The shorts are tie segments on an M2 track that a
+kept wire holds between two spare pins. In r4c07, for example, the tie net runs from
+x = 118.65 to 119.18 um on the track at y = 70.893 um across ``OAI22xp5_0`` and
+``AOI22xp5_0``. The access points of those pins are clear, so the test of the trial
+passes them, but the kept wire on the track between them leaves the router no way along
+the row. Those 16 groups must go where the M2 tracks over their runs are free of kept
+wires, and the trial's test must look at the tracks between a run's pins as well as at
+the access points.
+
+The third session's wiring import was tried on ``sp-6``'s database ahead of detailed
+routing with ``sp-ties-2``'s DEF: it encoded all 73 tie nets, and the DEF written back
+holds exactly the scratch router's wiring for each. The first and third sessions have
+not yet run as a stage.
 
 Each of these runs took about 12 minutes to the end of pin access (two passes of about
 7 minutes over 91,590 instances) and about 20 minutes for each full pass of detailed
@@ -223,4 +244,5 @@ Not done
 * ``make signoff`` now builds five databases in order, and ``make release`` runs five
   configurations, but neither has been run with the release 1.3 stage.
 * The stage does not yet move a group on its own where the scratch router leaves a
-  marker on its tie net.
+  marker on its tie net, and ``flow/spare_moves.tsv`` lists no move yet. The 16 groups
+  of ``sp-ties-2`` are the ones to move.

@@ -665,6 +665,61 @@ on the SRAMs' typical-only Liberty, so it is an estimate.
        ``clk_reg`` 6.8, 11.6, 11.6 and 11.6 ps, the same with both scripts; 0 pins at a
        constant
      - release 1.2
+   * - ``sp-trial``: ``make spare-trial`` on ``full-8``'s release 1.2 database, with the
+       placement of 770aca9
+     - spare placement and pin access
+     -
+     -
+     -
+     -
+     -
+     - 73 groups, 1,022 spare and tie cells; 2,117 of 2,117 spare inputs with a clear
+       access point; farthest cell 39.4 um from a group (22.3 um outside the channels)
+     - release 1.3
+   * - ``checks-trial-1``: the project checks on ``sp-trial``'s database (tie nets not
+       routed, no fill) and on release 1.2
+     - project checks
+     -
+     -
+     -
+     -
+     -
+     - every check passes with the spares listed apart; leakage +1.693 uW at SS, the
+       spares' own and the synchronizers' swap back
+     - release 1.3
+   * - ``sp-1`` to ``sp-6``: ``make spare`` on ``full-8``'s release 1.2 database, six ways
+       of routing the tie nets in the stage's own session
+     - detailed routing, stopped
+     -
+     -
+     -
+     -
+     - ``sp-2``: 28,000 violations after the first pass; ``sp-6``: 520, then 288, then
+       DRT-1231 on a kept flop's pin
+     - ``sp-2``: 87,541 kept nets without a wire; ``sp-3``: 87,879 and ``sp-5``: 37 kept
+       nets lost their wires in global routing
+     - release 1.3
+   * - ``sp-ties-1``: the tie nets alone in a scratch database from the DEF of ``sp-6``'s
+       placed database, every kept net held as a special net, guides one routing cell
+       around each group's pins
+     - detailed routing, stopped after 7 passes
+     -
+     -
+     -
+     -
+     - 297, 73, 55, 41, 29, 22 and 24 markers, all on tie nets (17 M2 shorts in the last)
+     - 87,879 special nets; up to 39 GB
+     - release 1.3
+   * - ``sp-ties-2``: as ``sp-ties-1`` with guides two routing cells around the pins,
+       eight passes; then the third session's wiring import tried on its DEF
+     - detailed routing of the tie nets
+     -
+     -
+     -
+     -
+     - 22 markers between tie nets and kept nets on 16 groups (17 M2 shorts)
+     - 73 tie nets imported, each with the scratch router's wiring
+     - release 1.3
 
 Records:
 
@@ -678,3 +733,5 @@ Records:
 * release 1.1, the kit-update ECO rebuilt and the functional ECO: ``2026-12-25-release-1-1.rst``
 * release 1.2, the review points of release 1.1, the leakage recovery, the reset
   synchronizers and the clock check: ``2026-12-26-release-1-2.rst``
+* release 1.3, the spare-cell trial, the stage's runs and the checks on the trial
+  database: ``2026-12-26-release-1-3.rst``

@@ -152,8 +152,9 @@ The release 1.3 database is not built. In six runs of `make spare` (`sp-1` to `s
 incremental global router or the detailed router's repair took the wires of kept nets,
 which the sign-off's `[frozen]` layers and its rerouted-nets goal forbid. The stage now
 routes the tie nets in a scratch database with every kept net held as a special net and
-takes their wiring back, and its first run of that routing (`sp-ties-1`) still left 22
-to 29 markers on tie nets after seven passes, at up to 39 GB. So `signoff/dbd_spare.toml`,
+takes their wiring back. Routed so (`sp-ties-1` and `sp-ties-2`), the tie nets kept 22
+markers against kept wires on 16 of the 73 groups, which must be moved to sites whose M2
+tracks are free of kept wires. So `signoff/dbd_spare.toml`,
 the checks on the routed database, `make views-spare` and the five-database `make
 signoff` and `make release` have not run, and `signoff/pending` holds the row. The runs
 are in `runs/2026-12-26-release-1-3.rst`.
