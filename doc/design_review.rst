@@ -491,8 +491,10 @@ records of the earlier ECOs and the kit's LEF and Liberty.
      - Every run of spares keeps one free site to either side, a site is used only where
        each spare input has an access point clear of the kept M1 and M2 shapes, and a
        group without one is packed again elsewhere and listed as moved. The tie nets are
-       routed in a scratch database in which every kept net is a special net. The stage
-       fails if any kept net changes its pins or wires.
+       routed in a scratch database in which every kept net is a special net. Where a tie
+       net keeps a marker, the spares next to it are packed again on other sites, the
+       net is routed again, and the group is listed as moved. The stage fails if any
+       kept net changes its pins or wires.
      - ``frozen`` layers and the ``nets_rerouted`` goal of ``signoff/dbd_spare.toml``;
        ``scripts/spare_wires.py`` in ``make spare``; the moved groups in ``spare.rpt``
    * - DR-27
@@ -501,8 +503,9 @@ records of the earlier ECOs and the kit's LEF and Liberty.
      - serious
      - Groups stay 1 um clear of the wires of every net within 5 ps of the slew limit
        and of every cell on a setup path within 10 ps, and of the nets those cells
-       drive. The tie nets are routed inside guides of their own over their group, and
-       the stage fails if a tie wire comes within 0.5 um of such a net or cell.
+       drive. The tie nets are routed inside guides of their own over their group, with
+       those wires and cells widened by 0.5 um blocked on M1 to M3, and the stage fails
+       if a tie wire comes within 0.5 um of such a net or cell.
      - ``electrical`` and ``slack`` of the sign-off; the worst slew and setup before and
        after in ``spare.rpt``
    * - DR-28
@@ -526,9 +529,27 @@ records of the earlier ECOs and the kit's LEF and Liberty.
        and are absent from the start database, so a blanket ``spare*`` pattern can match
        nothing, and the command fails an ``except`` pattern that matches no change.
      - minor
-     - ``except`` names only what the command's own failures print for spare instances.
-     - ``frozen`` of ``signoff/dbd_spare.toml``
+     - ``except`` names only what the command's own failures print for spare instances:
+       the 73 spare flops, which ``logic`` and ``clock_tree`` print as added registers
+       (``spare_*_SDFHx1_*``).
+     - ``frozen`` of ``signoff/dbd_spare.toml`` (run ``so-sp-2``)
+   * - DR-31
+     - Found by the sign-off of the first stage database (run ``so-sp-1``), not by
+       reading. The SDFHx1 has M2 and V1 shapes of its own on five of the six M2 tracks
+       of its row, and kept M2 wires run over nearly every free gap, so 100 kept wires
+       shorted the spare flops. The scratch router checks neither these nor 62 tie via
+       pads on kept M2 wires, because it takes special wiring and cell shapes as fixed.
+       Placed clear of kept wires, the flop finds 5 of 583 positions near group r1c02.
+       Every flop of the kit has M2 shapes.
+     - serious
+     - In part. Cells are placed only where their shapes clear the kept wires, kept
+       shapes around each tie net are blocked as obstructions, and
+       ``scripts/spare_shorts.py`` fails the stage on any tie net touching another net.
+       The flop of the mix is open: the mix, or the flop's reach from its group's point,
+       must change.
+     - ``routing`` and ``lvs`` of ``signoff/dbd_spare.toml``; runs ``sp-13`` to
+       ``sp-17``
 
-The release 1.3 database has not yet been built, so the sign-off items named above have
-not run on it. The trial, the runs of the stage and the checks on the trial database are
+No release 1.3 database passes the sign-off yet (DR-31), so the sign-off items named
+above have run only on the database of run ``sp-13``, which has shorts. The trial, the runs of the stage and the checks on the trial database are
 in the release 1.3 record (``runs/2026-12-26-release-1-3.rst``).

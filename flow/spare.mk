@@ -45,22 +45,33 @@ $(eval $(call sp_stamp,6_spare,$(BUILD_LK)/6_leakage.md5 $(BUILD_SP)/keepout.tsv
 # scratch database read from DEF with every kept net held as a special
 # net, and their wiring taken back.
 SP_SESSION = openroad -no_init -no_splash -threads $(THREADS) -exit
+SP_TECH_LEF = $(ECO_PLATFORM)/lef/asap7_tech_1x_201209.lef
 
 $(SP_ODB): $(BUILD_SP)/6_spare.md5 | $(LK_ODB) $(BUILD_SP)/keepout.tsv
 	@start=$$(date +%s); \
 	copy=$(BUILD_SP)/scripts/6_spare; rm -rf $$copy; mkdir -p $$copy; cp -r flow $$copy/; \
+	rm -f $(BUILD_SP)/6_spare_placed.odb $(BUILD_SP)/6_spare_placed.def; \
 	DBD_IN=$(LK_ODB) DBD_OUT=$@ DBD_THREADS=$(THREADS) DBD_PLATFORM=$(ECO_PLATFORM) \
 	  DBD_KEEPOUT=$(BUILD_SP)/keepout.tsv DBD_SWAPS=$(BUILD_LK)/swaps.tsv DBD_SPARE_MOVES=flow/spare_moves.tsv \
 	  $(SP_SESSION) $$copy/flow/spare.tcl 2>&1 | tee $(BUILD_SP)/logs/6_spare.log; \
 	test -s $(BUILD_SP)/6_spare_placed.odb; \
-	DBD_DEF_IN=$(BUILD_SP)/6_spare_placed.def DBD_OUT_DIR=$(BUILD_SP) DBD_THREADS=$(THREADS) DBD_PLATFORM=$(ECO_PLATFORM) \
-	  $(SP_SESSION) $$copy/flow/spare_ties.tcl 2>&1 | tee $(BUILD_SP)/logs/6_spare_ties.log; \
-	test -s $(BUILD_SP)/spare_ties.def; \
+	rm -f $(BUILD_SP)/spare_ties_* $(BUILD_SP)/spare_route_moves.tsv; \
+	def=$(BUILD_SP)/6_spare_placed.def; \
+	for round in 1 2 3 4 5 6 7 8; do \
+	  DBD_DEF_IN=$$def DBD_STATE=$(BUILD_SP)/spare_state.tcl DBD_OUT_DIR=$(BUILD_SP) DBD_ROUND=$$round \
+	    DBD_THREADS=$(THREADS) DBD_PLATFORM=$(ECO_PLATFORM) \
+	    $(SP_SESSION) $$copy/flow/spare_ties.tcl 2>&1 | tee $(BUILD_SP)/logs/6_spare_ties_$$round.log; \
+	  test -s $(BUILD_SP)/spare_ties_$$round.def; \
+	  test -s $(BUILD_SP)/spare_ties_nets.tsv && break; \
+	  def=$(BUILD_SP)/spare_ties_$$round.def; \
+	done; \
+	test -s $(BUILD_SP)/spare_ties_nets.tsv; \
 	DBD_IN=$(BUILD_SP)/6_spare_placed.odb DBD_OUT=$@ DBD_THREADS=$(THREADS) DBD_PLATFORM=$(ECO_PLATFORM) \
-	  DBD_STATE=$(BUILD_SP)/spare_state.tcl DBD_TIES_DEF=$(BUILD_SP)/spare_ties.def DBD_TIES_DRC=$(BUILD_SP)/spare_ties_drc.rpt \
+	  DBD_STATE=$(BUILD_SP)/spare_state.tcl DBD_TIES_DRC=$(BUILD_SP)/spare_ties_drc.rpt \
 	  $(SP_SESSION) $$copy/flow/spare_finish.tcl 2>&1 | tee $(BUILD_SP)/logs/6_spare_finish.log; \
 	test -s $@; \
 	$(PYTHON) scripts/spare_wires.py --start $(BUILD_LK)/6_leakage.def --final $(BUILD_SP)/6_spare.def | tee $(BUILD_SP)/logs/spare_wires.log || { rm -f $@; exit 1; }; \
+	$(PYTHON) scripts/spare_shorts.py --def $(BUILD_SP)/6_spare.def --tech-lef $(SP_TECH_LEF) | tee $(BUILD_SP)/logs/spare_shorts.log || { rm -f $@; exit 1; }; \
 	echo "6_spare $$(( $$(date +%s) - start )) s" | tee -a $(BUILD_SP)/logs/times.txt
 
 # EXTRACTION
@@ -166,11 +177,12 @@ check-spare-leakage: $(BUILD_LK)/after.json $(BUILD_SP)/after.json
 
 # Each check of this stage once against its planted fault: the spare check
 # on a group without a cell and on an open input, the wire check on a moved
-# wire point, and the constant-clock rule of both timing scripts on a
+# wire point, the short check on a kept wire copied into a tie net, and the constant-clock rule of both timing scripts on a
 # functional flop with its clock tied.
 spare-selftest: $(SP_ODB) | $(BUILD_SP)/logs
 	$(PYTHON) scripts/spare_check.py --odb $(SP_ODB) --selftest
 	$(PYTHON) scripts/spare_wires.py --selftest --start $(BUILD_LK)/6_leakage.def --final $(BUILD_SP)/selftest_wires.def
+	$(PYTHON) scripts/spare_shorts.py --selftest --def $(BUILD_SP)/6_spare.def --tech-lef $(SP_TECH_LEF)
 	$(LK_TIME) --selftest --start $(LK_ODB) --spef $(LK_SPEF) --work $(BUILD_SP)/selftest
 	DBD_SELFTEST=tied DBD_PLATFORM=$(ECO_PLATFORM) DBD_IN=$(SP_ODB) DBD_BUILD=$(BUILD_SP)/selftest \
 	  openroad -no_init -no_splash -exit scripts/clock_skew.tcl

@@ -66,7 +66,7 @@ foreach line [split [read $keepout_file] \n] {
     }
     dict set keepout_cells $name $reason
     lappend keepout_boxes [widen [box_list [$inst getBBox]] $keepout_margin]
-    lappend tie_keepout [widen [box_list [$inst getBBox]] $tie_margin]
+    lappend tie_keepout [list cell {*}[widen [box_list [$inst getBBox]] $tie_margin]]
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![dict exists $keepout_nets [[$iterm getNet] getName]]} {
         dict set keepout_nets [[$iterm getNet] getName] "driven by $name"
@@ -80,7 +80,7 @@ close $keepout_file
 dict for {name reason} $keepout_nets {
   foreach shape [wire_shapes [$block findNet $name]] {
     lappend keepout_boxes [widen [lrange $shape 1 4] $keepout_margin]
-    lappend tie_keepout [widen [lrange $shape 1 4] $tie_margin]
+    lappend tie_keepout [list [lindex $shape 0] {*}[widen [lrange $shape 1 4] $tie_margin]]
   }
 }
 puts "spare: keep-out of [dict size $keepout_nets] nets and [dict size $keepout_cells] cells in [llength $keepout_boxes] boxes"
@@ -89,29 +89,7 @@ puts "spare: keep-out of [dict size $keepout_nets] nets and [dict size $keepout_
 # Fill comes out now and goes back in after routing.
 remove_fillers
 set rows [site_rows]
-set area_spans {}
-row_holes area_spans $rows
-set taken_spans $area_spans
-foreach inst [$block getInsts] {
-  set box [box_list [$inst getBBox]]
-  if {[[$inst getMaster] isBlock]} {
-    set halo [$inst getHalo]
-    if {$halo ne "NULL"} {
-      lassign $box x0 y0 x1 y1
-      set box [list [expr {$x0 - [$halo xMin]}] [expr {$y0 - [$halo yMin]}] [expr {$x1 + [$halo xMax]}] [expr {$y1 + [$halo yMax]}]]
-    }
-    add_spans area_spans $rows $box
-  }
-  add_spans taken_spans $rows $box
-}
-foreach blockage [$block getBlockages] {
-  add_spans area_spans $rows [box_list [$blockage getBBox]]
-  add_spans taken_spans $rows [box_list [$blockage getBBox]]
-}
-set open_spans $taken_spans
-foreach box $keepout_boxes {
-  add_spans taken_spans $rows $box
-}
+lassign [free_spans $rows $keepout_boxes] area_spans taken_spans open_spans
 
 # GRID
 # One group per grid cell whose rows, outside macros, halos and channels,
@@ -170,9 +148,11 @@ set groups [lmap group $groups {
 if {[dict size $shifted] > 0} {
   error "spare: moves name groups that do not exist: [dict keys $shifted]"
 }
+set walls [keepout_walls $tie_keepout]
+set kept [kept_shapes 0]
 set pending $groups
 for {set round 1} {$round <= 3 && [llength $pending] > 0} {incr round} {
-  set spares [pack_groups $pending $rows $taken_spans $banned 6.0]
+  set spares [pack_each $pending $rows $taken_spans $banned {} $walls $kept]
   set new [create_spares $spares]
   connect_ties $new
   pin_access
@@ -211,61 +191,10 @@ foreach inst [$block getInsts] {
 }
 puts "spare: [llength $added] cells in [llength $groups] groups, [dict size $moved] groups moved"
 
-# SPARE MAP
-set map [open $out_dir/spare_map.tsv w]
-puts $map [join {instance master group x_um y_um orient} \t]
-foreach inst [lsort -dictionary [lmap inst $added {$inst getName}]] {
-  set inst [$block findInst $inst]
-  regexp {^spare_([^_]+)_} [$inst getName] -> group
-  lassign [$inst getLocation] x y
-  puts $map [join [list [$inst getName] [[$inst getMaster] getName] $group \
-    [format %.3f [expr {$x / double($dbu)}]] [format %.3f [expr {$y / double($dbu)}]] [$inst getOrient]] \t]
-}
-close $map
-# REACH
-# The farthest placed standard cell from the centroid of its nearest group.
-set centres {}
-foreach inst $added {
-  regexp {^spare_([^_]+)_} [$inst getName] -> group
-  lassign [$inst getLocation] x y
-  dict lappend centres $group [list $x $y]
-}
-set points {}
-dict for {group locations} $centres {
-  set count [llength $locations]
-  lappend points [list $group [expr {[tcl::mathop::+ {*}[lmap point $locations {lindex $point 0}]] / double($count)}] \
-    [expr {[tcl::mathop::+ {*}[lmap point $locations {lindex $point 1}]] / double($count)}]]
-}
-set farthest {0 "" ""}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match spare_* [$inst getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-  set nearest ""
-  set best 1e30
-  foreach point $points {
-    lassign $point group gx gy
-    set distance [expr {hypot($x - $gx, $y - $gy)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $group
-    }
-  }
-  if {$best > [lindex $farthest 0]} {
-    set farthest [list $best [$inst getName] $nearest]
-  }
-}
+write_spare_map $out_dir/spare_map.tsv
+set farthest [farthest_cell]
 puts [format "spare: farthest cell %s, %.2f um from group %s" [lindex $farthest 1] [expr {[lindex $farthest 0] / $dbu}] [lindex $farthest 2]]
-
-set moves_out [open $out_dir/spare_moved.tsv w]
-dict for {group reason} $moved {
-  puts $moves_out "$group\t$reason"
-}
-close $moves_out
+write_moved $out_dir/spare_moved.tsv $moved
 
 # SYNCHRONIZERS
 # The two reset synchronizers take back their cells of release 1.1 in
@@ -310,7 +239,7 @@ if {$trial} {
 # (spare_ties.tcl) and taken back by spare_finish.tcl, which gets the
 # start records and the keep-out from this file.
 set state [open $out_dir/spare_state.tcl w]
-foreach name {start_cells start_nets tie_keepout synchronizer_swaps moved farthest} {
+foreach name {start_cells start_nets keepout_boxes tie_keepout groups banned synchronizer_swaps moved farthest} {
   puts $state [list set $name [set $name]]
 }
 puts $state [list set group_count [llength $groups]]

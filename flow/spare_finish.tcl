@@ -13,11 +13,74 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source $::env(DBD_STATE)
 
+# GROUPS MOVED BY THE ROUTER
+# They go to the sites that the scratch database gave them.
+set ties_dir [file dirname $::env(DBD_TIES_DRC)]
+set placements {}
+set map_file [open $ties_dir/spare_ties_map.tsv]
+foreach line [lrange [split [string trimright [read $map_file] \n] \n] 1 end] {
+  lassign [split $line \t] name master group x y orient
+  dict lappend placements $group [list $name $master [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] $orient]
+}
+close $map_file
+set moves_file [open $ties_dir/spare_route_moves.tsv]
+foreach line [split [read $moves_file] \n] {
+  if {$line eq ""} {
+    continue
+  }
+  lassign [split $line \t] group reason
+  remove_group $group
+  set new {}
+  foreach placement [dict get $placements $group] {
+    lassign $placement name master x y orient
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend new $inst
+  }
+  connect_ties $new
+  foreach inst $new {
+    $inst setDoNotTouch 1
+  }
+  [$block findNet tie_$group] setDoNotTouch 1
+  if {[dict exists $moved $group]} {
+    dict set moved $group "[dict get $moved $group]; $reason"
+  } else {
+    dict set moved $group $reason
+  }
+  puts "spare: $group moved by the router, $reason"
+}
+close $moves_file
+foreach inst [spare_insts] {
+  regexp {^spare_([^_]+)_} [$inst getName] -> group
+  set entry [lsearch -inline -index 0 [dict get $placements $group] [$inst getName]]
+  lassign $entry name master x y orient
+  if {$entry eq "" || [list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+    error "spare: [$inst getName] is not where the scratch database placed it"
+  }
+}
+
 # TIE WIRING
-# Only the tie nets' wiring comes back from the scratch database, where
+# Only the tie nets' wiring comes back from the scratch databases, where
 # every kept net was held as a special net.
-set tie_nets [import_def_wiring $::env(DBD_TIES_DEF) tie_*]
-puts "spare: wiring of $tie_nets tie nets taken from [file tail $::env(DBD_TIES_DEF)]"
+set sources {}
+set sources_file [open $ties_dir/spare_ties_nets.tsv]
+foreach line [split [read $sources_file] \n] {
+  if {$line ne ""} {
+    lassign [split $line \t] net def
+    dict lappend sources $def $net
+  }
+}
+close $sources_file
+set tie_nets 0
+dict for {def nets} $sources {
+  incr tie_nets [import_def_wiring $def $nets]
+}
+puts "spare: wiring of $tie_nets tie nets taken from [dict size $sources] scratch DEFs"
+set farthest [farthest_cell]
+write_spare_map $out_dir/spare_map.tsv
+write_moved $out_dir/spare_moved.tsv $moved
 
 set unrouted {}
 foreach net [$block getNets] {
@@ -52,7 +115,7 @@ if {$markers > 0} {
 
 # TIE WIRES
 # Every tie net is routed on M1 to M3 only and keeps at least 0.5 um from
-# the wires and cells of the keep-out.
+# the cells of the keep-out and from its wires on the same layer.
 set tie_nets 0
 set tie_errors {}
 foreach net [$block getNets] {
@@ -70,8 +133,8 @@ foreach net [$block getNets] {
       lappend tie_errors "[$net getName] has a shape on $layer"
       break
     }
-    foreach box $tie_keepout {
-      if {[boxes_overlap $box [lrange $shape 1 4]]} {
+    foreach entry $tie_keepout {
+      if {$layer in [keepout_layers [lindex $entry 0]] && [boxes_overlap [lrange $entry 1 4] [lrange $shape 1 4]]} {
         lappend tie_errors "[$net getName] runs within 0.5 um of the keep-out on $layer"
         break
       }
@@ -90,7 +153,16 @@ foreach vt {L R SL} {
   }
 }
 filler_placement $fill_cells
+
+# A dont_touch instance refuses new connections, so the spares are freed
+# while their supply pins are connected.
+foreach inst [spare_insts] {
+  $inst setDoNotTouch 0
+}
 global_connect
+foreach inst [spare_insts] {
+  $inst setDoNotTouch 1
+}
 check_supply_connections
 
 # CHANGES

@@ -133,6 +133,90 @@ proc add_spans {spans_var rows box} {
   }
 }
 
+# Site spans outside the standard-cell area (macros with their halos,
+# blockages and row holes), spans taken by any cell or by the keep-out,
+# and taken spans without the keep-out.
+proc free_spans {rows keepout_boxes} {
+  set block [ord::get_db_block]
+  set area_spans {}
+  row_holes area_spans $rows
+  set taken_spans $area_spans
+  foreach inst [$block getInsts] {
+    set box [box_list [$inst getBBox]]
+    if {[[$inst getMaster] isBlock]} {
+      set halo [$inst getHalo]
+      if {$halo ne "NULL"} {
+        lassign $box x0 y0 x1 y1
+        set box [list [expr {$x0 - [$halo xMin]}] [expr {$y0 - [$halo yMin]}] [expr {$x1 + [$halo xMax]}] [expr {$y1 + [$halo yMax]}]]
+      }
+      add_spans area_spans $rows $box
+    }
+    add_spans taken_spans $rows $box
+  }
+  foreach blockage [$block getBlockages] {
+    add_spans area_spans $rows [box_list [$blockage getBBox]]
+    add_spans taken_spans $rows [box_list [$blockage getBBox]]
+  }
+  set open_spans $taken_spans
+  foreach box $keepout_boxes {
+    add_spans taken_spans $rows $box
+  }
+  return [list $area_spans $taken_spans $open_spans]
+}
+
+# Routing layers among M1 to M3 on which a tie wire would run beside a
+# keep-out shape of the given layer. Wires on one layer run side by side,
+# so a keep-out wire blocks its own layer. A tie wire on the next layer
+# can only cross it, in its own preferred direction, which adds far less
+# load than a parallel run. A via's pads come as shapes of their own
+# metal layers. A keep-out cell blocks all three.
+proc keepout_layers {layer} {
+  switch -- $layer {
+    cell {return {M1 M2 M3}}
+    M1 - M2 - M3 {return [list $layer]}
+    default {return {}}
+  }
+}
+
+# Whether the segment from x0, y0 to x1, y1 meets the box, by clipping
+# its parameter range against each slab.
+proc segment_hits_box {x0 y0 x1 y1 box} {
+  lassign $box bx0 by0 bx1 by1
+  set low 0.0
+  set high 1.0
+  foreach {start delta min max} [list $x0 [expr {$x1 - $x0}] $bx0 $bx1 $y0 [expr {$y1 - $y0}] $by0 $by1] {
+    if {$delta == 0} {
+      if {$start < $min || $start > $max} {
+        return 0
+      }
+      continue
+    }
+    set t0 [expr {($min - $start) / double($delta)}]
+    set t1 [expr {($max - $start) / double($delta)}]
+    if {$t0 > $t1} {
+      lassign [list $t0 $t1] t1 t0
+    }
+    set low [expr {max($low, $t0)}]
+    set high [expr {min($high, $t1)}]
+    if {$low > $high} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Keep-out boxes that block a tie wire on both M2 and M3.
+proc keepout_walls {tie_keepout} {
+  set walls {}
+  foreach entry $tie_keepout {
+    set layers [keepout_layers [lindex $entry 0]]
+    if {"M2" in $layers && "M3" in $layers} {
+      lappend walls [lrange $entry 1 4]
+    }
+  }
+  return $walls
+}
+
 # Free gaps of a row as {first last}.
 proc row_gaps {rows spans y} {
   set count [lindex [dict get $rows $y] 2]
@@ -265,19 +349,168 @@ proc grid_groups {grid_var share} {
   return $groups
 }
 
+# CELL SHAPES AGAINST KEPT WIRES
+# SDFHx1 carries its own M2 and V1 shapes, which a kept M2 wire over free
+# sites would short (run sp-13, 100 shorts found by the sign-off's routing
+# check). The router cannot see this, because both are fixed shapes. A
+# cell is therefore placed only where its M1, V1 and M2 shapes keep the
+# minimum spacing of 0.018 um from every kept shape on the same layer, and
+# 0.04 um along the layer's direction, for the end-of-line rules.
+set ::cell_layers {M1 V1 M2}
+set ::kept_bucket 2000
+
+proc master_shapes {master} {
+  if {[info exists ::master_shape_cache([$master getName])]} {
+    return $::master_shape_cache([$master getName])
+  }
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getName] in $::cell_layers} {
+          lappend shapes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getName] in $::cell_layers} {
+      lappend shapes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set ::master_shape_cache([$master getName]) $shapes
+  return $shapes
+}
+
+proc add_kept_shape {buckets_var layer box} {
+  upvar $buckets_var buckets
+  lassign $box x0 y0 x1 y1
+  for {set bx [expr {$x0 / $::kept_bucket}]} {$bx <= $x1 / $::kept_bucket} {incr bx} {
+    for {set by [expr {$y0 / $::kept_bucket}]} {$by <= $y1 / $::kept_bucket} {incr by} {
+      dict lappend buckets "$bx $by" [list $layer {*}$box]
+    }
+  }
+}
+
+# Kept shapes on M1, V1 and M2 in buckets, from the wires of regular nets
+# (in the placed database) or the special wiring of held nets (in the
+# scratch database). Tie nets and supply nets are left out.
+proc kept_shapes {special} {
+  set buckets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match tie_* [$net getName]] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {!$special} {
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+      }
+      set paths [odb::dbWirePathItr]
+      $paths begin [$net getWire]
+      set path [odb::dbWirePath]
+      set path_shape [odb::dbWirePathShape]
+      while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+          set shape [odb::dbWirePathShape_shape_get $path_shape]
+          if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+              set via [$shape getVia]
+            }
+            lassign [$shape getViaXY] x y
+            foreach via_box [$via getBoxes] {
+              set layer [$via_box getTechLayer]
+              if {$layer ne "NULL" && [$layer getName] in $::cell_layers} {
+                add_kept_shape buckets [$layer getName] [list [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
+                  [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]
+              }
+            }
+          } elseif {[[$shape getTechLayer] getName] in $::cell_layers} {
+            add_kept_shape buckets [[$shape getTechLayer] getName] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          }
+        }
+      }
+      continue
+    }
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getBlockVia]
+          }
+          lassign [$sbox getViaXY] x y
+          foreach via_box [$via getBoxes] {
+            set layer [$via_box getTechLayer]
+            if {$layer ne "NULL" && [$layer getName] in $::cell_layers} {
+              add_kept_shape buckets [$layer getName] [list [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
+                [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]
+            }
+          }
+        } elseif {[[$sbox getTechLayer] getName] in $::cell_layers} {
+          add_kept_shape buckets [[$sbox getTechLayer] getName] [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+      }
+    }
+  }
+  return $buckets
+}
+
+# Whether a master placed at x, y in a row of the given orientation would
+# come within 0.04 um of a kept shape.
+proc cell_hits_kept {buckets master x y orient} {
+  set height [$master getHeight]
+  foreach shape [master_shapes $master] {
+    lassign $shape layer x0 y0 x1 y1
+    if {$orient in {MX FS}} {
+      lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+    }
+    lassign [dict get {M1 {18 40} M2 {40 18} V1 {18 18}} $layer] margin_x margin_y
+    set box [list [expr {$x + $x0 - $margin_x}] [expr {$y + $y0 - $margin_y}] [expr {$x + $x1 + $margin_x}] [expr {$y + $y1 + $margin_y}]]
+    lassign $box bx0 by0 bx1 by1
+    for {set bx [expr {$bx0 / $::kept_bucket}]} {$bx <= $bx1 / $::kept_bucket} {incr bx} {
+      for {set by [expr {$by0 / $::kept_bucket}]} {$by <= $by1 / $::kept_bucket} {incr by} {
+        if {![dict exists $buckets "$bx $by"]} {
+          continue
+        }
+        foreach kept [dict get $buckets "$bx $by"] {
+          if {[lindex $kept 0] eq $layer && [boxes_overlap $box [lrange $kept 1 4]]} {
+            return 1
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
 # PACKING
 # Each group's cells go into the usable parts of the gaps nearest its
 # point, within reach um in y and about reach in x. A gap holds one run,
 # grown from the site nearest the point. banned lists, by group, site
-# ranges {y first last} that an earlier round found without access.
-proc pack_groups {groups rows taken_spans banned reach} {
+# ranges {y first last} that an earlier round found without access. only,
+# where given, names the cells to pack as {master index} pairs. A gap is
+# used only where the line from the point to it crosses none of walls, the
+# keep-out boxes that no tie wire may cross on M2 or M3, so that the
+# group's cells lie on one side of every keep-out wire.
+proc pack_groups {groups rows taken_spans banned reach {only {}} {walls {}} {kept {}}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set reach [expr {round($reach * $dbu)}]
   set cells {}
   foreach {name count} $::spare_mix {
     set master [spare_master $name]
     for {set index 0} {$index < $count} {incr index} {
-      lappend cells [list $name $index [expr {[$master getWidth]}]]
+      if {[llength $only] == 0 || [list $name $index] in $only} {
+        lappend cells [list $name $index [expr {[$master getWidth]}]]
+      }
     }
   }
   set spares {}
@@ -288,6 +521,14 @@ proc pack_groups {groups rows taken_spans banned reach} {
       foreach entry [dict get $banned $name] {
         lassign $entry y first last
         dict lappend spans $y [list $first $last]
+      }
+    }
+    set near_walls {}
+    foreach wall $walls {
+      lassign $wall x0 y0 x1 y1
+      set point_inside [expr {$x0 <= $cx && $cx <= $x1 && $y0 <= $cy && $cy <= $y1}]
+      if {!$point_inside && [boxes_overlap $wall [widen [list $cx $cy $cx $cy] [expr {$reach + 2 * $dbu}]]]} {
+        lappend near_walls $wall
       }
     }
     set candidates {}
@@ -311,6 +552,18 @@ proc pack_groups {groups rows taken_spans banned reach} {
           continue
         }
         set start [expr {min($high, max($low, ($cx - $x0) / $site_width))}]
+        set end_x [expr {$x0 + $start * $site_width + $site_width / 2}]
+        set end_y [expr {$y + $height / 2}]
+        set blocked 0
+        foreach wall $near_walls {
+          if {[segment_hits_box $cx $cy $end_x $end_y $wall]} {
+            set blocked 1
+            break
+          }
+        }
+        if {$blocked} {
+          continue
+        }
         lappend candidates [list [expr {$dx + $dy}] $y $low $high $start $start]
       }
     }
@@ -322,10 +575,34 @@ proc pack_groups {groups rows taken_spans banned reach} {
         lassign [lindex $candidates $i] distance y low high left right
         lassign [dict get $rows $y] x0 site_width count orient
         set sites [expr {$width / $site_width}]
-        if {$right + $sites <= $high} {
+        set master_object [spare_master $master]
+        if {$left == $right} {
+          # An empty gap may start its run at any site, nearest the start
+          # first.
+          set site ""
+          for {set offset 0} {$offset <= $high - $low} {incr offset} {
+            foreach position [list [expr {$left + $offset}] [expr {$left - $offset}]] {
+              if {$position < $low || $position + $sites > $high} {
+                continue
+              }
+              if {![cell_hits_kept $kept $master_object [expr {$x0 + $position * $site_width}] $y $orient]} {
+                set site $position
+                break
+              }
+            }
+            if {$site ne ""} {
+              break
+            }
+          }
+          if {$site eq ""} {
+            continue
+          }
+          lset candidates $i 4 $site
+          lset candidates $i 5 [expr {$site + $sites}]
+        } elseif {$right + $sites <= $high && ![cell_hits_kept $kept $master_object [expr {$x0 + $right * $site_width}] $y $orient]} {
           set site $right
           lset candidates $i 5 [expr {$right + $sites}]
-        } elseif {$left - $sites >= $low} {
+        } elseif {$left - $sites >= $low && ![cell_hits_kept $kept $master_object [expr {$x0 + ($left - $sites) * $site_width}] $y $orient]} {
           set site [expr {$left - $sites}]
           lset candidates $i 4 $site
         } else {
@@ -339,6 +616,49 @@ proc pack_groups {groups rows taken_spans banned reach} {
         error "spare: group $name has no room for $master $index within reach of its point"
       }
     }
+  }
+  return $spares
+}
+
+# Packs each group on its own, within 6 um of its point where it fits and
+# up to 16 um where walls, kept wires or banned sites leave too little room. Later
+# groups keep clear of earlier ones.
+proc pack_each {groups rows taken_spans banned {only {}} {walls {}} {kept {}}} {
+  set spares {}
+  foreach group $groups {
+    set placed 0
+    set group_only {}
+    if {[dict exists $only [lindex $group 0]]} {
+      set group_only [dict get $only [lindex $group 0]]
+    }
+    foreach reach {6.0 8.0 10.0 12.0 16.0} {
+      if {![catch {pack_groups [list $group] $rows $taken_spans $banned $reach $group_only $walls $kept} packed]} {
+        set placed 1
+        break
+      }
+    }
+    # Sites banned in earlier rounds may be tried again before giving up.
+    if {!$placed && [dict exists $banned [lindex $group 0]]} {
+      set unbanned [dict remove $banned [lindex $group 0]]
+      foreach reach {6.0 8.0 10.0 12.0 16.0} {
+        if {![catch {pack_groups [list $group] $rows $taken_spans $unbanned $reach $group_only $walls $kept} packed]} {
+          set placed 1
+          puts "spare: group [lindex $group 0] packed on sites banned before"
+          break
+        }
+      }
+    }
+    if {!$placed} {
+      error "spare: group [lindex $group 0] has no room within 16 um of its point: $packed"
+    }
+    if {$reach > 6.0} {
+      puts "spare: group [lindex $group 0] packed within $reach um of its point"
+    }
+    foreach spare $packed {
+      lassign $spare - - - - y - first last
+      dict lappend taken_spans $y [list $first $last]
+    }
+    lappend spares {*}$packed
   }
   return $spares
 }
@@ -366,8 +686,11 @@ proc connect_ties {added} {
   foreach inst $added {
     regexp {^spare_([^_]+)_} [$inst getName] -> group
     if {![dict exists $ties $group]} {
-      set net [odb::dbNet_create $block tie_$group]
-      $net setSigType SIGNAL
+      set net [$block findNet tie_$group]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block tie_$group]
+        $net setSigType SIGNAL
+      }
       dict set ties $group $net
     }
     set net [dict get $ties $group]
@@ -391,15 +714,94 @@ proc connect_ties {added} {
 # Takes a group's cells and tie net out again.
 proc remove_group {group} {
   set block [ord::get_db_block]
+  set net [$block findNet tie_$group]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 0
+  }
   foreach inst [$block getInsts] {
     if {[string match spare_${group}_* [$inst getName]]} {
+      $inst setDoNotTouch 0
       odb::dbInst_destroy $inst
     }
   }
-  set net [$block findNet tie_$group]
   if {$net ne "NULL"} {
     odb::dbNet_destroy $net
   }
+}
+
+# RECORDS
+proc spare_insts {} {
+  set added {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      lappend added $inst
+    }
+  }
+  return $added
+}
+
+proc write_spare_map {path} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set map [open $path w]
+  puts $map [join {instance master group x_um y_um orient} \t]
+  foreach name [lsort -dictionary [lmap inst [spare_insts] {$inst getName}]] {
+    set inst [$block findInst $name]
+    regexp {^spare_([^_]+)_} $name -> group
+    lassign [$inst getLocation] x y
+    puts $map [join [list $name [[$inst getMaster] getName] $group \
+      [format %.3f [expr {$x / double($dbu)}]] [format %.3f [expr {$y / double($dbu)}]] [$inst getOrient]] \t]
+  }
+  close $map
+}
+
+# The placed standard cell farthest from the centroid of its nearest
+# group, as {distance cell group}.
+proc farthest_cell {} {
+  set centres {}
+  foreach inst [spare_insts] {
+    regexp {^spare_([^_]+)_} [$inst getName] -> group
+    lassign [$inst getLocation] x y
+    dict lappend centres $group [list $x $y]
+  }
+  set points {}
+  dict for {group locations} $centres {
+    set count [llength $locations]
+    lappend points [list $group [expr {[tcl::mathop::+ {*}[lmap point $locations {lindex $point 0}]] / double($count)}] \
+      [expr {[tcl::mathop::+ {*}[lmap point $locations {lindex $point 1}]] / double($count)}]]
+  }
+  set farthest {0 "" ""}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set nearest ""
+    set best 1e30
+    foreach point $points {
+      lassign $point group gx gy
+      set distance [expr {hypot($x - $gx, $y - $gy)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $group
+      }
+    }
+    if {$best > [lindex $farthest 0]} {
+      set farthest [list $best [$inst getName] $nearest]
+    }
+  }
+  return $farthest
+}
+
+proc write_moved {path moved} {
+  set out [open $path w]
+  dict for {group reason} $moved {
+    puts $out "$group\t$reason"
+  }
+  close $out
 }
 
 # ACCESS
@@ -491,10 +893,14 @@ proc blocked_inputs {added} {
 }
 
 # WIRING FROM DEF
-# The regular wiring of the nets of a DEF whose names match pattern is
-# encoded into the same nets of the open database, which must have none.
-# Returns the count of nets.
-proc import_def_wiring {path pattern} {
+# The regular wiring of the named nets of a DEF is encoded into the same
+# nets of the open database, which must have none. Returns the count of
+# nets.
+proc import_def_wiring {path names} {
+  set wanted {}
+  foreach name $names {
+    dict set wanted $name 1
+  }
   set block [ord::get_db_block]
   set tech [$block getTech]
   set stream [open $path]
@@ -510,9 +916,10 @@ proc import_def_wiring {path pattern} {
     if {![regexp {^\s*-\s+(\S+)\s} [string trimleft [regsub {^\nNETS[^\n]*\n} $entry ""]] -> name]} {
       continue
     }
-    if {![string match $pattern $name]} {
+    if {![dict exists $wanted $name]} {
       continue
     }
+    dict unset wanted $name
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       error "spare: net $name of $path is not in the database"
@@ -583,6 +990,9 @@ proc import_def_wiring {path pattern} {
     }
     $encoder end
     incr count
+  }
+  if {[dict size $wanted] > 0} {
+    error "spare: $path has no wiring for [join [dict keys $wanted] {, }]"
   }
   return $count
 }

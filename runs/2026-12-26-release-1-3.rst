@@ -56,23 +56,28 @@ channel between banks 4 and 5. Outside the channels the farthest is 22.3 um.
 The stage
 ---------
 
-``make spare`` (``flow/spare.tcl``) reads the release 1.2 database and works in this
-order:
+``make spare`` reads the release 1.2 database and works in this order:
 
-1. The keep-out boxes from ``keepout.tsv``, and fill taken out.
-2. The free sites, the grid and the groups as in the trial, each group packed and its
-   cells placed, their inputs put on the group's tie net, and the router's pin access
-   run. A group with an input that has no clear access point is packed again without
-   that cell's sites, up to three rounds, and listed as moved.
-3. The five synchronizer cells that release 1.2 swapped (``stage1_q`` of both, the
-   core synchronizer's ``stage2_q`` and both output inverters) back to their release
-   1.1 masters in place.
-4. Guides of their own for the tie nets, detailed routing, and checks that no kept net
-   lost its wire, that every tie wire lies on M1 to M3 and at least 0.5 um from the
-   keep-out, and that the router left no marker.
-5. Fill, the change counts (``spare_edit.txt``), the spare map and the database, DEF and
-   netlist. ``scripts/spare_wires.py`` then compares the connections and wiring of every
-   kept net in the DEF with release 1.2's and fails on any difference.
+1. ``flow/spare.tcl`` takes the keep-out boxes from ``keepout.tsv`` and the fill out,
+   finds the free sites, the grid and the groups as in the trial, packs each group and
+   places its cells where their own M1, V1 and M2 shapes clear the kept wires, puts their inputs on the group's tie net and runs the router's pin
+   access. A group with an input that has no clear access point is packed again without
+   that cell's sites, up to three rounds, and listed as moved. The five synchronizer
+   cells that release 1.2 swapped (``stage1_q`` of both, the core synchronizer's
+   ``stage2_q`` and both output inverters) go back to their release 1.1 masters in
+   place. It writes the placed database, its DEF and the start records.
+2. ``flow/spare_ties.tcl`` routes the tie nets in a scratch database read from that DEF,
+   one detailed route a session, in rounds (next sections), with the kept shapes
+   inside each tie net's guide also blocked as obstructions.
+3. ``flow/spare_finish.tcl`` puts the groups that the rounds moved on their new sites,
+   encodes the tie nets' wiring from the scratch DEFs, and checks that no kept net lost
+   its wire, that every tie wire lies on M1 to M3 and at least 0.5 um from the keep-out,
+   and that the last round left no marker. It then places fill and writes the change
+   counts (``spare_edit.txt``), the spare map and the database, DEF and netlist.
+4. ``scripts/spare_wires.py`` compares the connections and wiring of every kept net in
+   the DEF with release 1.2's and fails on any difference, and
+   ``scripts/spare_shorts.py`` fails on any tie wire or via that touches another net on
+   M1 to M3.
 
 Kept wires in the router
 ------------------------
@@ -158,18 +163,179 @@ kept wire holds between two spare pins. In r4c07, for example, the tie net runs 
 x = 118.65 to 119.18 um on the track at y = 70.893 um across ``OAI22xp5_0`` and
 ``AOI22xp5_0``. The access points of those pins are clear, so the test of the trial
 passes them, but the kept wire on the track between them leaves the router no way along
-the row. Those 16 groups must go where the M2 tracks over their runs are free of kept
-wires, and the trial's test must look at the tracks between a run's pins as well as at
-the access points.
+the row. The access points of the trial are therefore not enough to tell where a group
+can be routed. These two runs also let the tie nets use M4, 64 um of it in ``sp-ties-2``,
+because the router's layers were left as routed, which the plan's M1 to M3 forbids.
 
 The third session's wiring import was tried on ``sp-6``'s database ahead of detailed
 routing with ``sp-ties-2``'s DEF: it encoded all 73 tie nets, and the DEF written back
-holds exactly the scratch router's wiring for each. The first and third sessions have
-not yet run as a stage.
+holds exactly the scratch router's wiring for each.
 
 Each of these runs took about 12 minutes to the end of pin access (two passes of about
 7 minutes over 91,590 instances) and about 20 minutes for each full pass of detailed
 routing at 25 GB.
+
+Routing the tie nets in rounds
+------------------------------
+
+The scratch session was then run as part of the stage, with the router held to M2 and M3
+(``set_routing_layers``) and the keep-out blocked as routing obstructions. Each run below
+is ``make spare`` on ``full-8``'s release 1.2 database, the placement of the first
+session being the same in each unless stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Run
+     - Scratch routing as run
+     - What happened
+   * - ``sp-7``
+     - every keep-out shape, on any layer, widened by 0.5 um and blocked on M1, M2 and
+       M3; five passes; each group with a marker packed again as a whole on none of its
+       sites, its point moved 4 um away from its markers, and routed again in the same
+       session
+     - 375, 125, 121, 49, 59 and 46 markers over the five passes, on 21 groups, 37 of
+       them against kept wires and 9 against the keep-out. Packing again stopped: group
+       r0c09 had no room for its SDFHx1 within 6 um.
+   * - ``sp-8``
+     - as ``sp-7``, with only the cells within 1 um of a marker packed again and the
+       point moved 2 um
+     - the second detailed route of the session gave 202, 100, 103 and 89 markers for 21
+       nets, and then the router stopped on signal 11
+   * - ``sp-9``
+     - one detailed route a session; the tie nets routed without a marker held as
+       special nets in the next round
+     - 21, 12, 10 and 10 groups with markers in rounds 1 to 4, then stopped. In round 4,
+       32 of 44 markers were tie wires across a keep-out blockage 1.02 um wide: a group
+       with cells on both sides of a long keep-out wire cannot be joined on M2 and M3
+       when that wire is blocked on all three layers.
+   * - ``sp-10``
+     - the first session uses a gap only where the line from the group's point to it
+       crosses no keep-out box that blocks both M2 and M3
+     - stopped in the first session: r3c07 had no room for its SDFHx1 within 6 um
+   * - ``sp-11``
+     - as ``sp-10``, each group packed within 6 um, or up to 12 um where that leaves no
+       room
+     - 19 groups with markers in round 1, only 4 of them against the keep-out; packing
+       again stopped on r4c07, with no room within 12 um
+   * - ``sp-12``
+     - a keep-out wire blocked on its own layer only, a keep-out cell on all three; a
+       group that fails a second time packed again as a whole around a point moved 2 um
+       further from its markers for each failure; banned sites tried again before the
+       stage gives up
+     - 16, 6, 4, 1 and 0 groups with markers in rounds 1 to 5 (29, 15, 13, 1 and 0
+       markers), none against the keep-out; 16 groups moved. The third session then
+       stopped twice on ``dont_touch`` (destroying a spare, and disconnecting the tie
+       net) and once on 2,044 spare supply pins that ``global_connect`` had left open,
+       because a ``dont_touch`` instance refuses new connections.
+   * - ``sp-13``
+     - as ``sp-12``, ten passes in the rounds after the first
+     - 16, 6, 4, 1, 1 and 0 groups with markers in rounds 1 to 6 (29, 9, 17, 2, 1 and 0
+       markers), none against the keep-out; the same 16 groups moved as in ``sp-12``,
+       r1c07 in two more rounds. The third session stopped on the same ``dont_touch``
+       fault, because the stage runs copies of the scripts taken at its start. It was
+       run again, with the Makefile's commands, once the fix was in, and the wire
+       comparison passed. This is the release 1.3 database of this record.
+
+In ``sp-13`` the first session took 7 minutes (one pass of pin access, since every spare
+input had a clear access point), the six rounds of the scratch router 26 minutes (10, 7,
+6, 2, 1 and 0.5 minutes) at up to 21 GB, and the third session about a minute. The
+groups moved are listed in ``spare.rpt`` with each round's reason. Six of them were
+packed again as a whole around a moved point, and r1c07's point ended 13.1 um from its
+grid point after four moves, with the largest distance from a placed cell to a complete
+group still within the grid's bound (check below). Every group but r5c07 was packed within
+6 um of its point; r5c07 needed 10 um in round 1 and 8 um in round 3.
+
+A keep-out wire is blocked on its own layer only because that is where a tie wire would
+run beside it. On the next layer a tie wire can only cross it in its own preferred
+direction, which adds the capacitance of one overlap of 18 by 18 nm, far below the
+0.03 fF of a 0.6 um parallel run on the next track that would fail the slew limit. The
+stage's own check of the tie wires follows the same rule.
+
+Sign-off of ``sp-13``
+---------------------
+
+Run ``so-sp-1`` (``signoff run signoff/dbd_spare.toml`` on ``sp-13``'s database) ended in
+SIGNOFF FAIL, with 25 checks passed and ``frozen``, ``routing``, ``drc`` and ``lvs``
+failed::
+
+  FAIL  frozen       18 of 20 items passed
+        fail logic: 73 changes: spare_r0c00_SDFHx1_0 (added), ...
+        fail clock_tree: 73 changes: spare_r0c00_SDFHx1_0 (added), ...
+  FAIL  lvs          6 of 7 items passed
+        fail shorts: 99 shorts: ..., g_lane[5].u_lane/_3267_ to tie_r5c08, ...
+  FAIL  drc          3 of 5 items passed
+        fail rule/M2.S.6: 5 of 'Min. corner-to-corner spacing between two M2 : 20nm'
+        fail rule/M3.S.6: 6 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+  FAIL  routing      3 of 10 items passed
+        fail rules/Short/M2: 194 ..., beat_dither[10] and inst:spare_r4c00_SDFHx1_0, ...
+
+``goals`` passed (1,022 cells added, 73 nets rerouted, 5 resized, none removed or moved),
+as did ``slack`` (setup +3.602 ps, hold +7.485 ps), ``electrical``, ``equiv``, ``ir``,
+``power`` and the rest. The failures have three causes:
+
+* ``logic`` and ``clock_tree`` print each of the 73 spare flops as an added register,
+  as DR-30 expected. ``[frozen]`` now has ``except = ["spare_*_SDFHx1_*"]``, which
+  matches those flops and no tie net.
+* 100 of the 194 M2 shorts, and the 39 end-of-line markers at SDFHx1 spares, are kept
+  M2 wires across the SDFHx1's own M2 and V1 shapes. Of the mix only SDFHx1 has shapes
+  above M1. The scratch router checks routed shapes against fixed ones, and both the
+  kept wires (special nets) and the spare's shapes are fixed, so nothing checked them.
+  The stage now places a cell only where its M1, V1 and M2 shapes keep 0.04 um from
+  every kept shape on the same layer, in both the first session and the rounds.
+* The other 94 M2 shorts, the LVS shorts and most corner-spacing markers are tie nets
+  against kept wires: 62 via pads of tie nets sit on kept M2 wires, and the scratch
+  router left no marker for them. Every kept shape on M1 to M3 inside a tie net's guide
+  is now also an obstruction in the scratch database, which the router honours.
+
+``scripts/spare_shorts.py`` now checks every tie net's wire and via against every other
+net's wiring on M1 to M3 in the stage's DEF, after the wire comparison. On ``sp-13``'s
+DEF it fails with 54 overlaps (``spare shorts: 73 tie nets against every other net on
+M1 to M3, 54 overlaps: FAIL``), and its self-test, a kept M2 segment copied into a tie
+net, fails too. It does not look at the spares' own shapes, which the sign-off's
+``routing`` and ``lvs`` checks cover.
+
+Runs after the sign-off
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Run
+     - Stage as run
+     - What happened
+   * - ``sp-14``
+     - as ``sp-13``, with every kept shape on M1 to M3 inside a tie net's guide also an
+       obstruction (223,890 of them)
+     - round 1 gave 756, 175, 129, 100 and 100 markers over its first passes, against
+       375, 125, 121, 49 and 59 without the obstructions, and the fifth pass grew to
+       41 GB and was killed for memory, with ``sp-17`` and a diagnostic session beside it
+   * - ``sp-15``
+     - the first session places a cell only where its M1, V1 and M2 shapes keep 0.04 um
+       from every kept shape
+     - stopped in the first session: r0c03 had no room for its SDFHx1 within 12 um
+   * - ``sp-16``
+     - as ``sp-15``, with 0.018 um across a layer's direction and 0.04 um along it
+     - the same stop at r0c03. The kept via shapes were taken as the via's whole box on
+       each layer, which is wider than its M2 pad.
+   * - ``sp-17``
+     - via shapes by layer, an empty gap tried at every site for a clear start, and up
+       to 16 um of reach
+     - stopped in the first session: r1c02 had no room for its SDFHx1 within 16 um
+       (r0c06 and r0c09 needed 12 um)
+
+A diagnostic session on the release 1.2 database counted, within 16 um of r1c02's point,
+85 free gaps long enough for an SDFHx1 with a free site to either side, 583 positions in
+them, and only 5 where the SDFHx1's M2 and V1 shapes clear the kept wires. The SDFHx1
+has M2 shapes on five of the six M2 tracks of its row over most of its 1.35 um width,
+and the router has run kept M2 wires over nearly every free gap. Every flop of the kit
+has M2 and V1 shapes (DFFHQNx1, SDFHx2, SDFLx1 and ICGx1 among them), so a scan flop
+of the mix in each 16 um grid cell cannot be placed in free sites without touching kept
+M2 wires. This is a fault of the plan, not of the stage, and it needs a decision on the
+mix or on the flop's reach before the stage can give a database that the sign-off
+passes. ``make spare`` as committed stops with that message.
 
 Checks on the trial database
 ----------------------------
@@ -237,12 +403,16 @@ on the frozen database only.
 Not done
 --------
 
-* The release 1.3 database has not been built, so ``signoff/dbd_spare.toml``, the project
-  checks on the routed database, ``make views-spare``, ``spare.rpt`` and the before and
-  after figures of timing, leakage, power and clock are not run. ``signoff/pending``
-  holds the row.
-* ``make signoff`` now builds five databases in order, and ``make release`` runs five
-  configurations, but neither has been run with the release 1.3 stage.
-* The stage does not yet move a group on its own where the scratch router leaves a
-  marker on its tie net, and ``flow/spare_moves.tsv`` lists no move yet. The 16 groups
-  of ``sp-ties-2`` are the ones to move.
+* No release 1.3 database passes the sign-off. ``sp-13``'s database fails ``routing``,
+  ``drc`` and ``lvs`` on the shorts above (``so-sp-1``), and ``frozen`` before its
+  ``except``; ``frozen`` alone then passed on it with the ``except`` (run ``so-sp-2``,
+  ``--only frozen``, no sign-off). The stage as committed stops in its first session on
+  the SDFHx1 (``sp-17``). ``signoff/pending`` holds the row.
+* Whether the tie-net obstructions of ``sp-14`` let the rounds converge is not known,
+  since its first round was killed for memory.
+* The project checks passed on ``sp-13``'s database (``checks-sp-13``): spares, banned
+  cells, change share, scan shift, four-state reset, clock skew, idle power, gating
+  share, SLVT share, floorplan and leakage, with the spares listed apart. They rest on a
+  database with shorts, so they must be taken again on a clean one.
+* ``make views-spare``, the five-database ``make signoff`` and ``make release`` have not
+  run with the release 1.3 stage.

@@ -720,6 +720,71 @@ on the SRAMs' typical-only Liberty, so it is an estimate.
      - 22 markers between tie nets and kept nets on 16 groups (17 M2 shorts)
      - 73 tie nets imported, each with the scratch router's wiring
      - release 1.3
+   * - ``sp-7`` to ``sp-12``: ``make spare`` on ``full-8``'s release 1.2 database, the
+       tie nets routed in the scratch database in rounds, six ways
+     - detailed routing of the tie nets, stopped
+     -
+     -
+     -
+     -
+     - ``sp-9``: 21, 12, 10 and 10 groups with markers in four rounds, most against the
+       keep-out; ``sp-12``: 16, 6, 4, 1 and 0 groups
+     - ``sp-8``: the second detailed route of a session stopped on signal 11; ``sp-12``:
+       the third session stopped on ``dont_touch`` spares
+     - release 1.3
+   * - ``sp-13``: ``make spare`` on ``full-8``'s release 1.2 database, the third session
+       run again with the ``dont_touch`` fix
+     - release 1.3 database
+     - 0 (setup +3.602 at SS)
+     - 0
+     - +7.485 (FF)
+     -
+     - 0 router markers on the tie nets after six rounds (16, 6, 4, 1, 1, 0 groups with
+       markers); 0 kept nets changed
+     - 1,022 spare and tie cells in 73 groups, 16 groups moved; 5 synchronizer cells back
+       to release 1.1
+     - release 1.3
+   * - ``so-sp-1``: ``signoff run signoff/dbd_spare.toml`` on ``sp-13``
+     - sign-off, SIGNOFF FAIL
+     - 0 (setup +3.602 at SS)
+     - 0
+     - +7.485
+     -
+     - ``routing``: 194 M2 shorts (100 kept wires across SDFHx1 spares' M2, 94 tie nets
+       against kept wires); ``lvs``: 99 shorts; ``drc``: 11 corner-spacing markers
+     - ``frozen``: 73 spare flops printed as added registers; ``goals`` passed
+     - release 1.3
+   * - ``so-sp-2``: ``signoff run signoff/dbd_spare.toml --only frozen`` on ``sp-13``,
+       with ``except``
+     - ``frozen`` alone, no sign-off
+     -
+     -
+     -
+     -
+     -
+     - PASS, the ``except`` allowing 73 changes in ``logic`` and in ``clock_tree``
+     - release 1.3
+   * - ``checks-sp-13``: the project checks on ``sp-13``'s database
+     - project checks
+     -
+     -
+     -
+     -
+     -
+     - every check passes with the spares listed apart (open rows 22.42 um to a group
+       against 22.63 um); ``scripts/spare_shorts.py`` fails with 54 overlaps
+     - release 1.3
+   * - ``sp-14`` to ``sp-17``: ``make spare`` with kept shapes as obstructions around
+       the tie nets, and cells placed clear of kept wires
+     - ``sp-14``: first round, killed for memory; ``sp-15`` to ``sp-17``: first session,
+       stopped
+     -
+     -
+     -
+     -
+     - ``sp-14``: 756, 175, 129, 100 and 100 markers
+     - ``sp-17``: no room for r1c02's SDFHx1 within 16 um (5 clear positions of 583)
+     - release 1.3
 
 Records:
 

@@ -24,12 +24,14 @@ rcx = "build/dbd_eco/kit/platform/rcx_patterns.rules"
 
 # Spare groups go into free sites and only their tie nets are routed, on
 # M1 to M3. The synchronizer cells go back to their release 1.1 masters,
-# which logic admits as sizes.
+# which logic admits as sizes. logic and clock_tree print each spare flop
+# as an added register, the only spare instances that they print.
 [frozen]
 start = "build/dbd_leakage/6_leakage.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["M4", "M5", "M6", "M7", "M8", "M9", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
-reason = "release 1.3 adds tied-off spare groups in free sites as a base for metal-only fixes, so every port, register, clock-tree cell, cell place and pin of release 1.2 and every wire and via on M4 and above is kept"
+except = ["spare_*_SDFHx1_*"]
+reason = "release 1.3 adds tied-off spare groups in free sites as a base for metal-only fixes, so every port, register, clock-tree cell, cell place and pin of release 1.2 and every wire and via on M4 and above is kept; the 73 spare flops, whose clock, D, SI and SE are tied low, are the only added registers"
 
 # Every net whose shapes differ counts as rerouted, a new one too, so the
 # count must equal the tie nets exactly: 73 groups, each of 13 spares and a

@@ -15,9 +15,9 @@ an untrusted segment reports an attack (specification, Release 1.1). Release 1.2
 leakage-recovery ECO on the release 1.1 database, which swaps cells in place to a higher
 threshold variant and changes no function, cell place or wire (specification, Release
 1.2). Release 1.3, tied-off spare cells in the free sites of the release 1.2 database as
-the base for metal-only fixes, is not yet built: its stage, checks and sign-off
-configuration are in place, and the router still disturbs kept wires (section Release
-1.3 below). The RTL and the outline are frozen: die 192.942 x 128.520 um (24,797 um2), core 188.622 x 124.200 um.
+the base for metal-only fixes, is not signed off: its trial database has shorts between
+kept wires and the spare flops' own M2 shapes, which the plan's mix cannot avoid in this
+layout (section Release 1.3 below). The RTL and the outline are frozen: die 192.942 x 128.520 um (24,797 um2), core 188.622 x 124.200 um.
 
 ## How the figures are made
 
@@ -96,7 +96,7 @@ estimates.
 
 The size estimate of the requirements and the cause of the planned size are given in the
 specification (Sizing). `signoff/pending` holds one row, the release 1.3 database that
-is not yet built (section Release 1.3). Points that are open but not
+is not signed off (section Release 1.3). Points that are open but not
 misses:
 
 - The kit-update ECO's setup slack at SS is +3.1 ps and release 1.1's +3.0 ps, both on
@@ -141,23 +141,49 @@ release 1.2 in `runs/2026-12-26-release-1-2.rst`, and the worst paths of each da
 Release 1.3 adds 73 groups of tied-off RVT spare cells (13 spares and a TIELOx1 each,
 1,022 cells) in free sites of the release 1.2 database, one per grid cell of about 16 um,
 as the base for later metal-only fixes, and swaps the two reset synchronizers back to
-their release 1.1 cells (integration notes, Release 1.3 and
-metal-only fixes). Its trial (`sp-trial`, on `full-8`'s release 1.2 database) placed
-every group with one free site to either side of each run and found a clear access point
-for every one of the 2,117 spare inputs, so no group had to move. The project checks,
-run on that database with the tie nets not yet routed, all pass with the spares listed
-apart (`checks-trial-1`).
+their release 1.1 cells (integration notes, Release 1.3 and metal-only fixes). Its trial
+(`sp-trial`, on `full-8`'s release 1.2 database) placed every group with one free site
+to either side of each run and found a clear access point for every one of the 2,117
+spare inputs.
 
-The release 1.3 database is not built. In six runs of `make spare` (`sp-1` to `sp-6`) the
-incremental global router or the detailed router's repair took the wires of kept nets,
-which the sign-off's `[frozen]` layers and its rerouted-nets goal forbid. The stage now
-routes the tie nets in a scratch database with every kept net held as a special net and
-takes their wiring back. Routed so (`sp-ties-1` and `sp-ties-2`), the tie nets kept 22
-markers against kept wires on 16 of the 73 groups, which must be moved to sites whose M2
-tracks are free of kept wires. So `signoff/dbd_spare.toml`,
-the checks on the routed database, `make views-spare` and the five-database `make
-signoff` and `make release` have not run, and `signoff/pending` holds the row. The runs
-are in `runs/2026-12-26-release-1-3.rst`.
+The stage (`make spare`) routes the tie nets in a scratch database read from DEF, with
+every kept net held as a special net, so that the router can neither move nor route
+again a kept wire, and takes their wiring back. Each round is one session of its own. A
+group whose tie net keeps a marker against a kept wire is packed again on other sites
+and routed in the next round, and is listed as moved. The runs (`sp-1` to `sp-17`) are
+in `runs/2026-12-26-release-1-3.rst`.
+
+Release 1.3 is not signed off, and `make spare` as committed stops in its first session.
+Run `sp-13` built a database from `full-8`'s release 1.2 database (six rounds, 16 groups
+moved, no kept net with a changed pin or wire over all 87,883, no cell moved or removed,
+the five synchronizer cells back), and every project check passed on it
+(`checks-sp-13`). Its sign-off (`so-sp-1`) failed `routing`, `drc` and `lvs` on shorts:
+100 where kept M2 wires cross the SDFHx1 spares' own M2 shapes, and 94 where tie nets
+touch kept wires, which the scratch router did not mark. `frozen` failed on the 73 spare
+flops until `[frozen]` got its `except` (`so-sp-2`). The stage now places a cell only
+where its shapes clear the kept wires, blocks the kept shapes around each tie net as
+obstructions, and fails on any tie net that touches another net
+(`scripts/spare_shorts.py`, 54 overlaps on `sp-13`). The SDFHx1 of the plan's mix then
+finds no room: near group r1c02, 5 of 583 positions in free gaps are clear of kept M2
+wires (`sp-17`), and every flop of the kit has M2 shapes. The mix or the flop's reach
+needs a new decision, and `signoff/pending` holds the row. `sp-13`'s figures against
+release 1.2 (`spare.rpt`, on the database with shorts):
+
+| Figure | Release 1.2 | Release 1.3 (`sp-13`) |
+|---|---|---|
+| Spare and tie cells | 0 | 1,022 in 73 groups (146 each of NAND2xp5, NOR2xp67 and INVx2, 73 of each other master) |
+| Cells added, removed, resized, moved | | 1,022, 0, 5 (the synchronizer cells), 0 |
+| Setup at SS, func (stage timing) | +3.604 ps | +3.602 ps |
+| Hold at FF, func and shift (stage timing) | +7.468 ps | +7.485 ps |
+| Worst slew at SS | 319.79 ps | 319.79 ps |
+| Shift setup at SS (reset path) | +609.0 ps | +612.2 ps |
+| Standard-cell leakage at SS, TT, FF | 418.43, 40.11, 23.76 uW | 420.13, 40.24, 23.84 uW (+1.693, +0.127, +0.082 uW; the spares' own 1.581, 0.115, 0.075 uW) |
+| Idle standard-cell power at TT | 0.2849 mW (1.33%) | 0.2852 mW (1.33% of 21.39 mW) |
+| clk_core skew, insertion, clk_reg | 74.0, 337.3, 11.6 ps | 74.0, 337.3, 11.6 ps, with the 73 constant spare clock pins set apart |
+| Largest distance to a complete group | | 22.42 um in open rows (bound 22.63), 39.21 um in the channels (bound 45.16) |
+
+`make views-spare`, the five-database `make signoff` and `make release` have not run with
+the release 1.3 stage.
 
 ## Layout of the repository
 
