@@ -539,16 +539,69 @@ records of the earlier ECOs and the kit's LEF and Liberty.
        of its row, and kept M2 wires run over nearly every free gap, so 100 kept wires
        shorted the spare flops. The scratch router checks neither these nor 62 tie via
        pads on kept M2 wires, because it takes special wiring and cell shapes as fixed.
-       Placed clear of kept wires, the flop finds 5 of 583 positions near group r1c02.
-       Every flop of the kit has M2 shapes.
+       Placed clear of kept wires, the flop has no position within 16 um of 3 of the 73
+       points, and none within 12 um of 14. Every flop of the kit has M2 shapes.
      - serious
-     - In part. Cells are placed only where their shapes clear the kept wires, kept
-       shapes around each tie net are blocked as obstructions, and
-       ``scripts/spare_shorts.py`` fails the stage on any tie net touching another net.
-       The flop of the mix is open: the mix, or the flop's reach from its group's point,
-       must change.
-     - ``routing`` and ``lvs`` of ``signoff/dbd_spare.toml``; runs ``sp-13`` to
-       ``sp-17``
+     - Cells are placed only where their shapes clear the kept wires, kept shapes around
+       each tie net are blocked as obstructions, and ``scripts/spare_shorts.py`` fails
+       the stage on any tie net touching another net. Where a group does not fit whole
+       within 16 um, its other cells are packed within 16 um and the flop alone within
+       24 um of the point, on the group's tie net.
+     - ``routing`` and ``lvs`` of ``signoff/dbd_spare.toml``; runs ``sp-13`` to ``sp-19``
+
+The flop's longer reach changed the plan, so it was reviewed in the same form, against
+the requirements, the plan and the files of run ``sp-18``, from which the figures below
+were recomputed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 29 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-32
+     - The reach was tested on each axis apart and against a gap's nearest site, and an
+       empty gap let a cell start anywhere along it. Group r3c10, logged as packed within
+       12 um, had its flop 22.42 um from the point. The log also gave the next step of
+       reach, not the one at which the cells fitted.
+     - serious
+     - Gaps are ranked by their distance from the point, every cell's centre must lie
+       within the reach, and the log gives the reach that was used.
+     - the stage's log and ``spare.rpt`` (farthest flop from its group) of ``sp-19``
+   * - DR-33
+     - Neither the spare check nor the record could see the flop. An open-row cell lay
+       25.36 um from the nearest spare flop in ``sp-18``, and ``spare.rpt`` gave slack
+       only near the group's centroid, while 36 of the 73 flops sat more than 8 um from
+       it. The
+       check's bound is the diagonal of the plan's 16 um pitch (22.63 um), while the grid
+       as built is 15.72 by 15.53 um (22.09 um).
+     - serious
+     - ``scripts/spare_check.py`` gives the largest distance to the nearest spare of each
+       master and holds the flop to the group bound plus the 8 um of its extra reach
+       (30.63 um). ``spare.rpt`` gives each flop's place, its distance from the centroid
+       and the slack near it, and the integration notes say to take a flop by its own
+       place. The group bound stays the plan's, because the built grid is finer than the
+       16 um pitch that the plan asks for.
+     - ``check-spare-spares`` and its self-test (every flop but one removed)
+   * - DR-34
+     - A tie net's guide covers all its pins, so a far flop stretches it. The
+       obstructions grew from 223,890 to 664,164 and the router's peak to 32.3 GB,
+       against about 29 GB in the plan.
+     - minor
+     - None beyond the record. A second tie beside each far flop would change the one tie
+       per group of the plan and the goals, and the peak leaves 14 GB of the machine free
+       with the stage run alone.
+     - the stage's times and memory in the release 1.3 record
+   * - DR-35
+     - Cells packed again in a later round were checked against kept wires but not
+       against the tie wires of other groups, which the router takes as fixed. Around
+       r4c07 the 24 um box holds round-1 wires of nine other tie nets.
+     - minor
+     - The kept shapes include every tie net routed in this or an earlier round.
+     - the ``routing`` and ``lvs`` checks of ``signoff/dbd_spare.toml``
 
 No release 1.3 database passes the sign-off yet (DR-31), so the sign-off items named
 above have run only on the database of run ``sp-13``, which has shorts. The trial, the runs of the stage and the checks on the trial database are

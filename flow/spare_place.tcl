@@ -398,18 +398,16 @@ proc add_kept_shape {buckets_var layer box} {
 }
 
 # Kept shapes on M1, V1 and M2 in buckets, from the wires of regular nets
-# (in the placed database) or the special wiring of held nets (in the
-# scratch database). Tie nets and supply nets are left out.
+# and, in the scratch database, the special wiring of held nets. Supply
+# nets are left out. Tie nets routed in this or an earlier round count
+# too, so that cells packed again keep clear of them.
 proc kept_shapes {special} {
   set buckets {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[string match tie_* [$net getName]] || [$net getSigType] in {POWER GROUND}} {
+    if {[$net getSigType] in {POWER GROUND}} {
       continue
     }
-    if {!$special} {
-      if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-        continue
-      }
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       set paths [odb::dbWirePathItr]
       $paths begin [$net getWire]
       set path [odb::dbWirePath]
@@ -435,9 +433,8 @@ proc kept_shapes {special} {
           }
         }
       }
-      continue
     }
-    if {![$net isSpecial]} {
+    if {!$special || ![$net isSpecial]} {
       continue
     }
     foreach swire [$net getSWires] {
@@ -465,7 +462,9 @@ proc kept_shapes {special} {
 }
 
 # Whether a master placed at x, y in a row of the given orientation would
-# come within 0.04 um of a kept shape.
+# come within 0.04 um of a kept shape. On M2 a kept wire on the next track
+# must also not end within 0.02 um of a cell shape's end, which the
+# corner and end-of-line spacing rules forbid.
 proc cell_hits_kept {buckets master x y orient} {
   set height [$master getHeight]
   foreach shape [master_shapes $master] {
@@ -475,14 +474,22 @@ proc cell_hits_kept {buckets master x y orient} {
     }
     lassign [dict get {M1 {18 40} M2 {40 18} V1 {18 18}} $layer] margin_x margin_y
     set box [list [expr {$x + $x0 - $margin_x}] [expr {$y + $y0 - $margin_y}] [expr {$x + $x1 + $margin_x}] [expr {$y + $y1 + $margin_y}]]
-    lassign $box bx0 by0 bx1 by1
+    lassign [widen $box 2] bx0 by0 bx1 by1
     for {set bx [expr {$bx0 / $::kept_bucket}]} {$bx <= $bx1 / $::kept_bucket} {incr bx} {
       for {set by [expr {$by0 / $::kept_bucket}]} {$by <= $by1 / $::kept_bucket} {incr by} {
         if {![dict exists $buckets "$bx $by"]} {
           continue
         }
         foreach kept [dict get $buckets "$bx $by"] {
-          if {[lindex $kept 0] eq $layer && [boxes_overlap $box [lrange $kept 1 4]]} {
+          if {[lindex $kept 0] ne $layer} {
+            continue
+          }
+          lassign $kept - kx0 ky0 kx1 ky1
+          if {[boxes_overlap $box [list $kx0 $ky0 $kx1 $ky1]]} {
+            return 1
+          }
+          if {$layer eq "M2" && ($kx1 <= $x + $x0 || $kx0 >= $x + $x1)
+              && [boxes_overlap [widen [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]] 20] [list $kx0 $ky0 $kx1 $ky1]]} {
             return 1
           }
         }
@@ -494,7 +501,7 @@ proc cell_hits_kept {buckets master x y orient} {
 
 # PACKING
 # Each group's cells go into the usable parts of the gaps nearest its
-# point, within reach um in y and about reach in x. A gap holds one run,
+# point, each cell's centre within reach um of it. A gap holds one run,
 # grown from the site nearest the point. banned lists, by group, site
 # ranges {y first last} that an earlier round found without access. only,
 # where given, names the cells to pack as {master index} pairs. A gap is
@@ -548,7 +555,7 @@ proc pack_groups {groups rows taken_spans banned reach {only {}} {walls {}} {kep
         set x_low [expr {$x0 + $low * $site_width}]
         set x_high [expr {$x0 + $high * $site_width}]
         set dx [expr {max(0, $x_low - $cx, $cx - $x_high)}]
-        if {$dx > $reach} {
+        if {hypot($dx, $dy) > $reach} {
           continue
         }
         set start [expr {min($high, max($low, ($cx - $x0) / $site_width))}]
@@ -564,18 +571,23 @@ proc pack_groups {groups rows taken_spans banned reach {only {}} {walls {}} {kep
         if {$blocked} {
           continue
         }
-        lappend candidates [list [expr {$dx + $dy}] $y $low $high $start $start]
+        lappend candidates [list [expr {hypot($dx, $dy)}] $y $low $high $start $start]
       }
     }
-    set candidates [lsort -integer -index 0 $candidates]
+    set candidates [lsort -real -index 0 $candidates]
     foreach cell $cells {
       lassign $cell master index width
       set placed 0
       for {set i 0} {$i < [llength $candidates]} {incr i} {
         lassign [lindex $candidates $i] distance y low high left right
-        lassign [dict get $rows $y] x0 site_width count orient
+        lassign [dict get $rows $y] x0 site_width count orient height
         set sites [expr {$width / $site_width}]
         set master_object [spare_master $master]
+        # The reach holds for the centre of every cell, not only for the
+        # gap's nearest site.
+        set centre_y [expr {$y + $height / 2.0 - $cy}]
+        set left_ok [expr {hypot($x0 + ($left - $sites / 2.0) * $site_width - $cx, $centre_y) <= $reach}]
+        set right_ok [expr {hypot($x0 + ($right + $sites / 2.0) * $site_width - $cx, $centre_y) <= $reach}]
         if {$left == $right} {
           # An empty gap may start its run at any site, nearest the start
           # first.
@@ -583,6 +595,9 @@ proc pack_groups {groups rows taken_spans banned reach {only {}} {walls {}} {kep
           for {set offset 0} {$offset <= $high - $low} {incr offset} {
             foreach position [list [expr {$left + $offset}] [expr {$left - $offset}]] {
               if {$position < $low || $position + $sites > $high} {
+                continue
+              }
+              if {hypot($x0 + ($position + $sites / 2.0) * $site_width - $cx, $centre_y) > $reach} {
                 continue
               }
               if {![cell_hits_kept $kept $master_object [expr {$x0 + $position * $site_width}] $y $orient]} {
@@ -599,10 +614,10 @@ proc pack_groups {groups rows taken_spans banned reach {only {}} {walls {}} {kep
           }
           lset candidates $i 4 $site
           lset candidates $i 5 [expr {$site + $sites}]
-        } elseif {$right + $sites <= $high && ![cell_hits_kept $kept $master_object [expr {$x0 + $right * $site_width}] $y $orient]} {
+        } elseif {$right_ok && $right + $sites <= $high && ![cell_hits_kept $kept $master_object [expr {$x0 + $right * $site_width}] $y $orient]} {
           set site $right
           lset candidates $i 5 [expr {$right + $sites}]
-        } elseif {$left - $sites >= $low && ![cell_hits_kept $kept $master_object [expr {$x0 + ($left - $sites) * $site_width}] $y $orient]} {
+        } elseif {$left_ok && $left - $sites >= $low && ![cell_hits_kept $kept $master_object [expr {$x0 + ($left - $sites) * $site_width}] $y $orient]} {
           set site [expr {$left - $sites}]
           lset candidates $i 4 $site
         } else {
@@ -621,8 +636,8 @@ proc pack_groups {groups rows taken_spans banned reach {only {}} {walls {}} {kep
 }
 
 # Packs each group on its own, within 6 um of its point where it fits and
-# up to 16 um where walls, kept wires or banned sites leave too little room. Later
-# groups keep clear of earlier ones.
+# up to 16 um where walls, kept wires or banned sites leave too little room.
+# Later groups keep clear of earlier ones.
 proc pack_each {groups rows taken_spans banned {only {}} {walls {}} {kept {}}} {
   set spares {}
   foreach group $groups {
@@ -648,10 +663,54 @@ proc pack_each {groups rows taken_spans banned {only {}} {walls {}} {kept {}}} {
         }
       }
     }
+    # The flop has M2 shapes on five of the six tracks of its row, and the
+    # kept M2 wires cover nearly every gap near some points. Where the
+    # group does not fit whole, the flop alone may go up to 24 um out.
     if {!$placed} {
-      error "spare: group [lindex $group 0] has no room within 16 um of its point: $packed"
-    }
-    if {$reach > 6.0} {
+      set first_error $packed
+      set cells {}
+      foreach {master count} $::spare_mix {
+        for {set index 0} {$index < $count} {incr index} {
+          if {[llength $group_only] == 0 || [list $master $index] in $group_only} {
+            lappend cells [list $master $index]
+          }
+        }
+      }
+      set rest [lsearch -all -inline -not -exact $cells {SDFHx1 0}]
+      set flop [lsearch -all -inline -exact $cells {SDFHx1 0}]
+      set packed {}
+      set rest_placed [expr {[llength $rest] == 0}]
+      set reach 0.0
+      foreach rest_reach {6.0 8.0 10.0 12.0 16.0} {
+        if {$rest_placed} {
+          break
+        }
+        if {![catch {pack_groups [list $group] $rows $taken_spans $banned $rest_reach $rest $walls $kept} packed]} {
+          set rest_placed 1
+          set reach $rest_reach
+        }
+      }
+      if {$rest_placed && [llength $flop] > 0} {
+        set spans $taken_spans
+        foreach spare $packed {
+          lassign $spare - - - - y - first last
+          dict lappend spans $y [list $first $last]
+        }
+        foreach flop_reach {16.0 20.0 24.0} {
+          if {![catch {pack_groups [list $group] $rows $spans $banned $flop_reach $flop $walls $kept} flop_packed]} {
+            lappend packed {*}$flop_packed
+            set placed 1
+            puts "spare: group [lindex $group 0] packed within $reach um of its point and its flop within $flop_reach um"
+            break
+          }
+        }
+      } elseif {$rest_placed} {
+        set placed 1
+      }
+      if {!$placed} {
+        error "spare: group [lindex $group 0] has no room within 16 um of its point, nor its flop within 24 um: $first_error"
+      }
+    } elseif {$reach > 6.0} {
       puts "spare: group [lindex $group 0] packed within $reach um of its point"
     }
     foreach spare $packed {

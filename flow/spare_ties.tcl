@@ -212,11 +212,12 @@ foreach net [$block getNets] {
 }
 puts "spare ties: $blocked shapes of held nets blocked inside the guides"
 set drc $out_dir/spare_ties_drc_$round.rpt
-# The first round stops after five passes, where its markers level off.
-# Later rounds route a few nets, so more passes cost little.
+# The first round stops after the guide-tile pass, where its markers
+# level off. Its stubborn-tile pass grew past 40 GB in a trial. Later
+# rounds route a few nets, so more passes cost little.
 detailed_route \
   -output_drc $drc \
-  -droute_end_iter [expr {$round == 1 ? 5 : 10}] \
+  -droute_end_iter [expr {$round == 1 ? 4 : 10}] \
   -verbose 1
 
 # Markers by group, with their centre.

@@ -19,6 +19,10 @@ SPARE_NAME = re.compile(r"^spare_(r\d+c\d+)_([A-Za-z0-9]+)_(\d+)$")
 TIE_NET = re.compile(r"^tie_(r\d+c\d+)$")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 GRID_PITCH_UM = 16.0
+FLOP = "SDFHx1"
+# The flop alone may be packed up to 24 um from its group's point, 8 um
+# farther than the rest of the group.
+FLOP_EXTRA_UM = 8.0
 SHOWN = 5
 
 
@@ -66,6 +70,17 @@ def extract(odb_path, json_path, plant):
         iterm.getNet().setDoNotTouch(False)
         iterm.disconnect()
         planted = f"{name}/SE disconnected"
+    elif plant == "flops":
+        flops = [inst for inst in spares if SPARE_NAME.match(inst.getName())[2] == FLOP]
+        if len(flops) < 2:
+            raise RuntimeError("the database holds fewer than two spare flops")
+        for inst in flops[1:]:
+            inst.setDoNotTouch(False)
+            for iterm in inst.getITerms():
+                if iterm.getNet() is not None:
+                    iterm.getNet().setDoNotTouch(False)
+            odb.dbInst.destroy(inst)
+        planted = f"{len(flops) - 1} of {len(flops)} spare flops removed"
 
     cells = []
     spare_pins = {}
@@ -93,8 +108,11 @@ def extract(odb_path, json_path, plant):
         }
     channels = [[box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu]
                 for box in (blockage.getBBox() for blockage in block.getBlockages())]
+    core = block.getCoreArea()
     Path(json_path).write_text(json.dumps({"cells": cells, "spare_pins": spare_pins, "tie_nets": tie_nets,
-                                           "channels": channels, "planted": planted}))
+                                           "channels": channels, "planted": planted,
+                                           "core": [core.xMin() / dbu, core.yMin() / dbu,
+                                                    core.xMax() / dbu, core.yMax() / dbu]}))
 
 
 def read_database(odb_path, plant=""):
@@ -133,8 +151,24 @@ def expected_members():
     return {(short, index) for short, count in SPARE_MIX.items() for index in range(count)}
 
 
+# The grid as the stage builds it: the core cut into columns and rows of
+# about one pitch each. The bound stays the diagonal of the nominal pitch,
+# and the built grid's own diagonal is printed beside it.
+def grid_diagonal(core):
+    width = core[2] - core[0]
+    height = core[3] - core[1]
+    columns = max(1, round(width / GRID_PITCH_UM))
+    rows = max(1, round(height / GRID_PITCH_UM))
+    return math.hypot(width / columns, height / rows), columns, rows
+
+
 def check(facts, max_distance_um):
     checks = Checks()
+    diagonal, columns, rows = grid_diagonal(facts["core"])
+    if max_distance_um is None:
+        max_distance_um = GRID_PITCH_UM * math.sqrt(2.0)
+    print(f"grid of {columns} by {rows} over the core, cell diagonal {diagonal:.2f} um;"
+          f" bound {max_distance_um:.2f} um")
     cells = {name: (master, x, y, placed) for name, master, x, y, placed in facts["cells"]}
     spare_pins = facts["spare_pins"]
     tie_nets = facts["tie_nets"]
@@ -274,6 +308,35 @@ def check(facts, max_distance_um):
                     f"largest {distance:.2f} um against at most {bound:.2f} um over {len(members)} placed logic"
                     f" cells, at {worst[1]} ({master}) at ({x:.2f}, {y:.2f}) um from group {worst[2]} at"
                     f" ({px:.2f}, {py:.2f}) um")
+
+    # DISTANCE BY MASTER
+    # The largest distance from a placed logic cell in the open rows to the
+    # nearest spare of each master. The flop is held to its own bound,
+    # because it alone may sit farther from its group's point.
+    open_rows = [cell for cell in logic
+                 if not any(box[0] <= cell[1] <= box[2] and box[1] <= cell[2] <= box[3] for box in channels)]
+    print("largest distance from a placed logic cell in the open rows to the nearest spare of each master:")
+    flop_item = None
+    for short in SPARE_MIX:
+        if short == TIE:
+            continue
+        spots = [(cells[name][1], cells[name][2]) for members in groups.values()
+                 for (member, _), name in members.items() if member == short]
+        if not spots or not open_rows:
+            checks.item(f"distance to a spare {short}", [f"no spare {short}" if not spots else "no placed logic cell"],
+                        "not measured")
+            continue
+        largest = max((min((x - sx) ** 2 + (y - sy) ** 2 for sx, sy in spots), name) for name, x, y in open_rows)
+        print(f"  {short + SPARE_VT:22} {math.sqrt(largest[0]):6.2f} um at {largest[1]}")
+        if short == FLOP:
+            flop_bound = max_distance_um + FLOP_EXTRA_UM
+            beyond = sum(min((x - sx) ** 2 + (y - sy) ** 2 for sx, sy in spots) > flop_bound ** 2
+                         for _, x, y in open_rows)
+            flop_item = ([f"{beyond} cells beyond {flop_bound:.2f} um"] if beyond else [],
+                         f"largest {math.sqrt(largest[0]):.2f} um against at most {flop_bound:.2f} um"
+                         f" ({max_distance_um:.2f} + {FLOP_EXTRA_UM:g}) at {largest[1]}")
+    if flop_item is not None:
+        checks.item("distance to a spare flop, open rows", *flop_item)
     return checks
 
 
@@ -291,7 +354,8 @@ def run(odb_path, max_distance_um):
 
 def selftest(odb_path, max_distance_um):
     faults = (("missing", "group mix", "a group without one NAND2xp5"),
-              ("open", "spare inputs on their tie net", "a spare flop's SE input disconnected"))
+              ("open", "spare inputs on their tie net", "a spare flop's SE input disconnected"),
+              ("flops", "distance to a spare flop, open rows", "every spare flop but one removed"))
     caught = []
     for plant, item, label in faults:
         print(f"selftest: {label}")
@@ -302,7 +366,7 @@ def selftest(odb_path, max_distance_um):
     if not all(caught):
         print("selftest FAIL: a planted fault passed")
         return 1
-    print("selftest PASS: both planted faults failed the check")
+    print("selftest PASS: every planted fault failed the check")
     return 0
 
 
@@ -310,18 +374,17 @@ def main():
     if "DBD_SPARE_EXTRACT" in os.environ:
         extract(os.environ["DBD_SPARE_ODB"], os.environ["DBD_SPARE_EXTRACT"], os.environ.get("DBD_SPARE_PLANT", ""))
         return 0
-    bound = GRID_PITCH_UM * math.sqrt(2.0)
     parser = argparse.ArgumentParser(description="Checks the spare groups, their tie nets and their reach.")
     parser.add_argument("--odb", type=Path, required=True, help="database with the spare groups")
     # One grid pitch in x and in y, so that a cell in a grid square without a
     # group still reaches the group of a neighbouring square.
-    parser.add_argument("--max-distance-um", type=float, default=bound,
-                        help=f"largest distance from a placed cell in the open rows to the nearest complete group"
-                             f" (default {bound:.2f}, the diagonal of the {GRID_PITCH_UM:g} um grid)")
+    parser.add_argument("--max-distance-um", type=float, default=None,
+                        help="largest distance from a placed cell in the open rows to the nearest complete group"
+                             f" (default {GRID_PITCH_UM * math.sqrt(2.0):.2f}, the diagonal of the {GRID_PITCH_UM:g} um grid)")
     parser.add_argument("--selftest", action="store_true", help="plant faults in memory and expect a FAIL")
     args = parser.parse_args()
     try:
-        if args.max_distance_um <= 0.0:
+        if args.max_distance_um is not None and args.max_distance_um <= 0.0:
             raise ValueError(f"--max-distance-um {args.max_distance_um} is not positive")
         if args.selftest:
             return selftest(args.odb, args.max_distance_um)

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import math
 import re
 import sys
 from collections import Counter
@@ -151,19 +152,37 @@ def main():
     # centroid, in functional mode at the slow corner, for a fix that would
     # use an RVT spare there.
     reach_um = 8.0
-    add(f"SETUP SLACK NEAR EACH GROUP (ps, func at SS, worst cell within {reach_um:g} um of the group centroid)")
+    # The spare flop may sit farther out than the rest of its group, so it
+    # gets its own place and slack.
+    add(f"SETUP SLACK NEAR EACH GROUP AND ITS FLOP (ps, func at SS, worst cell within {reach_um:g} um of the group"
+        f" centroid and of the spare flop)")
     members = {}
+    flops = {}
     for instance, master, group, x_um, y_um, *_ in spares:
         members.setdefault(group, []).append((float(x_um), float(y_um)))
+        if master.startswith("SDFHx1"):
+            flops[group] = (float(x_um), float(y_um))
     cells = [(x / units, y / units, slacks[name]) for name, (x, y) in locations.items()
              if name in slacks and not name.startswith("spare_")]
+
+    def worst_near(px, py):
+        near = [slack for x, y, slack in cells if (x - px) ** 2 + (y - py) ** 2 <= reach_um ** 2]
+        return (f"{min(near):9.1f}" if near else f"{'none':>9}") + f" ({len(near):4d} cells)"
+
+    add(f"  {'group':6} {'centroid (um)':>16} {'slack':>9} {'':12} {'flop (um)':>16} {'from centroid':>14} {'slack':>9}")
+    farthest_flop = (0.0, None)
     for group in sorted(members):
         points = members[group]
         cx = sum(point[0] for point in points) / len(points)
         cy = sum(point[1] for point in points) / len(points)
-        near = [slack for x, y, slack in cells if (x - cx) ** 2 + (y - cy) ** 2 <= reach_um ** 2]
-        worst = f"{min(near):9.1f}" if near else f"{'none':>9}"
-        add(f"  {group:6} at {cx:7.2f} {cy:7.2f} um  {worst}  ({len(near)} cells)")
+        if group not in flops:
+            print(f"spare report: group {group} has no spare flop")
+            return 1
+        fx, fy = flops[group]
+        offset = math.hypot(fx - cx, fy - cy)
+        farthest_flop = max(farthest_flop, (offset, group))
+        add(f"  {group:6} {cx:7.2f} {cy:8.2f} {worst_near(cx, cy)} {fx:7.2f} {fy:8.2f} {offset:14.2f} {worst_near(fx, fy)}")
+    add(f"  farthest spare flop from its group centroid: {farthest_flop[0]:.2f} um (group {farthest_flop[1]})")
     add("")
 
     # CLOCK
