@@ -603,6 +603,6 @@ were recomputed.
      - The kept shapes include every tie net routed in this or an earlier round.
      - the ``routing`` and ``lvs`` checks of ``signoff/dbd_spare.toml``
 
-No release 1.3 database passes the sign-off yet (DR-31), so the sign-off items named
-above have run only on the database of run ``sp-13``, which has shorts. The trial, the runs of the stage and the checks on the trial database are
-in the release 1.3 record (``runs/2026-12-26-release-1-3.rst``).
+The sign-off items named above passed on the database of run ``sp-19`` (``so-sp-4``).
+The trial, the runs of the stage and the checks are in the release 1.3 record
+(``runs/2026-12-26-release-1-3.rst``).

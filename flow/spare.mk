@@ -176,9 +176,10 @@ check-spare-leakage: $(BUILD_LK)/after.json $(BUILD_SP)/after.json
 	$(PYTHON) scripts/leakage.py --check $(BUILD_LK)/after.json $(BUILD_SP)/after.json --allow-spares
 
 # Each check of this stage once against its planted fault: the spare check
-# on a group without a cell and on an open input, the wire check on a moved
-# wire point, the short check on a kept wire copied into a tie net, and the constant-clock rule of both timing scripts on a
-# functional flop with its clock tied.
+# on a group without a cell, on an open input and with all flops but one
+# removed, the wire check on a moved wire point, the short check on a kept
+# wire copied into a tie net, and the constant-clock rule of both timing
+# scripts on a functional flop with its clock tied.
 spare-selftest: $(SP_ODB) | $(BUILD_SP)/logs
 	$(PYTHON) scripts/spare_check.py --odb $(SP_ODB) --selftest
 	$(PYTHON) scripts/spare_wires.py --selftest --start $(BUILD_LK)/6_leakage.def --final $(BUILD_SP)/selftest_wires.def

@@ -337,6 +337,163 @@ M2 wires. This is a fault of the plan, not of the stage, and it needs a decision
 mix or on the flop's reach before the stage can give a database that the sign-off
 passes. ``make spare`` as committed stops with that message.
 
+The flop's reach
+----------------
+
+We changed the plan for the flop rather than its master (design review, DR-31). A group
+is packed whole within 16 um where it fits. Where it does not, its other 13 cells are
+packed within 16 um and the flop alone within 16, 20 or 24 um of the point, still on the
+group's tie net. A diagnostic session on the release 1.2 database counted, for each point,
+the positions where the SDFHx1 clears the kept shapes with a free site to either side:
+the nearest is 19.6 um from r5c08's point, 3 points have none within 16 um and 14 none
+within 12 um. The first routing round now stops after its guide-tile pass, before the
+stubborn-tile pass that grew past 40 GB in ``sp-14``.
+
+Run ``sp-18`` built a database with this rule. Five groups took the flop path. Round 1
+had 664,164 obstructions and peaked at 32.3 GB, with 1,083, 214, 152, 76 and 76 markers
+over its passes, and 14, 3 and 0 groups had markers in three rounds. The stage took
+1,879 s, and ``spare_wires.py`` and ``spare_shorts.py`` passed. Its sign-off (``so-sp-3``)
+failed ``routing`` alone, apart from ``record``, which had no row because the run was
+made without ``--record``::
+
+  FAIL  routing      4 of 5 items passed, 1026 s
+        fail rules/Corner_Spacing/M2: 4 in .../routing/violations.txt:
+        g_lane[2].u_lane/_0752_ and inst:spare_r5c03_SDFHx1_0 at 56.367 78.471 um, ...
+
+Each of the four is a kept wire on the next M2 track that ends within 20 nm of the end
+of one of the flop's M2 shapes. ``lvs``, ``drc``, ``frozen`` (21 items), ``goals`` and
+``slack`` (setup +3.591 ps, hold +7.473 ps) passed. A cell now also fails its place when
+a kept M2 wire on the next track ends within 20 nm of one of its shapes' ends. A
+diagnostic session on ``sp-18``'s database, with the wires of the net that each marker
+names, found all four flops flagged by the new rule and none by the rule before it.
+
+The change was reviewed (design review, DR-32 to DR-35), and the findings went into the
+next run: every cell's centre within its reach by distance, gaps ranked by distance, the
+tie wires of this and earlier rounds kept clear of cells packed again, the spare check's
+distance to the nearest spare of each master with the flop held to 30.63 um, and each
+flop's place and slack in ``spare.rpt``.
+
+Sign-off of ``sp-19``
+---------------------
+
+Run ``sp-19`` is ``make spare`` at commit b3e1566 on ``full-8``'s release 1.2 database.
+Six groups have the flop alone farther out (r1c02, r1c03, r1c06 and r5c07 within 24 um,
+r2c09 and r5c08 within 20 um). The tie nets were clean after three rounds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Round
+     - Tie nets routed
+     - Obstructions
+     - Groups with markers
+   * - 1
+     - 73
+     - 626,669
+     - 12 (915, 188, 147, 69 and 69 markers over five passes)
+   * - 2
+     - 12
+     - 93,558
+     - 3 (r2c07, r4c02, r6c00)
+   * - 3
+     - 3
+     - 18,978
+     - 0
+
+Twelve groups are listed as moved. The stage took 1,838 s, and the router peaked at
+31.7 GB. ``spare_wires.py`` found 0 differences over the 87,883 kept nets and
+``spare_shorts.py`` 0 overlaps. The sign-off (``so-sp-4``, ``signoff run
+signoff/dbd_spare.toml --record``) passed::
+
+  PASS  frozen       21 of 21 items passed, 323 s
+  PASS  lvs          7 of 7 items passed, 414 s
+  PASS  routing      5 of 5 items passed, 633 s
+  PASS  goals        11 of 11 items passed, 0 s
+  SIGNOFF PASS dbd_spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures: setup +3.588 ps, hold +7.480 ps, power 49.425 mW, 514,260 um of wire.
+``spare.rpt`` against release 1.2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3 (``sp-19``)
+   * - Setup at SS, func
+     - +3.604 ps
+     - +3.588 ps
+   * - Hold at FF, func and shift
+     - +7.468 ps
+     - +7.480 ps
+   * - Worst slew at SS
+     - 319.79 ps
+     - 319.79 ps
+   * - Shift setup at SS (reset path)
+     - +609.041 ps
+     - +612.157 ps
+   * - Standard-cell leakage at SS, TT, FF
+     - 418.432, 40.108, 23.760 uW
+     - 420.125, 40.235, 23.842 uW (the spares' own 1.581, 0.115, 0.075 uW)
+   * - Idle standard-cell power at TT
+     - 0.2849 mW
+     - 0.2852 mW (1.33% of 21.389 mW)
+   * - clk_core skew, insertion, clk_reg
+     - 74.0, 337.3, 11.6 ps
+     - 74.0, 337.3, 11.6 ps, 73 constant clock pins set apart
+   * - Farthest spare flop from its group's centroid
+     -
+     - 20.54 um (r5c07)
+
+The setup path is still the lanes' root-gate enable. The worst shift path is the
+max-delay path of ``rst_core_n`` into ``u_rst_core_sync/stage1_q``, which is back on
+``DFFHQNx1_ASAP7_75t_L``, and its slack rises by 3.1 ps.
+
+Checks on the ``sp-19`` database
+--------------------------------
+
+Every project check passed on it (run ``checks-sp-19``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - spares
+     - PASS: 73 complete groups (1,022 cells), 2,117 inputs on their own tie net, 949
+       outputs open. Open rows 21.91 um to a complete group against 22.63 um, channels
+       37.75 um against 45.16 um, and 25.36 um to a spare flop against 30.63 um. The
+       nearest spare of each combinational master is at most 22.27 um away (AOI22xp5).
+   * - banned cells
+     - PASS, 0
+   * - change share against release 1.2
+     - PASS, 0 of 86,981, with the 1,022 spares and 5 synchronizer cells apart (1,027,
+       1.18%, counted in)
+   * - scan shift
+     - PASS, 16 of 16 chains
+   * - four-state reset
+     - PASS on both netlists
+   * - clock skew
+     - PASS, 74.0 ps, insertion 337.3 ps, clk_reg 11.6 ps, 73 constant clock pins, all
+       on spare flops
+   * - idle power
+     - PASS, 0.2852 mW, 1.33%
+   * - gating share
+     - PASS, 9,618 of 9,639 (99.78%)
+   * - SLVT share
+     - PASS, 323 of 86,981 (0.37%)
+   * - floorplan
+     - PASS, every item
+   * - leakage against release 1.2
+     - PASS, the rise equal to the spares' own and the synchronizers' swap back
+
+``make spare-selftest`` passed on the same database. Its new fault, every spare flop but
+one removed, fails ``distance to a spare flop, open rows``, and the two faults before it
+fail their own items as they did.
+
 Checks on the trial database
 ----------------------------
 
@@ -403,16 +560,11 @@ on the frozen database only.
 Not done
 --------
 
-* No release 1.3 database passes the sign-off. ``sp-13``'s database fails ``routing``,
-  ``drc`` and ``lvs`` on the shorts above (``so-sp-1``), and ``frozen`` before its
-  ``except``; ``frozen`` alone then passed on it with the ``except`` (run ``so-sp-2``,
-  ``--only frozen``, no sign-off). The stage as committed stops in its first session on
-  the SDFHx1 (``sp-17``). ``signoff/pending`` holds the row.
-* Whether the tie-net obstructions of ``sp-14`` let the rounds converge is not known,
-  since its first round was killed for memory.
-* The project checks passed on ``sp-13``'s database (``checks-sp-13``): spares, banned
-  cells, change share, scan shift, four-state reset, clock skew, idle power, gating
-  share, SLVT share, floorplan and leakage, with the spares listed apart. They rest on a
-  database with shorts, so they must be taken again on a clean one.
-* ``make views-spare``, the five-database ``make signoff`` and ``make release`` have not
-  run with the release 1.3 stage.
+* ``make views-spare`` ran on the ``sp-19`` database (run ``views-sp-1``); the
+  five-database ``make signoff`` from a clean checkout and ``make release`` have not run
+  with the release 1.3 stage.
+* The runs before ``sp-19`` are kept above as they were. ``sp-13``'s database failed
+  ``routing``, ``drc`` and ``lvs`` on its shorts (``so-sp-1``), and ``sp-18``'s
+  ``routing`` on four corner-spacing markers (``so-sp-3``).
+* The tie nets' memory (31.7 GB in ``sp-19``) is above the plan's 29 GB. The stage runs
+  alone in ``make signoff``, after the release 1.2 sign-off.

@@ -785,6 +785,60 @@ on the SRAMs' typical-only Liberty, so it is an estimate.
      - ``sp-14``: 756, 175, 129, 100 and 100 markers
      - ``sp-17``: no room for r1c02's SDFHx1 within 16 um (5 clear positions of 583)
      - release 1.3
+   * - ``sp-18``: ``make spare`` with the flop alone allowed up to 24 um from its
+       group's point where the group does not fit whole
+     - release 1.3 database
+     - 0 (setup +3.591 at SS)
+     - 0
+     - +7.473 (FF)
+     -
+     - 0 router markers after three rounds (14, 3, 0 groups with markers); 0 kept nets
+       changed, 0 tie overlaps
+     - 1,022 spare and tie cells, 5 flops beyond 16 um, 14 groups moved; router peak
+       32.3 GB
+     - release 1.3
+   * - ``so-sp-3``: ``signoff run signoff/dbd_spare.toml`` on ``sp-18``
+     - sign-off, SIGNOFF FAIL
+     - 0 (setup +3.591 at SS)
+     - 0
+     - +7.473
+     -
+     - ``routing``: 4 M2 corner-spacing markers, each a spare flop against a kept wire
+       ending on the next track; ``drc`` and ``lvs`` passed
+     - ``frozen`` and ``goals`` passed; ``record`` had no row (run without ``--record``)
+     - release 1.3
+   * - ``sp-19``: ``make spare`` at b3e1566, every cell held to its reach by distance,
+       the corner rule and tie wires of earlier rounds kept clear
+     - release 1.3 database
+     - 0 (setup +3.588 at SS)
+     - 0
+     - +7.480 (FF)
+     -
+     - 0 router markers after three rounds (12, 3, 0 groups with markers); 0 kept nets
+       changed, 0 tie overlaps
+     - 1,022 spare and tie cells, 6 flops beyond 16 um, 12 groups moved; router peak
+       31.7 GB; 1,838 s
+     - release 1.3
+   * - ``so-sp-4``: ``signoff run signoff/dbd_spare.toml --record`` on ``sp-19``
+     - sign-off, SIGNOFF PASS
+     - 0 (setup +3.588 at SS)
+     - 0
+     - +7.480
+     -
+     - ``drc``, ``lvs`` and ``routing`` passed
+     - 29 checks passed; ``frozen`` 21 items and ``goals`` passed; 514,261 um of wire
+     - release 1.3
+   * - ``checks-sp-19`` and ``views-sp-1``: the project checks, ``make spare-selftest``
+       and ``make views-spare`` on ``sp-19``'s database
+     - project checks, views
+     -
+     -
+     -
+     -
+     -
+     - every check passes with the spares listed apart (open rows 21.91 um to a group,
+       25.36 um to a spare flop); every view read back
+     - release 1.3
 
 Records:
 

@@ -82,3 +82,23 @@ dbd_leakage,setup_slack_ns,0.003604
 dbd_leakage,synth_cells,77294
 dbd_leakage,timed_endpoints,40494
 dbd_leakage,wire_length_um,512899
+dbd_spare,bench_cycles,27389
+dbd_spare,bench_idle_from_ns,545
+dbd_spare,bench_idle_to_ns,4309
+dbd_spare,bench_traffic_from_ns,1092
+dbd_spare,bench_traffic_to_ns,16381
+dbd_spare,bench_verdict_interval_cycles,136
+dbd_spare,bench_verdict_latency_cycles,101
+dbd_spare,cell_area_um2,11647.2
+dbd_spare,core_area_um2,23426.9
+dbd_spare,die_area_um2,24796.9
+dbd_spare,excepted_endpoints,8
+dbd_spare,exceptions,13
+dbd_spare,hold_slack_ns,0.00748
+dbd_spare,max_delays_ns,6.823
+dbd_spare,period_ns,0.941
+dbd_spare,power_mw,49.4248
+dbd_spare,setup_slack_ns,0.003588
+dbd_spare,synth_cells,77294
+dbd_spare,timed_endpoints,40494
+dbd_spare,wire_length_um,514261

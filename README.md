@@ -14,10 +14,10 @@ Release 1.1 is a functional ECO on the kit-update ECO database, in which every v
 an untrusted segment reports an attack (specification, Release 1.1). Release 1.2 is a
 leakage-recovery ECO on the release 1.1 database, which swaps cells in place to a higher
 threshold variant and changes no function, cell place or wire (specification, Release
-1.2). Release 1.3, tied-off spare cells in the free sites of the release 1.2 database as
-the base for metal-only fixes, is not signed off: its trial database has shorts between
-kept wires and the spare flops' own M2 shapes, which the plan's mix cannot avoid in this
-layout (section Release 1.3 below). The RTL and the outline are frozen: die 192.942 x 128.520 um (24,797 um2), core 188.622 x 124.200 um.
+1.2). Release 1.3 places tied-off spare cells in the free sites of the release 1.2
+database as the base for metal-only fixes. Its database passes the sign-off (run
+`so-sp-4`), but not yet from one `make signoff` of the five databases (section Release
+1.3 below). The RTL and the outline are frozen: die 192.942 x 128.520 um (24,797 um2), core 188.622 x 124.200 um.
 
 ## How the figures are made
 
@@ -62,41 +62,42 @@ Every figure below is from run `full-8` at commit ba6fcc9: the frozen database f
 `so-12` and its checks, the kit-update ECO from `eco-7` and `so-eco-8` under the updated
 RC, release 1.1 from `fs-4` and `so-fs-4`, and release 1.2 from `lk-3`, `so-lk-2` and its
 checks. The first three databases are byte for byte those of `full-7` (commit 4ef1f0b),
-whose sign-offs gave the same figures. Release 1.2's leakage is the standard cells' at
+whose sign-offs gave the same figures. Release 1.3's figures are from `sp-19` at commit
+b3e1566 on `full-8`'s release 1.2 database, its sign-off `so-sp-4` and its checks
+(`checks-sp-19`). Release 1.2's leakage is the standard cells' at
 each corner from the libraries' state-dependent leakage (`scripts/leakage.py`), without
 the SRAMs. All timing and power rest on the SRAMs' typical-only models and are
 estimates.
 
-| Target | Requirement | Frozen database | Kit-update ECO | Release 1.1 | Release 1.2 |
-|---|---|---|---|---|---|
-| Core clock, setup at SS | 941 ps (frozen aim +20 ps for the kit update) | worst slack +22.5 ps | +3.1 ps (-20.9 ps before the ECO) | +3.0 ps (+3.1 ps before the edit) | +3.6 ps (+3.0 ps before the swaps) |
-| Hold at SS, TT and FF | no miss | +5.9 ps in func and shift (FF) | +6.4 ps in shift, +6.5 ps in func (FF) | +6.4 ps in shift, +6.5 ps in func (FF) | +7.5 ps in func and shift (FF) |
-| Verdict latency | at most 136 cycles | 101 cycles (bench, all runs) | same RTL | 101 cycles (patched bench) | same RTL as release 1.1 |
-| Verdict interval, sustained | 136 cycles | 136 cycles, every interval | same RTL | 136 cycles | same RTL as release 1.1 |
-| Placed cells | about 50,000 (estimate) | 86,965 (77,425 synthesized, planned about 78,000 at CORR_LANES 7) | 86,972 (7 buffers added, 226 cells to SLVT, 3 larger drives) | 86,981 (14 added, 5 removed) | 86,981 (69,021 swapped in place, 0 added, removed or moved) |
-| Outline | 1.5:1 at 53% | 192.942 x 128.520 um die, 52.79% starting utilization, frozen | kept | kept | kept |
-| Core clock skew | at most 80 ps | 71.2 ps over every flop and SRAM clock pin | 74.1 ps | 74.0 ps | 74.0 ps |
-| Core insertion delay | at most 350 ps (frozen aim 330) | 327.3 ps | 337.3 ps | 337.3 ps | 337.3 ps |
-| clk_reg against clk_core | mean within 20 ps | 6.8 ps ahead | 11.6 ps ahead | 11.6 ps ahead | 11.6 ps ahead |
-| Clock-pin slew at TT | 60 ps | 48.5 ps | 50.6 ps | 50.6 ps | 49.7 ps |
-| Slew, all pins | 320 ps | 319.3 ps at SS | 315.4 ps at SS | 315.4 ps at SS | 319.8 ps at SS |
-| SLVT share | at most 25% | 0.70% | 0.96% (836 of 86,972) | 0.96% (836 of 86,981) | 0.37% (323 of 86,981) |
-| Idle power | at most 15% of full load | 1.77% (0.386 against 21.83 mW of standard cells) | 1.77% (0.392 against 22.19 mW of standard cells) | 1.77% (0.392 against 22.19 mW of standard cells) | 1.33% (0.285 against 21.39 mW of standard cells) |
-| Flops behind clock gates | at least 90% | 99.78% | 99.78% | 99.78% (9,618 of 9,639) | 99.78% (9,618 of 9,639) |
-| Static IR drop | 3% per rail, M9 ends fed | 2.27% VDD, 2.43% VSS | 2.27% VDD, 2.43% VSS | 2.27% VDD, 2.43% VSS | 2.27% VDD, 2.43% VSS |
-| Power, sustained workload | | 49.72 mW at TT | 49.95 mW at TT | 49.95 mW at TT | 49.42 mW at TT |
-| DRC, LVS, routing | clean | 0 markers beyond the stock classes, LVS pass, 0 router markers | 0 markers beyond the stock classes, LVS pass, 0 router markers | 0 markers beyond the stock classes, LVS pass, 0 router markers | `drc`, `lvs` and `routing` passed, every wire kept (`frozen` layers) |
-| Banned cells of the kit update | 0 | 0 (the flow never uses them) | 0 | 0 | 0 |
-| ECO change share | at most 10% beyond banned replacements | | 236 of 86,965 standard cells, 0.27% (237 by the command's count) | 19 of 86,972 cells of the kit-update ECO database, 0.02% (19 by the command's count) | 0 of 86,981 cells of the release 1.1 database beyond 69,021 threshold swaps (0 by the command's count of added, removed, moved and rerouted) |
-| Standard-cell leakage, SS 100 C | lower than release 1.1 | | | 1,342.5 uW | 418.4 uW (-68.8%) |
-| Standard-cell leakage, TT 25 C | lower than release 1.1 | | | 143.3 uW | 40.1 uW (-72.0%) |
-| Standard-cell leakage, FF 0 C | lower than release 1.1 | | | 79.5 uW | 23.8 uW (-70.1%) |
-| Idle standard-cell power at TT | | | | 0.392 mW | 0.285 mW |
-| Cells LVT / RVT / SLVT | | | | 78,589 / 7,556 / 836 | 10,594 / 76,064 / 323 |
+| Target | Requirement | Frozen database | Kit-update ECO | Release 1.1 | Release 1.2 | Release 1.3 |
+|---|---|---|---|---|---|---|
+| Core clock, setup at SS | 941 ps (frozen aim +20 ps for the kit update) | worst slack +22.5 ps | +3.1 ps (-20.9 ps before the ECO) | +3.0 ps (+3.1 ps before the edit) | +3.6 ps (+3.0 ps before the swaps) | +3.6 ps (+3.588, +3.604 before the spares) |
+| Hold at SS, TT and FF | no miss | +5.9 ps in func and shift (FF) | +6.4 ps in shift, +6.5 ps in func (FF) | +6.4 ps in shift, +6.5 ps in func (FF) | +7.5 ps in func and shift (FF) | +7.5 ps in func and shift (FF) |
+| Verdict latency | at most 136 cycles | 101 cycles (bench, all runs) | same RTL | 101 cycles (patched bench) | same RTL as release 1.1 | same RTL as release 1.1 |
+| Verdict interval, sustained | 136 cycles | 136 cycles, every interval | same RTL | 136 cycles | same RTL as release 1.1 | same RTL as release 1.1 |
+| Placed cells | about 50,000 (estimate) | 86,965 (77,425 synthesized, planned about 78,000 at CORR_LANES 7) | 86,972 (7 buffers added, 226 cells to SLVT, 3 larger drives) | 86,981 (14 added, 5 removed) | 86,981 (69,021 swapped in place, 0 added, removed or moved) | 88,003 (1,022 spare and tie cells added, 5 synchronizer cells back to release 1.1, 0 removed or moved) |
+| Outline | 1.5:1 at 53% | 192.942 x 128.520 um die, 52.79% starting utilization, frozen | kept | kept | kept | kept |
+| Core clock skew | at most 80 ps | 71.2 ps over every flop and SRAM clock pin | 74.1 ps | 74.0 ps | 74.0 ps | 74.0 ps, 73 constant spare clock pins set apart |
+| Core insertion delay | at most 350 ps (frozen aim 330) | 327.3 ps | 337.3 ps | 337.3 ps | 337.3 ps | 337.3 ps |
+| clk_reg against clk_core | mean within 20 ps | 6.8 ps ahead | 11.6 ps ahead | 11.6 ps ahead | 11.6 ps ahead | 11.6 ps ahead |
+| Clock-pin slew at TT | 60 ps | 48.5 ps | 50.6 ps | 50.6 ps | 49.7 ps | 49.8 ps |
+| Slew, all pins | 320 ps | 319.3 ps at SS | 315.4 ps at SS | 315.4 ps at SS | 319.8 ps at SS | 319.8 ps at SS |
+| SLVT share | at most 25% | 0.70% | 0.96% (836 of 86,972) | 0.96% (836 of 86,981) | 0.37% (323 of 86,981) | 0.37% (323 of 86,981, the 1,022 RVT spares apart) |
+| Idle power | at most 15% of full load | 1.77% (0.386 against 21.83 mW of standard cells) | 1.77% (0.392 against 22.19 mW of standard cells) | 1.77% (0.392 against 22.19 mW of standard cells) | 1.33% (0.285 against 21.39 mW of standard cells) | 1.33% (0.285 against 21.39 mW of standard cells) |
+| Flops behind clock gates | at least 90% | 99.78% | 99.78% | 99.78% (9,618 of 9,639) | 99.78% (9,618 of 9,639) | 99.78% (9,618 of 9,639, the 73 spare flops apart) |
+| Static IR drop | 3% per rail, M9 ends fed | 2.27% VDD, 2.43% VSS | 2.27% VDD, 2.43% VSS | 2.27% VDD, 2.43% VSS | 2.27% VDD, 2.43% VSS | 2.27% VDD, 2.43% VSS |
+| Power, sustained workload | | 49.72 mW at TT | 49.95 mW at TT | 49.95 mW at TT | 49.42 mW at TT | 49.42 mW at TT |
+| DRC, LVS, routing | clean | 0 markers beyond the stock classes, LVS pass, 0 router markers | 0 markers beyond the stock classes, LVS pass, 0 router markers | 0 markers beyond the stock classes, LVS pass, 0 router markers | `drc`, `lvs` and `routing` passed, every wire kept (`frozen` layers) | `drc`, `lvs` and `routing` passed, every kept wire kept, 0 tie-net overlaps |
+| Banned cells of the kit update | 0 | 0 (the flow never uses them) | 0 | 0 | 0 | 0 |
+| ECO change share | at most 10% beyond banned replacements | | 236 of 86,965 standard cells, 0.27% (237 by the command's count) | 19 of 86,972 cells of the kit-update ECO database, 0.02% (19 by the command's count) | 0 of 86,981 cells of the release 1.1 database beyond 69,021 threshold swaps (0 by the command's count of added, removed, moved and rerouted) | 0 of 86,981 cells of the release 1.2 database beyond the 1,022 spares and 5 synchronizer cells (the command: 1,022 added, 73 nets rerouted, the tie nets, 5 resized) |
+| Standard-cell leakage, SS 100 C | lower than release 1.1 | | | 1,342.5 uW | 418.4 uW (-68.8%) | 420.1 uW (+1.69 uW, the spares 1.58 uW) |
+| Standard-cell leakage, TT 25 C | lower than release 1.1 | | | 143.3 uW | 40.1 uW (-72.0%) | 40.2 uW (+0.13 uW) |
+| Standard-cell leakage, FF 0 C | lower than release 1.1 | | | 79.5 uW | 23.8 uW (-70.1%) | 23.8 uW (+0.08 uW) |
+| Idle standard-cell power at TT | | | | 0.392 mW | 0.285 mW | 0.285 mW |
+| Cells LVT / RVT / SLVT | | | | 78,589 / 7,556 / 836 | 10,594 / 76,064 / 323 | 10,599 / 77,081 / 323 |
 
 The size estimate of the requirements and the cause of the planned size are given in the
-specification (Sizing). `signoff/pending` holds one row, the release 1.3 database that
-is not signed off (section Release 1.3). Points that are open but not
+specification (Sizing). `signoff/pending` is empty. Points that are open but not
 misses:
 
 - The kit-update ECO's setup slack at SS is +3.1 ps and release 1.1's +3.0 ps, both on
@@ -141,48 +142,40 @@ release 1.2 in `runs/2026-12-26-release-1-2.rst`, and the worst paths of each da
 Release 1.3 adds 73 groups of tied-off RVT spare cells (13 spares and a TIELOx1 each,
 1,022 cells) in free sites of the release 1.2 database, one per grid cell of about 16 um,
 as the base for later metal-only fixes, and swaps the two reset synchronizers back to
-their release 1.1 cells (integration notes, Release 1.3 and metal-only fixes). Its trial
-(`sp-trial`, on `full-8`'s release 1.2 database) placed every group with one free site
-to either side of each run and found a clear access point for every one of the 2,117
-spare inputs.
+their release 1.1 cells (integration notes, Release 1.3 and metal-only fixes). A group's
+cells lie within 16 um of its point. The SDFHx1 has M2 shapes of its own that the kept
+M2 wires over most free gaps would short, so where a group does not fit whole, its flop
+alone lies up to 24 um out (design review, DR-31 to DR-35).
 
-The stage (`make spare`) routes the tie nets in a scratch database read from DEF, with
-every kept net held as a special net, so that the router can neither move nor route
-again a kept wire, and takes their wiring back. Each round is one session of its own. A
-group whose tie net keeps a marker against a kept wire is packed again on other sites
-and routed in the next round, and is listed as moved. The runs (`sp-1` to `sp-17`) are
-in `runs/2026-12-26-release-1-3.rst`.
+The stage (`make spare`) places each cell only where its shapes clear the kept wires,
+routes the tie nets in a scratch database read from DEF, with every kept net held as a
+special net and its shapes around each tie net blocked, and takes their wiring back. Each
+round is one session of its own. A group whose tie net keeps a marker is packed again on
+other sites, routed in the next round and listed as moved. The stage fails if a kept net
+changes its pins or wires or if a tie net touches another net. The runs (`sp-1` to
+`sp-19`) are in `runs/2026-12-26-release-1-3.rst`.
 
-Release 1.3 is not signed off, and `make spare` as committed stops in its first session.
-Run `sp-13` built a database from `full-8`'s release 1.2 database (six rounds, 16 groups
-moved, no kept net with a changed pin or wire over all 87,883, no cell moved or removed,
-the five synchronizer cells back), and every project check passed on it
-(`checks-sp-13`). Its sign-off (`so-sp-1`) failed `routing`, `drc` and `lvs` on shorts:
-100 where kept M2 wires cross the SDFHx1 spares' own M2 shapes, and 94 where tie nets
-touch kept wires, which the scratch router did not mark. `frozen` failed on the 73 spare
-flops until `[frozen]` got its `except` (`so-sp-2`). The stage now places a cell only
-where its shapes clear the kept wires, blocks the kept shapes around each tie net as
-obstructions, and fails on any tie net that touches another net
-(`scripts/spare_shorts.py`, 54 overlaps on `sp-13`). The SDFHx1 of the plan's mix then
-finds no room: near group r1c02, 5 of 583 positions in free gaps are clear of kept M2
-wires (`sp-17`), and every flop of the kit has M2 shapes. The mix or the flop's reach
-needs a new decision, and `signoff/pending` holds the row. `sp-13`'s figures against
-release 1.2 (`spare.rpt`, on the database with shorts):
+Run `sp-19` (commit b3e1566) built the database in 1,838 s: three rounds, 12 groups moved,
+6 flops beyond 16 um, no kept net changed over all 87,883. Its sign-off `so-sp-4` gave
+SIGNOFF PASS, and every project check passed on it with the spares listed apart
+(`checks-sp-19`). The tie-net router peaked at 31.7 GB. `spare.rpt` against release 1.2:
 
-| Figure | Release 1.2 | Release 1.3 (`sp-13`) |
+| Figure | Release 1.2 | Release 1.3 (`sp-19`) |
 |---|---|---|
 | Spare and tie cells | 0 | 1,022 in 73 groups (146 each of NAND2xp5, NOR2xp67 and INVx2, 73 of each other master) |
 | Cells added, removed, resized, moved | | 1,022, 0, 5 (the synchronizer cells), 0 |
-| Setup at SS, func (stage timing) | +3.604 ps | +3.602 ps |
-| Hold at FF, func and shift (stage timing) | +7.468 ps | +7.485 ps |
+| Setup at SS, func (stage timing) | +3.604 ps | +3.588 ps |
+| Hold at FF, func and shift (stage timing) | +7.468 ps | +7.480 ps |
 | Worst slew at SS | 319.79 ps | 319.79 ps |
 | Shift setup at SS (reset path) | +609.0 ps | +612.2 ps |
 | Standard-cell leakage at SS, TT, FF | 418.43, 40.11, 23.76 uW | 420.13, 40.24, 23.84 uW (+1.693, +0.127, +0.082 uW; the spares' own 1.581, 0.115, 0.075 uW) |
 | Idle standard-cell power at TT | 0.2849 mW (1.33%) | 0.2852 mW (1.33% of 21.39 mW) |
 | clk_core skew, insertion, clk_reg | 74.0, 337.3, 11.6 ps | 74.0, 337.3, 11.6 ps, with the 73 constant spare clock pins set apart |
-| Largest distance to a complete group | | 22.42 um in open rows (bound 22.63), 39.21 um in the channels (bound 45.16) |
+| Largest distance to a complete group | | 21.91 um in open rows (bound 22.63), 37.75 um in the channels (bound 45.16) |
+| Largest distance to a spare flop | | 25.36 um in open rows (bound 30.63) |
 
-`make views-spare`, the five-database `make signoff` and `make release` have not run with
+`make views-spare` built and read back the views of this database (`views-sp-1`). The
+five-database `make signoff` from a clean checkout and `make release` have not run with
 the release 1.3 stage.
 
 ## Layout of the repository
@@ -250,7 +243,7 @@ spare check below.
 | `check-eco-banned` | `scripts/banned_cells.py` | no instance of a banned cell in the ECO database |
 | `check-eco-change_share` | `scripts/change_share.py` | at most 10% of the frozen standard cells added, removed, resized or moved beyond the banned replacements |
 | `check-leakage-leakage` | `scripts/leakage.py` | standard-cell leakage of release 1.2 not above release 1.1 at SS, TT or FF |
-| `check-spare-spares` | `scripts/spare_check.py` | every group complete with its mix, every spare input on its group's tie net, no spare output connected, every placed cell within 22.6 um of a complete group (45.2 um in the channels between the SRAM pairs) |
+| `check-spare-spares` | `scripts/spare_check.py` | every group complete with its mix, every spare input on its group's tie net, no spare output connected, every placed cell within 22.6 um of a complete group (45.2 um in the channels between the SRAM pairs) and, in the open rows, within 30.6 um of a spare flop |
 
 A stage reruns only when the content of its inputs changes. `build/` should be a link to a
 folder outside the checkout.
