@@ -557,12 +557,23 @@ The SLVT share's own self-test cannot plant 30% SLVT in release 1.2 and later, w
 too few LVT cells; it fails so on release 1.2 as it did before, and the Makefile runs it
 on the frozen database only.
 
+One ``make signoff`` from a clean checkout
+------------------------------------------
+
+Run ``full-9`` is ``make signoff`` in a clean checkout of 6598cb4, with its build folder
+kept for later steps. Its first step built the frozen database, byte for byte that of
+``full-8`` (as were ``5_route.odb`` and ``5_2_route_repair.odb``), in 3 h 2 min. Its
+sign-off gave SIGNOFF PASS (setup +22.5 ps, hold +5.9 ps), and reset four-state, clock
+skew, gating share, SLVT share and scan shift passed before the step was ended with the
+session, during the kit-update ECO stage. The next steps resume the same build folder at
+the same commit.
+
 Not done
 --------
 
-* ``make views-spare`` ran on the ``sp-19`` database (run ``views-sp-1``); the
-  five-database ``make signoff`` from a clean checkout and ``make release`` have not run
-  with the release 1.3 stage.
+* ``make views-spare`` ran on the ``sp-19`` database (run ``views-sp-1``). The
+  five-database ``make signoff`` from a clean checkout (``full-9``) has finished its first
+  step only, and ``make release`` has not run with the release 1.3 stage.
 * The runs before ``sp-19`` are kept above as they were. ``sp-13``'s database failed
   ``routing``, ``drc`` and ``lvs`` on its shorts (``so-sp-1``), and ``sp-18``'s
   ``routing`` on four corner-spacing markers (``so-sp-3``).

@@ -839,6 +839,18 @@ on the SRAMs' typical-only Liberty, so it is an estimate.
      - every check passes with the spares listed apart (open rows 21.91 um to a group,
        25.36 um to a spare flop); every view read back
      - release 1.3
+   * - ``full-9``, first step: ``make signoff`` in a clean checkout of 6598cb4, started
+       at 02:00 UTC and ended by the session's end during the kit-update ECO stage
+     - frozen database and its sign-off; kit-update ECO stage started
+     - 0 (setup +22.5 at SS)
+     - 0
+     - +5.9 (FF)
+     -
+     - SIGNOFF PASS on ``signoff/dbd.toml``; ``6_final.odb``, ``5_route.odb`` and
+       ``5_2_route_repair.odb`` byte for byte those of ``full-8``
+     - stage times: synthesis 190 s, placement 101 s, clock tree 407 s, detailed route
+       6,811 s, route repair 3,181 s, final 186 s
+     - release 1.3
 
 Records:
 

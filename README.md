@@ -175,8 +175,9 @@ SIGNOFF PASS, and every project check passed on it with the spares listed apart
 | Largest distance to a spare flop | | 25.36 um in open rows (bound 30.63) |
 
 `make views-spare` built and read back the views of this database (`views-sp-1`). The
-five-database `make signoff` from a clean checkout and `make release` have not run with
-the release 1.3 stage.
+five-database `make signoff` from a clean checkout of 6598cb4 (`full-9`) has built and
+signed off the frozen database in its first step, byte for byte that of `full-8`, and
+has not yet reached release 1.3. `make release` has not run with the release 1.3 stage.
 
 ## Layout of the repository
 
