@@ -154,9 +154,10 @@ that reset.
      - none
      - DECERR, read data 0
 
-Registers honour ``WSTRB`` byte by byte. A register write answers OKAY. Template, log and
-``LOG_CLEAR`` accesses are served by the core and answer SLVERR with no effect while the
-core is in reset.
+Registers honour ``WSTRB`` byte by byte, and a register access answers OKAY, also while
+the core is in reset. Template and log accesses, and a ``LOG_CLEAR`` write that clears,
+are served by the core. A ``LOG_CLEAR`` read and a ``LOG_CLEAR`` write that does not clear
+are register accesses.
 
 Registers
 ---------
@@ -320,11 +321,12 @@ Registers
      - ``ID``
      - 31:0
      - ro
-     - 0x0DBD00LL
-     - LL is ``CORR_LANES``
+     - 0x0DBD0000 + ``CORR_LANES``
+     - block identifier (0x0DBD000C at 12 lanes)
 
-The read-only counters live in the ``clk_core`` domain and read 0 while the core is in
-reset.
+Bits that the table does not list read 0 and ignore writes. The read-only counters live
+in the ``clk_core`` domain and read 0 while the core is in reset. A read returns the value
+at the ``clk_reg`` edge that raises ``RVALID``.
 
 Where requests meet
 -------------------
@@ -342,18 +344,24 @@ Where requests meet
    * - AXI log read and log write
      - The log write wins and the read waits. A read returns the whole record either
        before or after a concurrent write; which one is free.
+   * - ``LOG_CLEAR`` and log write
+     - The log write wins and the clear waits. Which of the two acts first is free, and
+       the pointer, wrapped bit, overflow count and contents show one order.
    * - Log read of a low word, then its high word
      - Reading the low word of record r latches its high word. A read of the high word of
        r returns the latched word if the last low-word read was of r, so a record never
-       tears. Otherwise the high word is read from the memory.
+       tears. Otherwise the high word is read from the memory. A low-word read answered
+       with SLVERR latches nothing and ends the latch, and so does a register reset.
    * - Log read and overwrite
      - A record overwritten between its two word reads still reads as one record, the one
        that the low-word read returned.
    * - AXI write and AXI read needing the core together
      - The write is served first.
    * - Threshold or configuration write during a sub-block
-     - It takes effect from the next admitted start. The decision on a sub-block uses that
-       sub-block's own configuration, whatever is written during it.
+     - It takes effect from the next admitted start. A write is used by every start
+       sampled at or after its response handshake, and by no start sampled before its
+       address and data handshakes. The decision on a sub-block uses that sub-block's own
+       configuration, whatever is written during it.
    * - Template write while the template is in the rotation
      - The write lands at once. A sub-block uses the words as fetched after its start, as
        in the first row.
@@ -362,10 +370,15 @@ Where requests meet
    * - Any access while ``rst_reg_n`` is in effect
      - Not accepted: the ready outputs are low. A template write already handed to the
        core may or may not take effect, and gets no response.
-   * - Template, log or ``LOG_CLEAR`` access while ``rst_core_n`` is in effect
+   * - Template and log accesses, and a ``LOG_CLEAR`` write that clears, while
+       ``rst_core_n`` is in effect
      - SLVERR with no effect, apart from the read of a high word that the last low-word
-       read latched, which the register side answers with OKAY. Register accesses complete
-       as usual.
+       read latched, which the register side answers with OKAY. An access is refused when
+       its request reaches the core while the core is in reset, or when the core has not
+       answered it by the time the reset begins. A request reaches the core one
+       ``clk_reg`` cycle after its address and data handshakes, or one ``clk_reg`` cycle
+       after the request ahead of it is answered, and then waits while the datapath holds
+       its memory.
    * - CIR beats while ``rst_core_n`` is in effect or before the next segment start
      - Discarded without counting while in reset. After the reset, a start without
        ``cir_seg_first`` is rejected and counted.

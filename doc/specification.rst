@@ -85,13 +85,16 @@ number and a pending stream-error bit. At a start it acts in this order:
 
 A rejected start and the beats that follow it never reach the banks, the windows or the
 log. Each rejection and each abort adds one to ``STREAM_ERR`` (saturating at 65,535), sets
-the pending stream-error bit, and clears the segment-valid bit of the open segment.
+the pending stream-error bit, and clears the segment-valid bit of the open segment. A core
+reset clears the pending stream-error bit.
 
-While a sub-block is received, every cycle with ``cir_valid`` high and ``cir_sob`` low is
-its next beat. A cycle with ``cir_valid`` low before beat 63 aborts it (a missing beat).
-An aborted sub-block gets no verdict, and the remaining beats, if any arrive, are ignored.
-Every unit drops the sub-block at once and goes idle, so the next start that meets the
-136-cycle rule is admitted.
+Only an admitted start begins a sub-block. While a sub-block is received, every cycle with
+``cir_valid`` high and ``cir_sob`` low is its next beat. A cycle with ``cir_valid`` low
+before beat 63 aborts it (a missing beat). An aborted sub-block gets no verdict, and the
+remaining beats, if any arrive, are ignored. Every unit drops the sub-block at once and
+goes idle, so the next start that meets the 136-cycle rule is admitted. Beats sampled
+before the abort have updated their bank entries, and chain 0's floor register is loaded
+if beat 31 was sampled.
 
 Segment tracking
 ~~~~~~~~~~~~~~~~
@@ -105,7 +108,8 @@ Segment tracking
 * An admitted start with ``cir_seg_last`` closes the segment. That sub-block is still
   part of it.
 * N, the sub-block count of the segment, is the number of admitted starts since the
-  segment opened, this one included.
+  segment opened, this one included. A segment has at most 2,048 sub-blocks, the range
+  of ``cir_seq``. A longer one is forbidden input.
 
 Each admitted sub-block takes the pending stream-error bit as its own stream-error flag
 and clears it. The flag therefore reports rejections and aborts since the previous
@@ -465,9 +469,9 @@ as levels.
 Requests between the domains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An AXI access to the template window, the log window or ``LOG_CLEAR`` becomes a core
-request. The register side holds the request's kind, address and data and flips a request
-toggle. The core acts once on each change of the toggle by comparing it with its own copy,
+A template or log access, or a ``LOG_CLEAR`` write that clears, becomes a core request.
+The register side holds the request's kind, address and data and flips a request toggle.
+The core acts once on each change of the toggle by comparing it with its own copy,
 performs the access when the datapath leaves the memory free, and then sets its copy equal
 to the toggle, together with a status bit. The register side completes the AXI response
 when the core's copy equals its toggle, with SLVERR if the status bit is set.
@@ -477,8 +481,8 @@ without acting. When the copy moves without an access, the status bit is set. A 
 already equals the toggle keeps its status under a core reset, so an access acknowledged
 with OKAY just before the reset still reads OKAY, and a register reset clears it. A toggle
 that a reset returns to 0 therefore never looks like a new request, whichever value it
-had, and an access that arrives while the core is in reset completes with SLVERR and no
-effect.
+had, and a request that reaches the core while it is in reset completes with SLVERR and
+no effect.
 
 Resets
 ~~~~~~
@@ -501,15 +505,16 @@ that a reset reaches flops behind a closed gate.
      - 8 ``clk_core`` cycles
      - The sub-block in flight is dropped with no verdict. Verdict outputs, counters, the
        log pointer and the segment state return to 0, and configuration is kept. After
-       the reset the port discards sub-blocks until the next segment start. Template,
-       log and ``LOG_CLEAR`` accesses complete with SLVERR and no effect while the core
-       is in reset.
+       the reset the port discards sub-blocks until the next segment start. Template
+       and log accesses, and a ``LOG_CLEAR`` write that clears, complete with SLVERR and
+       no effect while the core is in reset.
    * - ``rst_reg_n`` alone
      - 4 ``clk_reg`` cycles
      - Registers return to their reset values, so the detector is disabled, and the AXI
-       ready outputs are low. The core finishes the sub-block in flight with the
-       configuration it latched at that sub-block's start. Later starts are discarded
-       until software sets ``ENABLE``.
+       ready outputs are low. The core sees the reset values from the third rising
+       ``clk_reg`` edge after ``rst_reg_n`` falls. The core finishes the sub-block in
+       flight with the configuration it latched at that sub-block's start. Later starts
+       are discarded until software sets ``ENABLE``.
    * - both
      - the longer of the two
      - Both effects. Neither order of release matters.
