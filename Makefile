@@ -27,7 +27,7 @@ ORFS_RESULTS = $(BUILD)/orfs/results/asap7/dbd/base
 ORFS_REPORTS = $(BUILD)/orfs/reports/asap7/dbd/base
 
 .PHONY: all synth floorplan pdn place cts route route_repair finish
-.PHONY: check-constraints early signoff-function failsafe-function test test-flow ci signoff selftest clean FORCE
+.PHONY: check-constraints early signoff-function failsafe-function test test-flow test-units ci signoff selftest clean FORCE
 
 all: place
 
@@ -254,12 +254,14 @@ selftest: $(FINAL_ODB)
 test-flow: $(BUILD)/1_synth.v
 	bash tests/flow/check_constraints_faults.sh $(BUILD)/1_synth.v $(BUILD)/tests/flow
 
-test: test-flow
-	$(MAKE) -C tests
+test-units:
+	$(MAKE) --no-print-directory -C tests
+
+test: test-flow test-units
 
 # CONTINUOUS INTEGRATION
 ci:
-	$(MAKE) -j3 --output-sync=target signoff-function failsafe-function place
+	$(MAKE) -j6 --output-sync=target signoff-function failsafe-function rotation-function place test-units rotation-tests
 	$(MAKE) -j3 --output-sync=target check-constraints early test-flow
 	$(PYTHON) scripts/check_floorplan.py --odb $(BUILD)/3_place.odb --build $(BUILD)
 	$(PYTHON) scripts/check_floorplan.py --selftest --odb $(BUILD)/3_place.odb --build $(BUILD) > $(BUILD)/logs/check_floorplan_selftest.log
@@ -277,4 +279,5 @@ include flow/eco.mk
 include flow/failsafe.mk
 include flow/leakage.mk
 include flow/spare.mk
+include flow/rotation.mk
 include flow/views.mk

@@ -606,3 +606,32 @@ were recomputed.
 The sign-off items named above passed on the database of run ``sp-19`` (``so-sp-4``).
 The trial, the runs of the stage and the checks are in the release 1.3 record
 (``runs/2026-12-26-release-1-3.rst``).
+
+Release 1.4
+-----------
+
+A fault of releases 1.0 to 1.3, found by working a configuration write through the
+ingest, is mended in release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 29 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-36
+     - Templates 40 to 42 hold a weight, ``ROT_CFG`` is 0x0E28, and a write of 0x0228
+       lands between sub-blocks 9 and 10 of a segment. The counter stands at 10 and never
+       equals the new ``ROT_LEN_M1`` of 2, so it runs on to 63 and sub-blocks 10 to 19 use
+       templates 50 to 59. Sub-block 10 gives ``vrd_data`` 0x2003200A instead of
+       0xA063200A, and its sidelobe attack is missed. A register reset with ``ENABLE`` set
+       again within the segment does the same.
+     - serious
+     - The counter is taken as 0 where it exceeds the sub-block's own ``ROT_LEN_M1``,
+       where it is used (specification, Template). No other running count of the block
+       meets a limit that software can lower.
+     - the window run and the ingest unit test of the release 1.4 copy, both failing on
+       the release 1.3 RTL

@@ -240,9 +240,10 @@ Template
 
 The template memory holds 64 templates of four words. Template T is at word addresses 4T
 to 4T + 3, and weight w[4u + b] is bits 8b+7:8b of word u, two's complement. The
-template of a sub-block is T = (``ROT_BASE`` + r) mod 64, where the rotation counter r is
-0 at a segment's first sub-block and advances by 1 after every admitted sub-block,
-returning to 0 when it reaches ``ROT_LEN_M1`` + 1.
+template of a sub-block is T = (``ROT_BASE`` + r) mod 64, with ``ROT_BASE`` and
+``ROT_LEN_M1`` of the sub-block's own configuration. The rotation counter r is 0 at a
+segment's first sub-block and wherever it exceeds ``ROT_LEN_M1``, and otherwise advances
+by 1 after every admitted sub-block and returns to 0 after ``ROT_LEN_M1``.
 
 The four words are fetched in four consecutive cycles after the admitted start into the
 spare half of a double buffer. The buffers swap when chain 0 of the sub-block starts, so
@@ -803,3 +804,22 @@ Release 1.1 is made on the kit-update ECO database, under the updated kit, by
 
 ``equiv`` of ``signoff/dbd_failsafe.toml`` proves the edited database against the
 resynthesized netlist, and ``rtl`` against the patched RTL.
+
+Release 1.4
+-----------
+
+Release 1.4 keeps every sub-block's template inside its own rotation. In releases 1.0 to
+1.3 the ingest used the stored counter as it stood and reset it only when it equalled
+``ROT_LEN_M1``. A ``ROT_CFG`` write during a segment that lowered ``ROT_LEN_M1`` below the
+counter, or a register reset with ``ENABLE`` set again within the segment, then let the
+counter run on to 63 and wrap, so up to 53 sub-blocks were tested against templates
+outside the rotation. Release 1.4 takes the counter as 0 where it exceeds ``ROT_LEN_M1``,
+at the point where it is used, as the Template section states. The rotation counter is the
+only running count of the block that meets a limit which software can lower while it runs.
+The noise range and ``SEG_FLAG_MIN`` are compared as ranges, and the log pointer and the
+segment count run against fixed limits.
+
+The change is a patch in ``eco/`` on the release 1.1 sources, in the ``clk_core`` domain of
+the ingest. It adds one 6-bit compare of the counter against ``ROT_LEN_M1`` ahead of the
+existing clear, and no register. It is made in metal and via layers alone on the release
+1.3 database, from its spare cells.

@@ -12,3 +12,15 @@ To change release 1.1, apply the patch to a checkout, edit there, regenerate the
 with the patched ``model/gen_cases.py``, and write the difference back into this file.
 The specification and the interface describe release 1.1 directly, with what release 1.0
 did differently.
+
+Release 1.4 patch
+=================
+
+``rotation.patch`` holds every source change of release 1.4 against the release 1.1
+tree: the ingest's RTL, the reference model with the case generator and the window run's
+cases that it writes, and the ingest unit test's model. Make applies ``failsafe.patch``
+and then this patch to a copy of the tracked tree under ``build/dbd_rotation/src`` and
+writes a design description for that copy. To change release 1.4, apply both patches to
+a checkout, commit the first as the base, edit, regenerate the cases with
+``model/gen_cases.py``, and write ``git diff`` over ``rtl/``, ``model/``, ``tb/`` and
+``tests/`` into this file.

@@ -17,7 +17,9 @@ threshold variant and changes no function, cell place or wire (specification, Re
 1.2). Release 1.3 places tied-off spare cells in the free sites of the release 1.2
 database as the base for metal-only fixes. Its database passes the sign-off (run
 `so-sp-4`), but not yet from one `make signoff` of the five databases (section Release
-1.3 below). The RTL and the outline are frozen: die 192.942 x 128.520 um (24,797 um2), core 188.622 x 124.200 um.
+1.3 below). Release 1.4 keeps every sub-block's template inside its own rotation when
+`ROT_LEN_M1` is lowered during a segment (specification, Release 1.4). Its patch and tests
+are in place, and its layout is not yet built (section Release 1.4 below). The RTL and the outline are frozen: die 192.942 x 128.520 um (24,797 um2), core 188.622 x 124.200 um.
 
 ## How the figures are made
 
@@ -179,6 +181,22 @@ five-database `make signoff` from a clean checkout of 6598cb4 (`full-9`) has bui
 signed off the frozen database in its first step, byte for byte that of `full-8`, and
 has not yet reached release 1.3. `make release` has not run with the release 1.3 stage.
 
+## Release 1.4
+
+Release 1.4 mends the template rotation: where the counter exceeds the sub-block's own
+`ROT_LEN_M1`, it is taken as 0 (specification, Template and Release 1.4). Before, a
+`ROT_CFG` write during a segment that lowered `ROT_LEN_M1` below the counter let it run on
+to 63. The patch `eco/rotation.patch` applies to the release 1.1 sources. Its window run
+has such a segment, in which sub-block 10 gives `vrd_data` 0xA063200A with the mend and
+0x2003200A without it, and the ingest unit test's random case lowers the length during
+segments. Both fail on the release 1.3 RTL: the window run with 10 verdicts wrong, and
+the ingest unit test's random runs in Verilator and Icarus.
+
+`make ci` runs the design and bench of `signoff/dbd_rotation.toml`, and the model tests,
+unit tests and the lanes run at 7 and 12 of the release 1.4 copy beside those of the
+sources. The layout of release 1.4, a metal-only change from the spare cells of release
+1.3, is not yet built, so `signoff/dbd_rotation.toml` has no database to judge.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -204,7 +222,7 @@ Debian packages that the scripts use.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of the function (lock, design, bench, coverage, mutants), the release 1.1 copy's design and bench, the flow through placement with the constraint, macro and supply checks, `signoff run --early` on the placed database, the floorplan and scan check, and the flow tests |
+| `make ci` | the test command: sign-off of the function (lock, design, bench, coverage, mutants), the design and bench of the release 1.1 and release 1.4 copies, the model tests, unit tests and lanes run of the sources and of the release 1.4 copy, the flow through placement with the constraint, macro and supply checks, `signoff run --early` on the placed database, the floorplan and scan check, and the flow tests |
 | `make test` | the model tests, the unit tests and the RTL at 7 and 12 lanes against the model |
 | `make place` | synthesis, floorplan, power grid and placement with scan, into `build/dbd/` |
 | `make finish` | the clock tree, routing, finishing and the GDS, after `make place` |
@@ -213,6 +231,7 @@ Debian packages that the scripts use.
 | `make eco` | the kit update (`scripts/kit_update.py`) and the kit-update ECO database from the frozen one |
 | `make failsafe` | the release 1.1 patch applied to a copy, its synthesis, the netlist edit on the kit-update ECO database, incremental routing, extraction, GDS and the record `failsafe.rpt` |
 | `make failsafe-function` | `signoff/dbd_failsafe.toml` design and bench on the patched copy, as in CI |
+| `make rotation-function` / `make rotation-tests` | `signoff/dbd_rotation.toml` design and bench, and the model tests, unit tests and lanes run, on the release 1.4 copy, as in CI |
 | `make leakage` | the threshold swaps on the release 1.1 database, each mode timed at each corner in its own session, the GDS with the three threshold libraries, and the record `leakage.rpt` |
 | `make spare-trial` | the spare groups placed and tied on the release 1.2 database with the router's pin access, without routing: the free-site grid (`spare_grid.tsv`), the spare map and each spare input's access |
 | `make spare` | the release 1.3 stage: the spare groups and their tie nets, the tie nets routed in a scratch database with every kept net held as a special net, the synchronizers back on their release 1.1 cells, extraction, GDS and the record `spare.rpt` |
@@ -252,7 +271,8 @@ folder outside the checkout.
 ## Bench runs
 
 The top-level bench `tb/dbd_tb.sv` has twelve runs, each with its case in
-`tests/cases/NAME/` from `model/gen_cases.py`. Release 1.1's cases come with its patch.
+`tests/cases/NAME/` from `model/gen_cases.py`. The cases of releases 1.1 and 1.4 come
+with their patches.
 
 | Run | What it exercises |
 |---|---|
@@ -263,5 +283,5 @@ The top-level bench `tb/dbd_tb.sv` has twelve runs, each with its case in
 | `reset_core`, `reset_reg`, `reset_both` | each reset alone and both together, in reception and in decision, from random starts |
 | `axi` | register, template and log accesses after long idle, strobes, decode and slave errors |
 | `parity` | sub-block starts on both phases of `clk_reg` |
-| `window` | moving first paths and aborts inside the correlation |
+| `window` | moving first paths and aborts inside the correlation, and in release 1.4 a segment whose `ROT_LEN_M1` drops below the rotation counter |
 | `abort_first`, `abort_power_up` | segments that lose their first sub-block, after strong taps and from power-up |
