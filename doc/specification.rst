@@ -821,5 +821,34 @@ segment count run against fixed limits.
 
 The change is a patch in ``eco/`` on the release 1.1 sources, in the ``clk_core`` domain of
 the ingest. It adds one 6-bit compare of the counter against ``ROT_LEN_M1`` ahead of the
-existing clear, and no register. It is made in metal and via layers alone on the release
-1.3 database, from its spare cells.
+existing clear, and no register. Resynthesized, it changes the next state of the six
+counter flops and of the six ``sb_template`` flops, and of no other register.
+
+Metal-only ECO stage
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is made on the release 1.3 database in metal and via layers alone, from its
+spare cells, by ``flow/rotation.tcl``:
+
+1. The counter flops (``u_ingest/rotation[5:0]``) and the ``ROT_LEN_M1`` flops
+   (``u_regs/cfg[5:0]``) give their QN nets, which carry the inverted counter and length.
+2. ``eco/rotation_spares.v`` holds the change as 25 cells of the spare mix: a compare
+   chain of six majority stages from the least significant bit, each an AOI22 or OAI22
+   with an AND2 or OR2 and an inverter, alternating in polarity, and six NAND2 that force
+   each counter bit to 0 where the counter exceeds the length. It takes four AND2, three
+   OAI22, two AOI22, two OR2, eight INVx2 and six NAND2, so at least four groups.
+3. Each cell takes a free spare of its master, one whose inputs are all on its group's tie
+   net. The choice starts from the nearest and is improved by exchanges, to the least half
+   perimeter summed over the change's nets. The functional loads of each counter QN net
+   move to the new NAND2 output, and the scan input of the next flop in the chain stays.
+4. Before routing, the edited netlist's next-state functions are compared with the
+   resynthesized netlist's by the random simulation of the release 1.1 edit. Exactly the
+   twelve registers above must change, and every register must then equal the
+   resynthesized one.
+5. Nets whose pins changed lose their wires and are routed again incrementally: the twelve
+   QN nets, the change's own nets and the tie nets of the groups used. No cell is added,
+   moved, resized or removed, and fill stays in place.
+
+The compare sits on the path from the counter flops and from the ``ROT_LEN_M1`` flops of
+the ``clk_reg`` domain to the counter and template registers. Its slack is given before
+and after at SS and FF.
