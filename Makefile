@@ -178,18 +178,19 @@ signoff-function:
 
 # The command and the project's own checks all run, and the target fails
 # if any of them fails.
-OWN_CHECKS = scan_shift reset_four_state clock_skew idle_power gating_share slvt_share floorplan
+OWN_CHECKS = scan_shift reset_four_state clock_skew idle_power gating_share slvt_share floorplan clock_window
 .PHONY: $(addprefix check-,$(OWN_CHECKS))
 
-# The five databases are built in order: frozen, kit-update ECO, release
-# 1.1, release 1.2 and release 1.3. Each one's sign-off and checks run
-# beside the build of the next, and -k lets every database finish when one
-# check fails. Release 1.3 routes at about 29 GB, so it starts only once the
-# release 1.2 sign-off has finished.
+# The six databases are built in order: frozen, kit-update ECO, release
+# 1.1, release 1.2, release 1.3 and release 1.4. Each one's sign-off and
+# checks run beside the build of the next, and -k lets every database
+# finish when one check fails. Releases 1.3 and 1.4 route at about 30 GB,
+# so each starts only once the sign-off before it has finished.
 signoff: | release-threads
 	status=0; \
 	$(MAKE) -k -j4 signoff-frozen signoff-eco signoff-failsafe signoff-leakage || status=1; \
 	$(MAKE) -k signoff-spare || status=1; \
+	$(MAKE) -k signoff-rotation || status=1; \
 	exit $$status
 
 signoff-frozen: $(BUILD)/6_final.gds
@@ -249,6 +250,7 @@ selftest: $(FINAL_ODB)
 	$(PYTHON) scripts/gating_share.py --odb $(FINAL_ODB) --selftest
 	$(PYTHON) scripts/slvt_share.py --odb $(FINAL_ODB) --selftest
 	$(PYTHON) scripts/check_floorplan.py --selftest --odb $(FINAL_ODB) --build $(BUILD)
+	$(PYTHON) scripts/clock_window.py --odb $(FINAL_ODB) --spef $(BUILD)/6_final.spef --threads $(THREADS) --out $(BUILD)/selftest/clock_window.txt --selftest
 
 # TESTS
 test-flow: $(BUILD)/1_synth.v
@@ -281,3 +283,30 @@ include flow/leakage.mk
 include flow/spare.mk
 include flow/rotation.mk
 include flow/views.mk
+
+# CLOCK WINDOW
+# The paths between clk_core and clk_reg of each database, timed at SS
+# and FF on its own extraction, give the window in which clk_reg may
+# arrive against clk_core at the ports.
+define clock_window
+$(1)/clock_window.txt: $(2) scripts/clock_window.py scripts/clock_window.tcl $(FUNC_SDC) $(PLACE_LIB) | $(3)
+	$(PYTHON) scripts/clock_window.py --odb $(2) --spef $(3) $(4) --threads $(THREADS) --out $$@.tmp
+	mv $$@.tmp $$@
+
+check-$(5)clock_window: $(1)/clock_window.txt
+	@tail -1 $$<
+endef
+# The frozen and kit-update ECO stages write their extraction with the
+# database.
+$(BUILD)/6_final.spef: | $(FINAL_ODB)
+	test -s $@
+
+$(BUILD_ECO)/6_eco.spef: | $(ECO_ODB)
+	test -s $@
+
+$(eval $(call clock_window,$(BUILD),$(FINAL_ODB),$(BUILD)/6_final.spef,,))
+$(eval $(call clock_window,$(BUILD_ECO),$(ECO_ODB),$(BUILD_ECO)/6_eco.spef,--platform $(ECO_PLATFORM),eco-))
+$(eval $(call clock_window,$(BUILD_FS),$(FS_ODB),$(BUILD_FS)/6_failsafe.spef,--platform $(ECO_PLATFORM),failsafe-))
+$(eval $(call clock_window,$(BUILD_LK),$(LK_ODB),$(BUILD_LK)/6_leakage.spef,--platform $(ECO_PLATFORM),leakage-))
+$(eval $(call clock_window,$(BUILD_SP),$(SP_ODB),$(BUILD_SP)/6_spare.spef,--platform $(ECO_PLATFORM),spare-))
+$(eval $(call clock_window,$(BUILD_RT),$(RT_ODB),$(BUILD_RT)/6_rotation.spef,--platform $(ECO_PLATFORM),rotation-))

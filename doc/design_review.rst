@@ -635,3 +635,54 @@ ingest, is mended in release 1.4.
        meets a limit that software can lower.
      - the window run and the ingest unit test of the release 1.4 copy, both failing on
        the release 1.3 RTL
+
+The first plan made the mend in metal alone from the spares of release 1.3, as 25 cells
+of the spare mix. It was reviewed against the requirements, the plan, the stage script
+and the kit's SS libraries, by reading and with a timing model in OpenSTA (ideal clocks,
+wire at 0.2 fF/um, 5% late derate, the synthesized netlist's deepest counter cone standing
+in for the database's). The plan was changed to a functional ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 29 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-37
+     - Each group holds one AOI22 and one OAI22, so the six-stage compare chain spans at
+       least three groups and its NAND2 outputs three more. From ``ROT_LEN_M1`` bit 0
+       through the chain and the counter's cone into the counter, the spare cells take
+       about 540 ps, and the path ends +38 ps with the cone in LVT and -83 ps with it in
+       RVT, -126 and -250 ps with every hop 16 um. Release 1.2 moved such cones to RVT,
+       and no cell can be sized afterwards.
+     - serious
+     - The mend is a functional ECO on the release 1.3 database, with the resynthesized
+       LVT cone placed beside its loads, as in release 1.1.
+     - ``rotation.rpt`` (the changed registers' slack before and after) and ``slack`` of
+       ``signoff/dbd_rotation.toml``
+   * - DR-38
+     - Routing the changed nets and the used groups' tie nets on the full database lets
+       the routers take kept wires (runs ``sp-5`` and ``sp-6`` lost 37), with no keep-out
+       beside the net at 319.79 ps of slew, and neither the frozen table nor a goal would
+       see it.
+     - serious
+     - As DR-37. The functional ECO reroutes the nets whose pins change and their
+       neighbours, as release 1.1 did, and keeps no wire by rule.
+     - ``electrical`` and ``routing`` of ``signoff/dbd_rotation.toml``
+   * - DR-39
+     - The counter's scan successor was kept only where the load pin is named ``SI``. A
+       successor through a hold buffer or the scan-out gate would have moved to the
+       forced counter, and no check covered shift.
+     - serious
+     - As DR-37. The functional edit rewires no scan pin, and
+       ``check-rotation-scan_shift`` runs on the new database.
+     - ``check-rotation-scan_shift``
+   * - DR-40
+     - The plan gave up to 53 sub-blocks outside the rotation. With the counter at 1 and
+       ``ROT_LEN_M1`` lowered to 0, the counter runs from 1 to 63.
+     - minor
+     - The specification says up to 63.
+     - none needed

@@ -812,7 +812,7 @@ Release 1.4 keeps every sub-block's template inside its own rotation. In release
 1.3 the ingest used the stored counter as it stood and reset it only when it equalled
 ``ROT_LEN_M1``. A ``ROT_CFG`` write during a segment that lowered ``ROT_LEN_M1`` below the
 counter, or a register reset with ``ENABLE`` set again within the segment, then let the
-counter run on to 63 and wrap, so up to 53 sub-blocks were tested against templates
+counter run on to 63 and wrap, so up to 63 sub-blocks were tested against templates
 outside the rotation. Release 1.4 takes the counter as 0 where it exceeds ``ROT_LEN_M1``,
 at the point where it is used, as the Template section states. The rotation counter is the
 only running count of the block that meets a limit which software can lower while it runs.
@@ -824,31 +824,23 @@ the ingest. It adds one 6-bit compare of the counter against ``ROT_LEN_M1`` ahea
 existing clear, and no register. Resynthesized, it changes the next state of the six
 counter flops and of the six ``sb_template`` flops, and of no other register.
 
-Metal-only ECO stage
-~~~~~~~~~~~~~~~~~~~~
+ECO stage
+~~~~~~~~~
 
-Release 1.4 is made on the release 1.3 database in metal and via layers alone, from its
-spare cells, by ``flow/rotation.tcl``:
+Release 1.4 is made on the release 1.3 database as a functional ECO, by the release 1.1
+stage (``flow/failsafe.tcl``, Functional ECO stage above) with the edit worked out by
+``scripts/rotation_cone.py``. The spare flops of release 1.3 are left out of the
+comparison with the release 1.1 netlist, the new cells are named ``rotation_N``, and the
+spares stay as they are. Before the database is kept, its registers' next-state functions
+are compared with the resynthesized netlist's by the same random simulation
+(``scripts/rotation_check.py``). Exactly the twelve registers above may change, and every
+register must then equal the resynthesized one.
 
-1. The counter flops (``u_ingest/rotation[5:0]``) and the ``ROT_LEN_M1`` flops
-   (``u_regs/cfg[5:0]``) give their QN nets, which carry the inverted counter and length.
-2. ``eco/rotation_spares.v`` holds the change as 25 cells of the spare mix: a compare
-   chain of six majority stages from the least significant bit, each an AOI22 or OAI22
-   with an AND2 or OR2 and an inverter, alternating in polarity, and six NAND2 that force
-   each counter bit to 0 where the counter exceeds the length. It takes four AND2, three
-   OAI22, two AOI22, two OR2, eight INVx2 and six NAND2, so at least four groups.
-3. Each cell takes a free spare of its master, one whose inputs are all on its group's tie
-   net. The choice starts from the nearest and is improved by exchanges, to the least half
-   perimeter summed over the change's nets. The functional loads of each counter QN net
-   move to the new NAND2 output, and the scan input of the next flop in the chain stays.
-4. Before routing, the edited netlist's next-state functions are compared with the
-   resynthesized netlist's by the random simulation of the release 1.1 edit. Exactly the
-   twelve registers above must change, and every register must then equal the
-   resynthesized one.
-5. Nets whose pins changed lose their wires and are routed again incrementally: the twelve
-   QN nets, the change's own nets and the tie nets of the groups used. No cell is added,
-   moved, resized or removed, and fill stays in place.
-
-The compare sits on the path from the counter flops and from the ``ROT_LEN_M1`` flops of
-the ``clk_reg`` domain to the counter and template registers. Its slack is given before
-and after at SS and FF.
+The change is not made from the spares in metal alone. Built from the spare mix, the
+compare is a chain of seven RVT gates in at least four groups about 16 um apart, ahead of
+the counter's existing cone, on paths from the counter and from the ``ROT_LEN_M1`` flops of
+the ``clk_reg`` domain. Release 1.2 moved to RVT every cell whose paths kept 20 ps of setup
+slack, and a metal-only change cannot size or swap a cell afterwards. An estimate at SS
+puts the chain at about 540 ps and the path 83 to 250 ps short with the cone in RVT (design
+review, DR-37). The resynthesized cone, about 88 LVT cells placed beside their loads, has
+no such chain.

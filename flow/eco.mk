@@ -74,7 +74,7 @@ $(BUILD_ECO)/6_eco.gds: $(ECO_ODB) $(BUILD_ECO)/klayout.lyt
 # work folders. Clock skew and idle power extract parasitics, so they get
 # the updated platform. The others read only cells and connections.
 ECO_CHECKS = eco-banned eco-change_share eco-scan_shift eco-reset_four_state eco-clock_skew \
-  eco-idle_power eco-gating_share eco-slvt_share eco-floorplan
+  eco-idle_power eco-gating_share eco-slvt_share eco-floorplan eco-clock_window
 .PHONY: $(addprefix check-,$(ECO_CHECKS))
 
 check-eco-banned: $(ECO_ODB)

@@ -158,7 +158,7 @@ $(BUILD_FS)/failsafe.rpt: $(foreach mode,func shift,$(foreach side,before after,
 # Idle power runs the copy's own script, so that the bench and its cases
 # are those of the patch.
 FS_CHECKS = failsafe-banned failsafe-change_share failsafe-scan_shift failsafe-reset_four_state \
-  failsafe-clock_skew failsafe-idle_power failsafe-gating_share failsafe-slvt_share failsafe-floorplan
+  failsafe-clock_skew failsafe-idle_power failsafe-gating_share failsafe-slvt_share failsafe-floorplan failsafe-clock_window
 .PHONY: $(addprefix check-,$(FS_CHECKS))
 
 check-failsafe-banned: $(FS_ODB)

@@ -117,7 +117,7 @@ leakage: $(BUILD_LK)/6_leakage.gds $(BUILD_LK)/leakage.rpt
 # against the release 1.1 database, where only upward threshold swaps may
 # differ.
 LK_CHECKS = leakage-banned leakage-change_share leakage-scan_shift leakage-reset_four_state \
-  leakage-clock_skew leakage-idle_power leakage-gating_share leakage-slvt_share leakage-floorplan leakage-leakage
+  leakage-clock_skew leakage-idle_power leakage-gating_share leakage-slvt_share leakage-floorplan leakage-leakage leakage-clock_window
 .PHONY: $(addprefix check-,$(LK_CHECKS))
 
 check-leakage-banned: $(LK_ODB)

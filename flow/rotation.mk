@@ -3,7 +3,7 @@ RT_PATCH = eco/rotation.patch
 RT_SRC = $(BUILD_RT)/src
 RT_DESIGN = $(BUILD_RT)/design.json
 
-.PHONY: rotation-src rotation-function rotation-tests rotation-synth rotation
+.PHONY: rotation-src rotation-function rotation-tests rotation-synth rotation-edit rotation signoff-rotation
 
 $(BUILD_RT)/logs:
 	mkdir -p $@
@@ -59,43 +59,54 @@ $(BUILD_RT)/1_synth.v: $(BUILD_RT)/1_synth.md5 | $(RT_DESIGN)
 
 rotation-synth: $(BUILD_RT)/1_synth.v
 
-# NETLISTS FOR THE EDIT CHECK
-# The release 1.3 database and the resynthesized netlist, dumped as the
-# release 1.1 edit dumps them.
+# NETLIST EDIT
+# The release 1.1 and release 1.4 netlists are linked as the floorplan
+# links them, and the release 1.3 database is read as it is. The edit is
+# worked out from the three, as for release 1.1.
 RT_DUMP = openroad -no_init -no_splash -threads $(THREADS) -exit flow/failsafe_netlist.tcl
-
-$(BUILD_RT)/netlists/new.tsv: $(BUILD_RT)/1_synth.md5 | $(BUILD_RT)/1_synth.v
-	mkdir -p $(BUILD_RT)/netlists
-	DBD_IN=$(BUILD_RT)/1_synth.v DBD_OUT=$@.tmp $(RT_DUMP) > $(BUILD_RT)/logs/netlist_new.log 2>&1
-	mv $@.tmp $@
-
-$(BUILD_RT)/netlists/start.tsv: $(BUILD_SP)/6_spare.md5 | $(SP_ODB)
-	mkdir -p $(BUILD_RT)/netlists
-	DBD_IN=$(SP_ODB) DBD_OUT=$@.tmp $(RT_DUMP) > $(BUILD_RT)/logs/netlist_start.log 2>&1
-	mv $@.tmp $@
-
-# METAL-ONLY EDIT
-# Spares of release 1.3 are rewired to the cells of eco/rotation_spares.v,
-# the edit is checked against the resynthesized netlist, and the changed
-# nets are routed incrementally on the release 1.3 database.
+RT_EDIT = $(BUILD_RT)/rotation_edit.tsv
 RT_ODB = $(BUILD_RT)/6_rotation.odb
-RT_ECO_NETLIST = eco/rotation_spares.v
 
-$(eval $(call rt_stamp,6_rotation,$(BUILD_RT)/1_synth.md5 $(BUILD_SP)/6_spare.md5 $(BUILD_ECO)/kit.md5 $(RT_ECO_NETLIST) flow/rotation.tcl flow/failsafe_netlist.tcl scripts/rotation_check.py scripts/failsafe_cone.py flow/lib/reroute.tcl $(PLACE_LIB),,$(SP_ODB) $(BUILD_RT)/1_synth.v))
+$(eval $(call rt_stamp,edit,$(BUILD_RT)/1_synth.md5 $(BUILD_FS)/1_synth.md5 $(BUILD_SP)/6_spare.md5 flow/failsafe_netlist.tcl scripts/rotation_cone.py scripts/failsafe_cone.py $(PLACE_LIB),,$(BUILD_RT)/1_synth.v $(BUILD_FS)/1_synth.v $(SP_ODB)))
 
-$(RT_ODB): $(BUILD_RT)/6_rotation.md5 $(ECO_KIT)/banned_cells.txt | $(SP_ODB) $(BUILD_RT)/netlists/new.tsv $(BUILD_RT)/netlists/start.tsv
-	@echo "DBD_IN=$(SP_ODB) DBD_OUT=$@ DBD_PLATFORM=$(ECO_PLATFORM) openroad -threads $(THREADS) -exit flow/rotation.tcl"
+$(RT_EDIT): $(BUILD_RT)/edit.md5 | $(BUILD_RT)/1_synth.v $(BUILD_FS)/1_synth.v $(SP_ODB)
+	mkdir -p $(BUILD_RT)/netlists
+	DBD_IN=$(BUILD_FS)/1_synth.v DBD_OUT=$(BUILD_RT)/netlists/release_1_1.tsv $(RT_DUMP) > $(BUILD_RT)/logs/netlist_release_1_1.log 2>&1
+	DBD_IN=$(BUILD_RT)/1_synth.v DBD_OUT=$(BUILD_RT)/netlists/new.tsv $(RT_DUMP) > $(BUILD_RT)/logs/netlist_new.log 2>&1
+	DBD_IN=$(SP_ODB) DBD_OUT=$(BUILD_RT)/netlists/start.tsv $(RT_DUMP) > $(BUILD_RT)/logs/netlist_start.log 2>&1
+	$(PYTHON) scripts/rotation_cone.py --liberty $(PLATFORM_DIR)/lib/NLDM --frozen $(BUILD_RT)/netlists/release_1_1.tsv \
+	  --new $(BUILD_RT)/netlists/new.tsv --database $(BUILD_RT)/netlists/start.tsv --out $@.tmp 2>&1 | tee $(BUILD_RT)/logs/rotation_cone.log
+	mv $@.tmp $@
+
+rotation-edit: $(RT_EDIT)
+
+# ECO STAGE
+# The release 1.1 stage script, on a copy of the release 1.3 database
+# under the updated platform: the new cells placed beside their loads with
+# every other cell locked, and the changed nets routed incrementally. The
+# edited database's registers are then checked against the resynthesized
+# netlist before it is kept.
+$(eval $(call rt_stamp,6_rotation,$(BUILD_RT)/edit.md5 $(BUILD_ECO)/kit.md5 flow/failsafe.tcl scripts/rotation_check.py $(FLOW_LIB) $(FUNC_SDC),,$(RT_EDIT)))
+
+$(RT_ODB): $(BUILD_RT)/6_rotation.md5 $(ECO_KIT)/banned_cells.txt | $(RT_EDIT) $(SP_ODB)
+	@echo "DBD_IN=$(SP_ODB) DBD_OUT=$@ DBD_PLATFORM=$(ECO_PLATFORM) openroad -threads $(THREADS) -exit flow/failsafe.tcl"
 	@start=$$(date +%s); \
-	copy=$(BUILD_RT)/scripts/6_rotation; rm -rf $$copy; mkdir -p $$copy; cp -r flow scripts $$copy/; cp $(RT_ECO_NETLIST) $$copy/; \
-	DBD_IN=$(SP_ODB) DBD_OUT=$@ DBD_THREADS=$(THREADS) DBD_PLATFORM=$(ECO_PLATFORM) DBD_KIT=$(ECO_KIT) \
-	DBD_ECO_NETLIST=$$copy/$(notdir $(RT_ECO_NETLIST)) DBD_PYTHON=$(PYTHON) DBD_CHECK=$$copy/scripts/rotation_check.py \
-	DBD_START_NETLIST=$(BUILD_RT)/netlists/start.tsv DBD_NEW_NETLIST=$(BUILD_RT)/netlists/new.tsv \
-	DBD_REGISTERS=$(BUILD_RT)/rotation_registers.tsv \
-	  openroad -no_init -no_splash -threads $(THREADS) -exit $$copy/flow/rotation.tcl 2>&1 | tee $(BUILD_RT)/logs/6_rotation.log; \
-	test -s $@; \
+	copy=$(BUILD_RT)/scripts/6_rotation; rm -rf $$copy; mkdir -p $$copy; cp -r flow $$copy/; \
+	DBD_IN=$(SP_ODB) DBD_OUT=$@.tmp.odb DBD_SDC=$$copy/$(FUNC_SDC) DBD_BUILD=$(BUILD_RT) DBD_THREADS=$(THREADS) \
+	DBD_PLATFORM=$(ECO_PLATFORM) DBD_KIT=$(ECO_KIT) DBD_EDIT=$(RT_EDIT) DBD_CHAINS=$(BUILD_FS)/scan_chains.txt \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit $$copy/flow/failsafe.tcl 2>&1 | tee $(BUILD_RT)/logs/6_rotation.log; \
+	test -s $@.tmp.odb; \
+	DBD_IN=$@.tmp.odb DBD_OUT=$(BUILD_RT)/netlists/edited.tsv $(RT_DUMP) > $(BUILD_RT)/logs/netlist_edited.log 2>&1; \
+	$(PYTHON) scripts/rotation_check.py --liberty $(PLATFORM_DIR)/lib/NLDM --start $(BUILD_RT)/netlists/start.tsv \
+	  --new $(BUILD_RT)/netlists/new.tsv --edited $(BUILD_RT)/netlists/edited.tsv | tee $(BUILD_RT)/logs/rotation_check.log; \
+	for suffix in def v; do mv $(BUILD_RT)/6_rotation.odb.tmp.$$suffix $(BUILD_RT)/6_rotation.$$suffix; done; \
+	mv $@.tmp.odb $@; \
 	echo "6_rotation $$(( $$(date +%s) - start )) s" | tee -a $(BUILD_RT)/logs/times.txt
 
+rotation: $(BUILD_RT)/6_rotation.gds $(BUILD_RT)/6_rotation.spef $(BUILD_RT)/rotation.rpt
+
 # EXTRACTION
+# The updated rules, in a session of their own, as for release 1.1.
 $(BUILD_RT)/6_rotation.spef: $(RT_ODB)
 	DBD_IN=$(RT_ODB) DBD_OUT=$@.tmp DBD_THREADS=$(THREADS) DBD_PLATFORM=$(ECO_PLATFORM) \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/eco_extract.tcl > $(BUILD_RT)/logs/6_rotation_extract.log 2>&1
@@ -114,15 +125,11 @@ $(BUILD_RT)/6_rotation.gds: $(RT_ODB) $(BUILD_RT)/klayout.lyt
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD_RT)/logs/6_gds.log
 	mv $@.tmp.gds $@
 
-# TIMING
-# Both modes at the three corners, as for release 1.3, and the changed
-# registers' paths before and after, each database on its own extraction.
-$(BUILD_RT)/timing_after/summary.tsv: $(RT_ODB) $(BUILD_RT)/6_rotation.spef flow/leakage_sta.tcl scripts/leakage_stage.py $(FUNC_SDC) $(SHIFT_SDC) $(PLACE_LIB)
-	rm -rf $(BUILD_RT)/timing_after
-	$(LK_TIME) --time-only --start $(RT_ODB) --spef $(BUILD_RT)/6_rotation.spef --work $(BUILD_RT)/timing_after | tee $(BUILD_RT)/logs/timing_after.log
-
-RT_TIMING = DBD_THREADS=$(THREADS) DBD_PLATFORM=$(ECO_PLATFORM) DBD_EDIT=$(BUILD_RT)/rotation_registers.tsv \
-  DBD_SUMMARY=$(BUILD_RT)/rotation_edit.txt openroad -no_init -no_splash -threads $(THREADS) -exit flow/failsafe_timing.tcl
+# RECORD
+# The changed registers' paths on the release 1.3 database with its own
+# parasitics, and on the new one with its extraction.
+RT_TIMING = DBD_THREADS=$(THREADS) DBD_PLATFORM=$(ECO_PLATFORM) DBD_EDIT=$(RT_EDIT) DBD_SUMMARY=$(BUILD_RT)/failsafe_edit.txt \
+  openroad -no_init -no_splash -threads $(THREADS) -exit flow/failsafe_timing.tcl
 
 define rt_timing
 $(BUILD_RT)/timing_$(1)_$(2).txt: $(3) $(RT_ODB) $(BUILD_RT)/6_rotation.spef flow/failsafe_timing.tcl $(PLACE_LIB) flow/constraints/dbd_$(1).sdc
@@ -130,7 +137,74 @@ $(BUILD_RT)/timing_$(1)_$(2).txt: $(3) $(RT_ODB) $(BUILD_RT)/6_rotation.spef flo
 	  > $(BUILD_RT)/logs/timing_$(1)_$(2).log 2>&1 || { tail -20 $(BUILD_RT)/logs/timing_$(1)_$(2).log; exit 1; }
 	mv $$@.tmp $$@
 endef
-$(eval $(call rt_timing,func,before,$(SP_ODB),$(BUILD_SP)/6_spare.spef))
-$(eval $(call rt_timing,func,after,$(RT_ODB),$(BUILD_RT)/6_rotation.spef))
+$(foreach mode,func shift,$(eval $(call rt_timing,$(mode),before,$(SP_ODB),$(BUILD_SP)/6_spare.spef)))
+$(foreach mode,func shift,$(eval $(call rt_timing,$(mode),after,$(RT_ODB),$(BUILD_RT)/6_rotation.spef)))
 
-rotation: $(BUILD_RT)/6_rotation.gds $(BUILD_RT)/timing_after/summary.tsv $(BUILD_RT)/timing_func_before.txt $(BUILD_RT)/timing_func_after.txt
+$(BUILD_RT)/rotation.rpt: $(foreach mode,func shift,$(foreach side,before after,$(BUILD_RT)/timing_$(mode)_$(side).txt)) \
+  $(RT_PATCH) $(RT_EDIT) scripts/failsafe_report.py
+	$(PYTHON) scripts/failsafe_report.py --patch $(RT_PATCH) --edit $(RT_EDIT) --summary $(BUILD_RT)/failsafe_edit.txt \
+	  --before $(BUILD_RT)/timing_func_before.txt $(BUILD_RT)/timing_shift_before.txt \
+	  --after $(BUILD_RT)/timing_func_after.txt $(BUILD_RT)/timing_shift_after.txt --out $@.tmp
+	mv $@.tmp $@
+
+# ROTATION CHECKS
+# The release 1.3 checks on the new database, with its own chain list and
+# netlist. The change share counts against release 1.3, with the spares
+# apart.
+RT_CHECKS = rotation-spares rotation-banned rotation-change_share rotation-scan_shift rotation-reset_four_state \
+  rotation-clock_skew rotation-idle_power rotation-gating_share rotation-slvt_share rotation-floorplan rotation-leakage \
+  rotation-clock_window
+.PHONY: $(addprefix check-,$(RT_CHECKS))
+
+check-rotation-spares: $(RT_ODB)
+	$(PYTHON) scripts/spare_check.py --odb $(RT_ODB)
+
+check-rotation-banned: $(RT_ODB)
+	$(PYTHON) scripts/banned_cells.py --odb $(RT_ODB) --banned $(ECO_KIT)/banned_cells.txt
+
+check-rotation-change_share: $(RT_ODB)
+	$(PYTHON) scripts/change_share.py --frozen $(SP_ODB) --eco $(RT_ODB) --banned $(ECO_KIT)/banned_cells.txt --spares
+
+check-rotation-scan_shift: $(RT_ODB)
+	$(PYTHON) scripts/scan_shift_sim.py --odb $(RT_ODB) --chains $(BUILD_RT)/scan_chains.txt --work $(BUILD_RT)/sim_scan
+
+check-rotation-reset_four_state: $(RT_ODB)
+	$(PYTHON) scripts/reset_x_sim.py --synth $(BUILD_RT)/1_synth.v --odb $(RT_ODB) --work $(BUILD_RT)/sim_reset
+
+check-rotation-clock_skew: $(RT_ODB)
+	mkdir -p $(BUILD_RT)/clock_after
+	DBD_PLATFORM=$(ECO_PLATFORM) DBD_IN=$(RT_ODB) DBD_BUILD=$(BUILD_RT)/clock_after \
+	  openroad -no_init -no_splash -exit scripts/clock_skew.tcl
+
+check-rotation-idle_power: $(RT_ODB) $(RT_DESIGN)
+	DBD_PLATFORM=$(abspath $(ECO_PLATFORM)) $(PYTHON) $(RT_SRC)/scripts/power_idle.py --odb $(abspath $(RT_ODB)) \
+	  --out $(abspath $(BUILD_RT)/power_own)
+
+check-rotation-gating_share: $(RT_ODB)
+	$(PYTHON) scripts/gating_share.py --odb $(RT_ODB)
+
+check-rotation-slvt_share: $(RT_ODB)
+	$(PYTHON) scripts/slvt_share.py --odb $(RT_ODB)
+
+$(BUILD_RT)/floorplan.rpt: $(RT_ODB)
+	cp $(BUILD)/floorplan.rpt $@
+
+check-rotation-floorplan: $(RT_ODB) $(BUILD_RT)/floorplan.rpt
+	$(PYTHON) scripts/check_floorplan.py --odb $(RT_ODB) --build $(BUILD_RT)
+
+# The new cells are LVT, as the release 1.1 edit's, so leakage rises a
+# little over release 1.3's. It is held below release 1.1's, the bar of
+# the release 1.2 recovery, and its rise is given in the record.
+$(BUILD_RT)/after.json: $(RT_ODB) scripts/leakage.py
+	$(PYTHON) scripts/leakage.py --odb $(RT_ODB) --json $@.tmp --report $(BUILD_RT)/after.txt > $(BUILD_RT)/logs/leakage_after.log
+	mv $@.tmp $@
+
+check-rotation-leakage: $(BUILD_LK)/before.json $(BUILD_RT)/after.json
+	$(PYTHON) scripts/leakage.py --check $(BUILD_LK)/before.json $(BUILD_RT)/after.json
+
+# SIGN-OFF
+signoff-rotation: $(BUILD_RT)/6_rotation.gds $(BUILD_RT)/rotation.rpt
+	status=0; \
+	signoff run signoff/dbd_rotation.toml --out $(BUILD_RT)/signoff/full || status=1; \
+	$(MAKE) -k $(addprefix check-,$(RT_CHECKS)) || status=1; \
+	exit $$status

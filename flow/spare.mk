@@ -130,7 +130,7 @@ spare: $(BUILD_SP)/6_spare.gds $(BUILD_SP)/spare.rpt
 # and the check of the spares themselves. The change share counts against
 # release 1.2.
 SP_CHECKS = spare-spares spare-banned spare-change_share spare-scan_shift spare-reset_four_state \
-  spare-clock_skew spare-idle_power spare-gating_share spare-slvt_share spare-floorplan spare-leakage
+  spare-clock_skew spare-idle_power spare-gating_share spare-slvt_share spare-floorplan spare-leakage spare-clock_window
 .PHONY: $(addprefix check-,$(SP_CHECKS))
 
 check-spare-spares: $(SP_ODB)

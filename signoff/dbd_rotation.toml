@@ -21,29 +21,13 @@ rcx = "build/dbd_eco/kit/platform/rcx_patterns.rules"
 name = "FF"
 rcx = "build/dbd_eco/kit/platform/rcx_patterns.rules"
 
-# The mend is made in metal and via layers alone, from spare cells of
-# release 1.3, so the base layers, ports, pins, outline and clock tree of
-# release 1.3 are kept.
+# The edit copies the resynthesized cones of the twelve changed registers
+# and sweeps the old cones' cells that nothing reads any more, as the
+# release 1.1 edit does. No register, port or clock-tree cell changes.
 [frozen]
 start = "build/dbd_spare/6_spare.odb"
-keep = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
-reason = "release 1.4 changes the template rotation of the ingest by rewiring spare cells of release 1.3, so every cell, its place and the fill stay as they are and only metal and via layers change"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "release 1.4 changes the template rotation of the ingest by new cones for the six counter and six template registers, so every port, pin, clock-tree cell and cell place of release 1.3 is kept; logic is not kept, because the edit changes the function of twelve registers, which equiv proves against the resynthesized netlist instead"
 
 [[mode]]
 name = "func"

@@ -194,8 +194,18 @@ the ingest unit test's random runs in Verilator and Icarus.
 
 `make ci` runs the design and bench of `signoff/dbd_rotation.toml`, and the model tests,
 unit tests and the lanes run at 7 and 12 of the release 1.4 copy beside those of the
-sources. The layout of release 1.4, a metal-only change from the spare cells of release
-1.3, is not yet built, so `signoff/dbd_rotation.toml` has no database to judge.
+sources (run `ci-rot-1`: 1,190 s beside a routing build).
+
+The layout is a functional ECO on the release 1.3 database by the release 1.1 edit stage
+(`make rotation`), because a metal-only change from the spares would put a chain of seven
+RVT gates on paths that release 1.2 left with little setup slack (specification, ECO
+stage, and design review, DR-37 to DR-40). The edit was worked out and checked at netlist
+level only: taken from the release 1.1 to the release 1.4 synthesized netlist, it copies
+88 cells into the cones of exactly the six counter and six `sb_template` registers, and
+applied to the release 1.1 netlist it makes all 9,639 registers equal to the release 1.4
+netlist (`scripts/rotation_check.py`, which fails on the unedited netlist). The stage has
+not run, because the release 1.3 database is not yet rebuilt on this machine, so
+`signoff/dbd_rotation.toml` has no database to judge and release 1.4 is not signed off.
 
 ## Layout of the repository
 
@@ -226,7 +236,7 @@ Debian packages that the scripts use.
 | `make test` | the model tests, the unit tests and the RTL at 7 and 12 lanes against the model |
 | `make place` | synthesis, floorplan, power grid and placement with scan, into `build/dbd/` |
 | `make finish` | the clock tree, routing, finishing and the GDS, after `make place` |
-| `make signoff` | on 8 threads, the frozen database, the kit-update ECO, the release 1.1 ECO and the release 1.2 ECO in that order, each with `signoff run` on its configuration and its own checks beside the build of the next, then the release 1.3 stage and its sign-off once the release 1.2 sign-off has finished |
+| `make signoff` | on 8 threads, the frozen database, the kit-update ECO, the release 1.1 ECO and the release 1.2 ECO in that order, each with `signoff run` on its configuration and its own checks beside the build of the next, then the release 1.3 stage and its sign-off once the release 1.2 sign-off has finished, then the release 1.4 stage and its sign-off |
 | `make release` | `signoff run --release` on the five configurations, after `make signoff` |
 | `make eco` | the kit update (`scripts/kit_update.py`) and the kit-update ECO database from the frozen one |
 | `make failsafe` | the release 1.1 patch applied to a copy, its synthesis, the netlist edit on the kit-update ECO database, incremental routing, extraction, GDS and the record `failsafe.rpt` |
@@ -234,6 +244,7 @@ Debian packages that the scripts use.
 | `make rotation-function` / `make rotation-tests` | `signoff/dbd_rotation.toml` design and bench, and the model tests, unit tests and lanes run, on the release 1.4 copy, as in CI |
 | `make leakage` | the threshold swaps on the release 1.1 database, each mode timed at each corner in its own session, the GDS with the three threshold libraries, and the record `leakage.rpt` |
 | `make spare-trial` | the spare groups placed and tied on the release 1.2 database with the router's pin access, without routing: the free-site grid (`spare_grid.tsv`), the spare map and each spare input's access |
+| `make rotation` | the release 1.4 stage: the copy's synthesis, the edit worked out against the release 1.3 database, the release 1.1 edit stage on it, the next-state check, extraction, GDS and the record `rotation.rpt` |
 | `make spare` | the release 1.3 stage: the spare groups and their tie nets, the tie nets routed in a scratch database with every kept net held as a special net, the synchronizers back on their release 1.1 cells, extraction, GDS and the record `spare.rpt` |
 | `make views` / `make views-eco` / `make views-failsafe` / `make views-leakage` / `make views-spare` | GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of each database, each read back; the release 1.2 models carry the standard cells' leakage |
 | `make selftest` / `make eco-selftest` / `make leakage-selftest` / `make spare-selftest` | each own check once against its planted fault, on the frozen, the ECO, the release 1.1 or the release 1.3 database |
