@@ -85,8 +85,9 @@ rotation-edit: $(RT_EDIT)
 # under the updated platform: the new cells placed beside their loads with
 # every other cell locked, and the changed nets routed incrementally. The
 # edited database's registers are then checked against the resynthesized
-# netlist before it is kept.
-$(eval $(call rt_stamp,6_rotation,$(BUILD_RT)/edit.md5 $(BUILD_ECO)/kit.md5 flow/failsafe.tcl scripts/rotation_check.py $(FLOW_LIB) $(FUNC_SDC),,$(RT_EDIT)))
+# netlist, and the spares' tie nets against every other net, because a
+# tie net next to a new cell is routed again as its neighbour.
+$(eval $(call rt_stamp,6_rotation,$(BUILD_RT)/edit.md5 $(BUILD_ECO)/kit.md5 flow/failsafe.tcl scripts/rotation_check.py scripts/spare_shorts.py $(FLOW_LIB) $(FUNC_SDC),,$(RT_EDIT)))
 
 $(RT_ODB): $(BUILD_RT)/6_rotation.md5 $(ECO_KIT)/banned_cells.txt | $(RT_EDIT) $(SP_ODB)
 	@echo "DBD_IN=$(SP_ODB) DBD_OUT=$@ DBD_PLATFORM=$(ECO_PLATFORM) openroad -threads $(THREADS) -exit flow/failsafe.tcl"
@@ -100,6 +101,8 @@ $(RT_ODB): $(BUILD_RT)/6_rotation.md5 $(ECO_KIT)/banned_cells.txt | $(RT_EDIT) $
 	$(PYTHON) scripts/rotation_check.py --liberty $(PLATFORM_DIR)/lib/NLDM --start $(BUILD_RT)/netlists/start.tsv \
 	  --new $(BUILD_RT)/netlists/new.tsv --edited $(BUILD_RT)/netlists/edited.tsv | tee $(BUILD_RT)/logs/rotation_check.log; \
 	for suffix in def v; do mv $(BUILD_RT)/6_rotation.odb.tmp.$$suffix $(BUILD_RT)/6_rotation.$$suffix; done; \
+	$(PYTHON) scripts/spare_shorts.py --def $(BUILD_RT)/6_rotation.def --tech-lef $(ECO_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	  | tee $(BUILD_RT)/logs/spare_shorts.log; \
 	mv $@.tmp.odb $@; \
 	echo "6_rotation $$(( $$(date +%s) - start )) s" | tee -a $(BUILD_RT)/logs/times.txt
 
@@ -132,7 +135,7 @@ RT_TIMING = DBD_THREADS=$(THREADS) DBD_PLATFORM=$(ECO_PLATFORM) DBD_EDIT=$(RT_ED
   openroad -no_init -no_splash -threads $(THREADS) -exit flow/failsafe_timing.tcl
 
 define rt_timing
-$(BUILD_RT)/timing_$(1)_$(2).txt: $(3) $(RT_ODB) $(BUILD_RT)/6_rotation.spef flow/failsafe_timing.tcl $(PLACE_LIB) flow/constraints/dbd_$(1).sdc
+$(BUILD_RT)/timing_$(1)_$(2).txt: $(3) $(4) $(RT_ODB) $(BUILD_RT)/6_rotation.spef flow/failsafe_timing.tcl $(PLACE_LIB) flow/constraints/dbd_$(1).sdc
 	DBD_IN=$(3) DBD_SPEF=$(4) DBD_SDC=flow/constraints/dbd_$(1).sdc DBD_MODE=$(1) DBD_OUT=$$@.tmp $$(RT_TIMING) \
 	  > $(BUILD_RT)/logs/timing_$(1)_$(2).log 2>&1 || { tail -20 $(BUILD_RT)/logs/timing_$(1)_$(2).log; exit 1; }
 	mv $$@.tmp $$@
@@ -144,7 +147,8 @@ $(BUILD_RT)/rotation.rpt: $(foreach mode,func shift,$(foreach side,before after,
   $(RT_PATCH) $(RT_EDIT) scripts/failsafe_report.py
 	$(PYTHON) scripts/failsafe_report.py --patch $(RT_PATCH) --edit $(RT_EDIT) --summary $(BUILD_RT)/failsafe_edit.txt \
 	  --before $(BUILD_RT)/timing_func_before.txt $(BUILD_RT)/timing_shift_before.txt \
-	  --after $(BUILD_RT)/timing_func_after.txt $(BUILD_RT)/timing_shift_after.txt --out $@.tmp
+	  --after $(BUILD_RT)/timing_func_after.txt $(BUILD_RT)/timing_shift_after.txt --out $@.tmp \
+	  --title "Release 1.4 functional ECO on the release 1.3 database"
 	mv $@.tmp $@
 
 # ROTATION CHECKS

@@ -143,7 +143,25 @@ $(BUILD_SP)/views/checks/dbd_spares.tsv.txt: $(BUILD_SP)/views/dbd_spares.tsv $(
 views-spare: views-spare-base $(BUILD_SP)/views/checks/dbd_spares.tsv.txt
 	@cat $(BUILD_SP)/views/checks/dbd_spares.tsv.txt
 
-views: views-frozen views-eco views-failsafe views-leakage views-spare
+# Release 1.4 keeps every spare of release 1.3, so its spare map is that
+# of release 1.3, read back against its own netlist.
+$(eval $(call view_rules,views-rotation-base,$(BUILD_RT),6_rotation,$(BUILD_ECO)/kit/platform,$(BUILD_RT)/after.json))
+$(eval $(call view_leakage_rules,$(BUILD_RT),$(BUILD_RT)/after.json))
+
+$(BUILD_RT)/views/dbd_spares.tsv: $(BUILD_RT)/6_rotation.odb $(BUILD_SP)/views/dbd_spares.tsv | $(BUILD_RT)/views/logs
+	cp $(BUILD_SP)/views/dbd_spares.tsv $@.tmp
+	mv $@.tmp $@
+
+$(BUILD_RT)/views/checks/dbd_spares.tsv.txt: $(BUILD_RT)/views/dbd_spares.tsv $(BUILD_RT)/views/dbd.v flow/views/read_spares.py
+	@mkdir -p $(@D)
+	$(call view_step,$(BUILD_RT)/views/logs/read_spares.log,$(PYTHON) flow/views/read_spares.py --map $< --netlist $(BUILD_RT)/views/dbd.v)
+	tail -1 $(BUILD_RT)/views/logs/read_spares.log | grep '^views: .* PASS, ' > $@
+
+.PHONY: views-rotation views-rotation-base
+views-rotation: views-rotation-base $(BUILD_RT)/views/checks/dbd_spares.tsv.txt
+	@cat $(BUILD_RT)/views/checks/dbd_spares.tsv.txt
+
+views: views-frozen views-eco views-failsafe views-leakage views-spare views-rotation
 
 # Each read-back once against a planted fault in a copy of its view.
 views-selftest: $(views-frozen_CHECKS)

@@ -36,6 +36,7 @@ def main():
     parser.add_argument("--before", type=Path, nargs=2, required=True, help="functional and shift timing before")
     parser.add_argument("--after", type=Path, nargs=2, required=True, help="functional and shift timing after")
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--title", default="Release 1.1 functional ECO on the kit-update ECO database")
     args = parser.parse_args()
     try:
         patch_lines = len(args.patch.read_text().splitlines())
@@ -55,7 +56,7 @@ def main():
         print(f"FAIL cannot write the record: {error}")
         return 1
 
-    out = ["Release 1.1 functional ECO on the kit-update ECO database",
+    out = [args.title,
            "Parasitics from the updated extraction rules, setup at SS and hold at FF, slack in ps",
            "",
            f"patch {args.patch}: {patch_lines} lines",

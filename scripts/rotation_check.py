@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Checks a metal-only edit by the next-state functions of its registers, against the resynthesized RTL."""
+"""Checks an edited database by the next-state functions of its registers, against the resynthesized RTL."""
 
 import argparse
 import sys

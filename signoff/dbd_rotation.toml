@@ -27,7 +27,7 @@ rcx = "build/dbd_eco/kit/platform/rcx_patterns.rules"
 [frozen]
 start = "build/dbd_spare/6_spare.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "release 1.4 changes the template rotation of the ingest by new cones for the six counter and six template registers, so every port, pin, clock-tree cell and cell place of release 1.3 is kept; logic is not kept, because the edit changes the function of twelve registers, which equiv proves against the resynthesized netlist instead"
+reason = "release 1.4 changes the template rotation of the ingest by new cones for the six counter and six template registers, so every port, pin and clock-tree cell of release 1.3 is kept, and every cell place but those of the old cones' cells that nothing reads after the edit, which are removed; logic is not kept, because the edit changes the function of twelve registers, which equiv proves against the resynthesized netlist instead"
 
 [[mode]]
 name = "func"
