@@ -686,3 +686,49 @@ in for the database's). The plan was changed to a functional ECO.
      - minor
      - The specification says up to 63.
      - none needed
+
+The functional plan was reviewed in the same form, against the same sources and the
+release 1.1 stage, with the edit applied to the release 1.1 netlist in place of the
+database, which did not exist at the time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 29 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-41
+     - The edit sweeps the old cones' cells that nothing reads (72 cells on the netlist
+       stand-in), and ``placement`` of the frozen table fails on any removed start cell.
+       The configuration had no ``except`` and no goal.
+     - serious
+     - After the stage's first run, ``except`` lists its swept cells with the reason,
+       and a goal holds the cells changed to the edit's cells plus the database's cones,
+       as for release 1.1. Open until that run.
+     - ``frozen`` and ``goals`` of ``signoff/dbd_rotation.toml``
+   * - DR-42
+     - A new cell legalized beside a spare run makes the spare's tie net a neighbour net,
+       which loses its wire and is routed on the full database, where release 1.3 found
+       tie via pads on other nets that the router did not mark.
+     - serious
+     - The stage runs ``scripts/spare_shorts.py`` on the new database and fails on any
+       tie net that touches another net.
+     - the stage's log, ``routing`` and ``lvs`` of ``signoff/dbd_rotation.toml``
+   * - DR-43
+     - The leakage check holds release 1.4 below release 1.1 (1,342.5 uW at SS), so it
+       would pass a loss of most of release 1.2's recovery.
+     - minor
+     - None yet. The record gives the rise over release 1.3, which the new LVT cells and
+       the swept RVT cells set.
+     - the release 1.4 record
+   * - DR-44
+     - The record was titled for release 1.1, the timing before the edit did not wait
+       for the release 1.3 extraction, and the clock window report failed on a negative
+       inter-clock slack, which the sign-off's ``slack`` check already judges.
+     - minor
+     - The title is an argument, the extraction a prerequisite, and the window report
+       fails only where a figure cannot be read.
+     - ``make rotation``, ``check-clock_window``
