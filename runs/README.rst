@@ -851,6 +851,60 @@ on the SRAMs' typical-only Liberty, so it is an estimate.
      - stage times: synthesis 190 s, placement 101 s, clock tree 407 s, detailed route
        6,811 s, route repair 3,181 s, final 186 s
      - release 1.3
+   * - ``rt-bench-1``: the release 1.4 copy's bench, ``+test=window``, with the release
+       1.3 ingest and with the mend (Verilator)
+     - RTL bench
+     -
+     -
+     -
+     -
+     -
+     - BENCH FAIL with 10 wrong verdicts (sub-block 10 gives 0x2003200A against
+       0xA063200A) without the mend, BENCH PASS with it
+     - release 1.4
+   * - ``rt-net-1``: the metal-only cells applied to the release 1.1 synthesized netlist
+     - netlist check
+     -
+     -
+     -
+     -
+     -
+     - 25 spare-mix cells; all 9,639 registers equal to the release 1.4 netlist, 12
+       changed; FAIL on the unedited netlist and on one miswired stage
+     - release 1.4
+   * - ``rt-net-2``: ``scripts/rotation_cone.py`` with the release 1.1 netlist standing in
+       for the database, and its edit applied
+     - netlist check
+     -
+     -
+     -
+     -
+     -
+     - 88 new cells (cones of 134 cells, 125 in the stand-in); every register equal to
+       the release 1.4 netlist
+     - release 1.4
+   * - ``ci-rot-1`` and ``ci-rot-2``: ``.ci/run`` in clean clones of f403eb7 and ec5add5,
+       empty HOME, beside ``full-10``'s router
+     - CI
+     -
+     -
+     -
+     -
+     -
+     - exit 0 in 1,190 s and 1,160 s, with the model, unit and lanes tests of the sources
+       and of the release 1.4 copy
+     - release 1.4
+   * - ``full-10``, first step: ``make signoff`` in a clean checkout of 073749a on a new
+       machine (Xeon at 2.00 GHz), started at 11:05 UTC and ended by the session's stop
+     - detailed routing of the frozen database
+     -
+     -
+     -
+     - global route 38 min
+     - 5,346 violations after the router's first optimization iteration (1 h 04 min)
+     - every stage about twice as long as in ``full-9``: synthesis 383 s, placement
+       224 s, clock tree 909 s
+     - release 1.4
 
 Records:
 
@@ -866,3 +920,5 @@ Records:
   synchronizers and the clock check: ``2026-12-26-release-1-2.rst``
 * release 1.3, the spare-cell trial, the stage's runs and the checks on the trial
   database: ``2026-12-26-release-1-3.rst``
+* release 1.4, the rotation fault, its tests, CI, the two layout plans and the rebuild
+  on a new machine: ``2026-12-27-release-1-4.rst``

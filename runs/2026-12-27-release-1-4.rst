@@ -1,0 +1,132 @@
+Release 1.4
+===========
+
+Release 1.4 keeps every sub-block's template inside its own rotation when ``ROT_LEN_M1``
+is lowered during a segment (specification, Template and Release 1.4). This record covers
+the fault, the patch and its tests, the tests added to CI, the two plans for the layout
+and their reviews, and the clean rebuild that the layout waits for. No database of
+release 1.4 exists yet, so nothing here is signed off.
+
+The fault
+---------
+
+The ingest took the template from the stored rotation counter as it stood and reset the
+counter only when it equalled ``ROT_LEN_M1``. A counter already above a lowered
+``ROT_LEN_M1`` never equals it, so it ran on to 63 and wrapped. Releases 1.0 to 1.3 all
+carry it. No other running count of the block meets a limit that software can lower: the
+noise range and ``SEG_FLAG_MIN`` are compared as ranges, and the log pointer and the
+segment count run against fixed limits (``rtl/*.sv`` read for every use of a
+configuration field).
+
+The patch ``eco/rotation.patch`` applies to the release 1.1 sources. It changes one line
+of ``rtl/dbd_ingest.sv`` (the counter is taken as 0 where it exceeds ``ROT_LEN_M1``), the
+reference model, the ingest unit test's model, and the window run of the case generator
+with its regenerated cases. Every other run regenerates unchanged.
+
+Tests before and after
+----------------------
+
+The window run gains a segment of 20 sub-blocks in which only templates 40 to 42 carry a
+weight (100 on w[15]), ``ROT_CFG`` is 0x0E28, and a write of 0x0228 lands between
+sub-blocks 9 and 10, clear of the model's 80-cycle configuration margins. The generator
+itself fails unless sub-blocks 0 to 2 and 10 to 19 carry SL on both chains. The bench
+(Verilator, ``+test=window``) on the release 1.4 copy, with the release 1.3 RTL and with
+the mend:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Result
+     - Sub-block 10
+   * - release 1.3 (``dbd_ingest.sv`` without the mend)
+     - BENCH FAIL, 10 errors (sub-blocks 10 to 19)
+     - ``vrd_data`` 0x2003200A, expected 0xA063200A
+   * - release 1.4
+     - BENCH PASS, latency 101 cycles
+     - 0xA063200A
+
+The ingest unit test's random case changes ``ROT_LEN_M1`` in 3% of its sub-blocks. With
+the mended model, ``random_a``, ``random_b`` and the Icarus run of ``random_a`` fail on the
+release 1.3 RTL and pass on the release 1.4 RTL; the ``long`` run and the spacing
+assertion pass on both. The generator without the model's mend stops with "rotation
+sub-block 10 has SL flags 00".
+
+CI
+--
+
+``make ci`` now also runs the design and bench of ``signoff/dbd_rotation.toml`` and the
+model tests, unit tests and the lanes run at 7 and 12 lanes of the sources and of the
+release 1.4 copy. ``make test`` alone took 5 min 38 s on three jobs. Two runs of
+``.ci/run`` in clean clones with an empty HOME, each beside the detailed router of
+``full-10`` on 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Result
+   * - ``ci-rot-1``
+     - f403eb7
+     - exit 0 in 1,190 s; lanes run 101 cycles at 7 lanes and 53 at 12, in both trees
+   * - ``ci-rot-2``
+     - ec5add5
+     - exit 0 in 1,160 s
+
+Both sit just under the 20-minute aim, with the router beside them.
+
+The layout: two plans
+---------------------
+
+The first plan made the mend in metal alone from the release 1.3 spares, as 25 cells of
+the spare mix (a six-stage majority chain of AOI22 and OAI22 cells and six NAND2). A SAT
+proof in Yosys (``miter -equiv``, all 4,096 counter and length pairs) showed the cells
+equal to the mended expression, and failed with one stage miswired. Applied to the
+release 1.1 synthesized netlist as the stage would apply them, they made all 9,639
+registers equal to the release 1.4 netlist by the random simulation of the release 1.1
+edit (``scripts/rotation_check.py``), with exactly the six counter and six
+``sb_template`` registers changed; the check failed on the unedited netlist and on the
+miswired stage. Its review (design review, DR-37 to DR-40) estimated the spare chain at
+about 540 ps at SS on paths that release 1.2 left with little slack, up to 250 ps short,
+and found routing on a database whose other wires are kept unchecked. The draft stage
+(commit f02fe3e) never ran on a database and was removed.
+
+The plan is now a functional ECO on the release 1.3 database by the release 1.1 stage.
+``scripts/rotation_cone.py``, run with the release 1.1 netlist standing in for the
+database::
+
+  registers: 9639 release 1.1, 9639 release 1.4, 9639 in the database without the spare flops
+  changed: u_ingest/rotation\[0\] (next state)  ... rotation\[5\], sb_template\[0\] ... sb_template\[5\]
+  edit: 88 new cells, 45 nets of the new netlist found in the database
+  new_cone_cells 134
+  database_cone_cells 125
+
+The 88 cells, applied to the release 1.1 netlist, again make every register equal to the
+release 1.4 netlist. The second review (DR-41 to DR-44) found that the frozen table must
+list the swept cells, that a spare's tie net next to a new cell is routed again on the
+full database, and that the leakage check against release 1.1 is loose. The first two are
+answered by the stage's tie-net short check and by the table after the first run. The
+third is open.
+
+Clean rebuild on a new machine
+------------------------------
+
+The machine was replaced before this work, with an empty ``/var/cache``, so no database of
+any release was left. Run ``full-10`` is ``make signoff`` in a clean checkout of 073749a,
+started at 11:05 UTC. The machine reports an Intel Xeon at 2.00 GHz, and every stage runs
+about twice as long as in ``full-9``::
+
+  1_synth 383 s          (full-9: 190 s)
+  2_floorplan 14 s
+  2_pdn 93 s
+  3_place 224 s          (full-9: 101 s)
+  4_1_tree 514 s         (full-9: 407 s for both clock-tree steps)
+  4_cts 395 s
+
+The global route took 38 minutes. The detailed router's first optimization iteration
+took 1 h 04 min on 8 threads (8 h 15 min of CPU) and left 5,346 violations. The frozen
+database was therefore not finished within this session, and the kit-update ECO, releases
+1.1 to 1.3, and the clock window of each database (``scripts/clock_window.py``) wait for
+the next steps of the build. At this speed the six databases take about twice the 7 h of
+``full-8`` and ``full-9``, that is two or three further sessions.

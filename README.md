@@ -179,7 +179,11 @@ SIGNOFF PASS, and every project check passed on it with the spares listed apart
 `make views-spare` built and read back the views of this database (`views-sp-1`). The
 five-database `make signoff` from a clean checkout of 6598cb4 (`full-9`) has built and
 signed off the frozen database in its first step, byte for byte that of `full-8`, and
-has not yet reached release 1.3. `make release` has not run with the release 1.3 stage.
+has not yet reached release 1.3. The machine was then replaced, with no build left, and
+run `full-10` started the same `make signoff` again from a clean checkout of 073749a.
+There every stage takes about twice as long as in `full-9`, and the first step ended
+during the frozen database's detailed routing (`runs/2026-12-27-release-1-4.rst`). `make
+release` has not run with the release 1.3 stage.
 
 ## Release 1.4
 
@@ -206,6 +210,10 @@ applied to the release 1.1 netlist it makes all 9,639 registers equal to the rel
 netlist (`scripts/rotation_check.py`, which fails on the unedited netlist). The stage has
 not run, because the release 1.3 database is not yet rebuilt on this machine, so
 `signoff/dbd_rotation.toml` has no database to judge and release 1.4 is not signed off.
+For the same reason the window in which `clk_reg` may arrive against `clk_core` is given
+only for the frozen database of run `full-3b` (integration notes, Clocks). `make
+signoff` now measures it on each database (`scripts/clock_window.py`), and it has not yet
+run there.
 
 ## Layout of the repository
 
