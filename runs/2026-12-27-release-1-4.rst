@@ -124,9 +124,36 @@ about twice as long as in ``full-9``::
   4_1_tree 514 s         (full-9: 407 s for both clock-tree steps)
   4_cts 395 s
 
-The global route took 38 minutes. The detailed router's first optimization iteration
-took 1 h 04 min on 8 threads (8 h 15 min of CPU) and left 5,346 violations. The frozen
-database was therefore not finished within this session, and the kit-update ECO, releases
-1.1 to 1.3, and the clock window of each database (``scripts/clock_window.py``) wait for
-the next steps of the build. At this speed the six databases take about twice the 7 h of
-``full-8`` and ``full-9``, that is two or three further sessions.
+The routing stage (``5_route``) took 15,274 s against 6,811 s in ``full-9``: 38 minutes
+of global routing and detailed routing in 9 iterations on 8 threads, from 27,804
+violations after the first to 0 (the first optimization iterations took about 55 minutes
+each, at 7.5 cores). Its database::
+
+  d6924ed8830b3830f0ca77dcc8b0bfbd  5_route.odb
+
+The routing repair started at 15:44 UTC and was stopped with the session, so the frozen
+database, the kit-update ECO, releases 1.1 to 1.3 and release 1.4 wait for the next steps
+of the build, which resume from ``5_route.odb`` by its content stamp. At this speed the
+remaining stages take about 17 h, that is three or four further sessions.
+
+Clock window
+------------
+
+``scripts/clock_window.py`` times the paths between ``clk_core`` and ``clk_reg`` at SS
+and at FF, each corner in its own session on the database's extraction and with the
+functional constraints, derates included, and gives the window in which ``clk_reg`` may
+arrive against ``clk_core``. As a test of the script it ran on ``full-10``'s
+``5_route.odb`` before the routing repair, extracted with the kit's rules (run
+``cw-1``). These are not the figures of a released database::
+
+  paths                  corner  setup (ps)  hold (ps)  worst setup end, worst hold end
+  clk_core to clk_reg   SS         +347.9      +33.1  u_axi/axi_rdata[8]$_SDFF_PP0_/D, u_axi/high_word_q[29]$_DFF_P_/D
+  clk_core to clk_reg   FF         +578.2       +5.0  u_axi/axi_rdata[8]$_SDFF_PP0_/D, u_axi/high_word_q[29]$_DFF_P_/D
+  clk_reg to clk_core  SS          +86.0      +36.9  u_clock_ctrl/u_gate_decision/u_icg/ENA, u_ingest/sb_cfg[41]$_SDFF_PP0_/D
+  clk_reg to clk_core  FF         +452.2      +12.5  u_clock_ctrl/u_gate_decision/u_icg/ENA, u_ingest/sb_cfg[41]$_SDFF_PP0_/D
+
+  window clk_reg at most 5.0 ps after clk_core and at most 12.5 ps before it
+
+Its self-test declares the clocks asynchronous in a copy of the constraints and fails
+with "no setup path from clk_core to clk_reg at SS", as it should. Each database's own
+window goes into the integration notes once the database is rebuilt.

@@ -896,14 +896,26 @@ on the SRAMs' typical-only Liberty, so it is an estimate.
      - release 1.4
    * - ``full-10``, first step: ``make signoff`` in a clean checkout of 073749a on a new
        machine (Xeon at 2.00 GHz), started at 11:05 UTC and ended by the session's stop
-     - detailed routing of the frozen database
+       during the routing repair
+     - routed frozen database before repair
      -
      -
      -
      - global route 38 min
-     - 5,346 violations after the router's first optimization iteration (1 h 04 min)
+     - 0 router violations after 9 iterations
      - every stage about twice as long as in ``full-9``: synthesis 383 s, placement
-       224 s, clock tree 909 s
+       224 s, clock tree 909 s, routing 15,274 s
+     - release 1.4
+   * - ``cw-1``: ``scripts/clock_window.py`` and its self-test on ``full-10``'s
+       ``5_route.odb``, extracted with the kit's rules
+     - clock window (script test)
+     -
+     -
+     - +5.0 (``clk_core`` to ``clk_reg``, FF)
+     -
+     -
+     - ``clk_reg`` at most 5.0 ps after ``clk_core`` and 12.5 ps before it; the
+       self-test fails on clocks declared asynchronous
      - release 1.4
 
 Records:

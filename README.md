@@ -212,8 +212,8 @@ not run, because the release 1.3 database is not yet rebuilt on this machine, so
 `signoff/dbd_rotation.toml` has no database to judge and release 1.4 is not signed off.
 For the same reason the window in which `clk_reg` may arrive against `clk_core` is given
 only for the frozen database of run `full-3b` (integration notes, Clocks). `make
-signoff` now measures it on each database (`scripts/clock_window.py`), and it has not yet
-run there.
+signoff` now measures it on each database (`scripts/clock_window.py`). So far it ran only
+as a test, on `full-10`'s routed database before its repair (`cw-1`).
 
 ## Layout of the repository
 
