@@ -57,7 +57,7 @@ CI
 
 ``make ci`` now also runs the design and bench of ``signoff/dbd_rotation.toml`` and the
 model tests, unit tests and the lanes run at 7 and 12 lanes of the sources and of the
-release 1.4 copy. ``make test`` alone took 5 min 38 s on three jobs. Two runs of
+release 1.4 copy. ``make test`` alone took 5 min 38 s on three jobs. Three runs of
 ``.ci/run`` in clean clones with an empty HOME, each beside the detailed router of
 ``full-10`` on 8 threads:
 
@@ -73,8 +73,11 @@ release 1.4 copy. ``make test`` alone took 5 min 38 s on three jobs. Two runs of
    * - ``ci-rot-2``
      - ec5add5
      - exit 0 in 1,160 s
+   * - ``ci-rot-3``
+     - 4292fc1
+     - exit 0 in 1,086 s
 
-Both sit just under the 20-minute aim, with the router beside them.
+All three sit under the 20-minute aim, with the router beside them.
 
 The layout: two plans
 ---------------------

@@ -883,16 +883,16 @@ on the SRAMs' typical-only Liberty, so it is an estimate.
      - 88 new cells (cones of 134 cells, 125 in the stand-in); every register equal to
        the release 1.4 netlist
      - release 1.4
-   * - ``ci-rot-1`` and ``ci-rot-2``: ``.ci/run`` in clean clones of f403eb7 and ec5add5,
-       empty HOME, beside ``full-10``'s router
+   * - ``ci-rot-1`` to ``ci-rot-3``: ``.ci/run`` in clean clones of f403eb7, ec5add5 and
+       4292fc1, empty HOME, beside ``full-10``'s router
      - CI
      -
      -
      -
      -
      -
-     - exit 0 in 1,190 s and 1,160 s, with the model, unit and lanes tests of the sources
-       and of the release 1.4 copy
+     - exit 0 in 1,190 s, 1,160 s and 1,086 s, with the model, unit and lanes tests of
+       the sources and of the release 1.4 copy
      - release 1.4
    * - ``full-10``, first step: ``make signoff`` in a clean checkout of 073749a on a new
        machine (Xeon at 2.00 GHz), started at 11:05 UTC and ended by the session's stop
