@@ -158,5 +158,35 @@ arrive against ``clk_core``. As a test of the script it ran on ``full-10``'s
   window clk_reg at most 5.0 ps after clk_core and at most 12.5 ps before it
 
 Its self-test declares the clocks asynchronous in a copy of the constraints and fails
-with "no setup path from clk_core to clk_reg at SS", as it should. Each database's own
-window goes into the integration notes once the database is rebuilt.
+with "no setup path from clk_core to clk_reg at SS", as it should.
+
+Second step of the rebuild
+--------------------------
+
+The same ``make signoff`` was resumed at 16:42 UTC in a clean checkout of 4973630 on
+``full-10``'s build folder. The frozen stages' inputs are the same at both commits, so it
+began at the routing repair from ``5_route.odb``. The repair took 8,055 s (3,181 s in
+``full-9``) and finishing 225 s. The frozen database is byte for byte that of every build
+since ``full-5``::
+
+  dee396d0d268791b215c7f42a8ac6fa4  6_final.odb
+
+Its sign-off ``so-13`` gave SIGNOFF PASS with 29 checks and the recorded figures, and every
+project check passed with the figures of ``full-8``. The kit-update ECO stage then
+started beside the sign-off.
+
+The clock window of the frozen database, as ``check-clock_window`` printed it::
+
+  paths                  corner  setup (ps)  hold (ps)  worst setup end, worst hold end
+  clk_core to clk_reg   SS         +370.2      +43.5  u_axi/axi_rdata[8]$_SDFF_PP0_/D, u_axi/axi_rdata[7]$_SDFF_PP0_/D
+  clk_core to clk_reg   FF         +589.3      +10.3  u_axi/axi_rdata[8]$_SDFF_PP0_/D, u_axi/high_word_q[27]$_DFF_P_/D
+  clk_reg to clk_core   SS          +97.7      +38.2  u_clock_ctrl/u_gate_decision/u_icg/ENA, u_ingest/sb_cfg[41]$_SDFF_PP0_/D
+  clk_reg to clk_core   FF         +457.5      +13.2  u_clock_ctrl/u_gate_decision/u_icg/ENA, u_ingest/sb_cfg[41]$_SDFF_PP0_/D
+
+  window clk_reg at most 10.3 ps after clk_core and at most 13.2 ps before it
+
+The integration notes gave this database's window as 7 ps after and 13 ps before, from
+hold slacks at FF of +7.6 and +13.7 ps. That session's script was not kept, so the cause
+of the difference was not traced. The setup figures at SS agree to the last digit. The
+notes now give the figures above, and the window of each later database in its own
+section.
