@@ -172,8 +172,14 @@ since ``full-5``::
   dee396d0d268791b215c7f42a8ac6fa4  6_final.odb
 
 Its sign-off ``so-13`` gave SIGNOFF PASS with 29 checks and the recorded figures, and every
-project check passed with the figures of ``full-8``. The kit-update ECO stage then
-started beside the sign-off.
+project check passed with the figures of ``full-8``. The kit-update ECO stage (``eco-8``)
+ran beside the sign-off in 7,615 s (3,278 s in ``full-8``) and gave the same database::
+
+  f508388cf4eb626614c449b99125e82f  6_eco.odb
+  fd46ed146b8dabee0a35dca379155076  6_eco.def
+
+Its sign-off (``so-eco-9``) and the release 1.1 stage then started side by side, and the
+session's stop ended the build in the release 1.1 stage.
 
 The clock window of the frozen database, as ``check-clock_window`` printed it::
 
@@ -185,7 +191,20 @@ The clock window of the frozen database, as ``check-clock_window`` printed it::
 
   window clk_reg at most 10.3 ps after clk_core and at most 13.2 ps before it
 
-The integration notes gave this database's window as 7 ps after and 13 ps before, from
+The kit-update ECO database under the updated RC, timed by the same script::
+
+  paths                  corner  setup (ps)  hold (ps)  worst setup end, worst hold end
+  clk_core to clk_reg   SS         +356.1      +46.5  u_axi/axi_rdata[8]$_SDFF_PP0_/D, u_axi/axi_rdata[7]$_SDFF_PP0_/D
+  clk_core to clk_reg   FF         +581.1      +12.2  u_axi/axi_rdata[8]$_SDFF_PP0_/D, u_axi/high_word_q[22]$_DFF_P_/D
+  clk_reg to clk_core   SS          +75.8      +35.9  u_clock_ctrl/u_gate_decision/u_icg/ENA, u_ingest/sb_cfg[41]$_SDFF_PP0_/D
+  clk_reg to clk_core   FF         +445.8      +12.1  u_clock_ctrl/u_gate_decision/u_icg/ENA, u_ingest/sb_cfg[41]$_SDFF_PP0_/D
+
+  window clk_reg at most 12.2 ps after clk_core and at most 12.1 ps before it
+
+Against the frozen database it leaves 1.9 ps more for a late ``clk_reg`` edge and 1.1 ps
+less for an early one.
+
+The integration notes gave the frozen database's window as 7 ps after and 13 ps before, from
 hold slacks at FF of +7.6 and +13.7 ps. That session's script was not kept, so the cause
 of the difference was not traced. The setup figures at SS agree to the last digit. The
 notes now give the figures above, and the window of each later database in its own

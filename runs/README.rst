@@ -919,16 +919,19 @@ on the SRAMs' typical-only Liberty, so it is an estimate.
      - release 1.4
    * - ``full-10``, second step: the same ``make signoff`` resumed in a clean checkout
        of 4973630 on ``full-10``'s build folder, started at 16:42 UTC
-     - frozen database and its sign-off ``so-13``; kit-update ECO stage started
+     - frozen database and its sign-off ``so-13``; kit-update ECO database (``eco-8``)
+       and its sign-off ``so-eco-9``; release 1.1 stage started
      - 0 (setup +22.5 at SS)
      - 0
      - +5.9 (FF)
      -
      - SIGNOFF PASS on ``signoff/dbd.toml`` (29 checks); ``6_final.odb`` MD5
-       dee396d0d268791b215c7f42a8ac6fa4, as in ``full-5`` to ``full-9``
-     - route repair 8,055 s, final 225 s; every project check passed with the figures
-       of ``full-8``; ``clk_reg`` window at most 10.3 ps after ``clk_core`` and 13.2 ps
-       before it
+       dee396d0d268791b215c7f42a8ac6fa4 and ``6_eco.odb`` f508388cf4eb626614c449b99125e82f,
+       as in ``full-5`` to ``full-9``
+     - route repair 8,055 s, final 225 s, kit-update ECO 7,615 s; every project check
+       on the frozen database passed with the figures of ``full-8``; ``clk_reg`` window
+       at most 10.3 ps after ``clk_core`` and 13.2 ps before it (frozen), 12.2 ps and
+       12.1 ps (kit-update ECO)
      - release 1.4
 
 Records:

@@ -66,7 +66,8 @@ RC, release 1.1 from `fs-4` and `so-fs-4`, and release 1.2 from `lk-3`, `so-lk-2
 checks. The first three databases are byte for byte those of `full-7` (commit 4ef1f0b),
 whose sign-offs gave the same figures. Release 1.3's figures are from `sp-19` at commit
 b3e1566 on `full-8`'s release 1.2 database, its sign-off `so-sp-4` and its checks
-(`checks-sp-19`). Release 1.2's leakage is the standard cells' at
+(`checks-sp-19`). The `clk_reg` window is from run `full-10`, whose frozen and
+kit-update ECO databases are byte for byte those of `full-8`. Release 1.2's leakage is the standard cells' at
 each corner from the libraries' state-dependent leakage (`scripts/leakage.py`), without
 the SRAMs. All timing and power rest on the SRAMs' typical-only models and are
 estimates.
@@ -82,6 +83,7 @@ estimates.
 | Core clock skew | at most 80 ps | 71.2 ps over every flop and SRAM clock pin | 74.1 ps | 74.0 ps | 74.0 ps | 74.0 ps, 73 constant spare clock pins set apart |
 | Core insertion delay | at most 350 ps (frozen aim 330) | 327.3 ps | 337.3 ps | 337.3 ps | 337.3 ps | 337.3 ps |
 | clk_reg against clk_core | mean within 20 ps | 6.8 ps ahead | 11.6 ps ahead | 11.6 ps ahead | 11.6 ps ahead | 11.6 ps ahead |
+| clk_reg arrival window at the ports | kept by the chip (integration notes) | at most 10.3 ps after clk_core, 13.2 ps before (`full-10`) | 12.2 ps after, 12.1 ps before (`full-10`) | not yet measured | not yet measured | not yet measured |
 | Clock-pin slew at TT | 60 ps | 48.5 ps | 50.6 ps | 50.6 ps | 49.7 ps | 49.8 ps |
 | Slew, all pins | 320 ps | 319.3 ps at SS | 315.4 ps at SS | 315.4 ps at SS | 319.8 ps at SS | 319.8 ps at SS |
 | SLVT share | at most 25% | 0.70% | 0.96% (836 of 86,972) | 0.96% (836 of 86,981) | 0.37% (323 of 86,981) | 0.37% (323 of 86,981, the 1,022 RVT spares apart) |
@@ -181,9 +183,12 @@ five-database `make signoff` from a clean checkout of 6598cb4 (`full-9`) has bui
 signed off the frozen database in its first step, byte for byte that of `full-8`, and
 has not yet reached release 1.3. The machine was then replaced, with no build left, and
 run `full-10` started the same `make signoff` again from a clean checkout of 073749a.
-There every stage takes about twice as long as in `full-9`, and the first step ended
-during the frozen database's detailed routing (`runs/2026-12-27-release-1-4.rst`). `make
-release` has not run with the release 1.3 stage.
+There every stage takes about twice as long as in `full-9`. Its first step ended during
+the frozen database's detailed routing, and its second step rebuilt the frozen and
+kit-update ECO databases byte for byte as in every build since `full-5` and signed off
+the frozen one (`so-13`), before the session's stop ended it in the release 1.1 stage
+(`runs/2026-12-27-release-1-4.rst`). `make release` has not run with the release 1.3
+stage.
 
 ## Release 1.4
 
@@ -210,10 +215,11 @@ applied to the release 1.1 netlist it makes all 9,639 registers equal to the rel
 netlist (`scripts/rotation_check.py`, which fails on the unedited netlist). The stage has
 not run, because the release 1.3 database is not yet rebuilt on this machine, so
 `signoff/dbd_rotation.toml` has no database to judge and release 1.4 is not signed off.
-For the same reason the window in which `clk_reg` may arrive against `clk_core` is given
-only for the frozen database of run `full-3b` (integration notes, Clocks). `make
-signoff` now measures it on each database (`scripts/clock_window.py`). So far it ran only
-as a test, on `full-10`'s routed database before its repair (`cw-1`).
+`make signoff` measures the window in which `clk_reg` may arrive against `clk_core` on
+each database (`scripts/clock_window.py`, one corner a session on the database's own
+parasitics). Run `full-10` has given it for the frozen and kit-update ECO databases
+(integration notes, Clocks and Kit update and ECO database). The later databases wait
+for the rest of that build, so their sections give no window yet.
 
 ## Layout of the repository
 
