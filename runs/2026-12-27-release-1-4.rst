@@ -178,8 +178,10 @@ ran beside the sign-off in 7,615 s (3,278 s in ``full-8``) and gave the same dat
   f508388cf4eb626614c449b99125e82f  6_eco.odb
   fd46ed146b8dabee0a35dca379155076  6_eco.def
 
-Its sign-off (``so-eco-9``) and the release 1.1 stage then started side by side, and the
-session's stop ended the build in the release 1.1 stage.
+Its sign-off ``so-eco-9`` gave SIGNOFF PASS with 30 checks, beside the release 1.1 stage,
+and every project check passed with the figures of ``full-8`` (236 cells changed, 0.27%,
+0 banned, skew 74.1 ps, idle 1.77%). The session's stop ended the build in the release
+1.1 stage.
 
 The clock window of the frozen database, as ``check-clock_window`` printed it::
 

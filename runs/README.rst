@@ -925,13 +925,24 @@ on the SRAMs' typical-only Liberty, so it is an estimate.
      - 0
      - +5.9 (FF)
      -
-     - SIGNOFF PASS on ``signoff/dbd.toml`` (29 checks); ``6_final.odb`` MD5
+     - SIGNOFF PASS on ``signoff/dbd.toml`` (29 checks) and ``signoff/dbd_eco.toml``
+       (30 checks); ``6_final.odb`` MD5
        dee396d0d268791b215c7f42a8ac6fa4 and ``6_eco.odb`` f508388cf4eb626614c449b99125e82f,
        as in ``full-5`` to ``full-9``
      - route repair 8,055 s, final 225 s, kit-update ECO 7,615 s; every project check
-       on the frozen database passed with the figures of ``full-8``; ``clk_reg`` window
+       on both databases passed with the figures of ``full-8``; ``clk_reg`` window
        at most 10.3 ps after ``clk_core`` and 13.2 ps before it (frozen), 12.2 ps and
        12.1 ps (kit-update ECO)
+     - release 1.4
+   * - ``ci-rot-4``: ``.ci/run`` in a clean clone of a0c7687, empty HOME, beside
+       ``full-10``'s release 1.1 stage and the kit-update ECO's checks
+     - CI
+     -
+     -
+     -
+     -
+     -
+     - exit 0 in 1,242 s, 62 s over the 20-minute aim, beside the build
      - release 1.4
 
 Records:

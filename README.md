@@ -186,7 +186,7 @@ run `full-10` started the same `make signoff` again from a clean checkout of 073
 There every stage takes about twice as long as in `full-9`. Its first step ended during
 the frozen database's detailed routing, and its second step rebuilt the frozen and
 kit-update ECO databases byte for byte as in every build since `full-5` and signed off
-the frozen one (`so-13`), before the session's stop ended it in the release 1.1 stage
+both (`so-13` and `so-eco-9`), before the session's stop ended it in the release 1.1 stage
 (`runs/2026-12-27-release-1-4.rst`). `make release` has not run with the release 1.3
 stage.
 
