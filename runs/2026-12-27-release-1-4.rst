@@ -211,3 +211,53 @@ hold slacks at FF of +7.6 and +13.7 ps. That session's script was not kept, so t
 of the difference was not traced. The setup figures at SS agree to the last digit. The
 notes now give the figures above, and the window of each later database in its own
 section.
+
+Third step of the rebuild
+-------------------------
+
+The same ``make signoff`` was resumed at 22:27 UTC in a clean checkout of b217529 on
+``full-10``'s build folder. It began with the release 1.1 stage and ran the frozen and
+kit-update ECO sign-offs again beside it (``so-14`` and ``so-eco-10``, SIGNOFF PASS with 29
+and 30 checks, every project check passed as in the second step). The release 1.3 stage
+must not route beside a sign-off, but need not wait for the release 1.2 project checks,
+so at 00:36 the rest of ``make signoff`` was split off: its first group
+(``signoff-frozen`` to ``signoff-leakage``) ran on, ``make build/dbd_spare/6_spare.odb``
+started as soon as the release 1.2 sign-off run had ended, and ``make -k signoff-spare``
+and ``make -k signoff-rotation`` follow the first group, as in the Makefile.
+
+The release 1.1 stage (``fs-5``) took 7,424 s and gave the database of ``fs-1``::
+
+  c0e99b1d5a7c3cd2b484befb1b6e88c4  6_failsafe.odb
+
+Its sign-off ``so-fs-5`` gave SIGNOFF PASS with 30 checks, and every project check passed
+(19 cells changed, 0.02%, 0 banned, skew 74.0 ps, insertion 337.3 ps, idle 1.77%). The
+release 1.2 stage (``lk-4``) took 3,646 s, 2,885 s of it in the one-at-a-time pass, and
+its report repeats ``lk-3`` line for line (69,021 cells swapped, 55 undone, leakage
+1,342.47 to 418.43 uW at SS, setup +3.604 ps at SS). Its sign-off ``so-lk-3`` gave
+SIGNOFF PASS with 30 checks, and every project check passed (0 cells changed beyond the
+swaps, leakage lower at every corner, skew 74.0 ps, idle 1.33%).
+
+The clock window of the release 1.1 database::
+
+  paths                  corner  setup (ps)  hold (ps)  worst setup end, worst hold end
+  clk_core to clk_reg   SS         +356.1      +46.5  u_axi/axi_rdata[8]$_SDFF_PP0_/D, u_axi/axi_rdata[7]$_SDFF_PP0_/D
+  clk_core to clk_reg   FF         +581.1      +12.2  u_axi/axi_rdata[8]$_SDFF_PP0_/D, u_axi/high_word_q[22]$_DFF_P_/D
+  clk_reg to clk_core  SS          +75.7      +35.9  u_clock_ctrl/u_gate_decision/u_icg/ENA, u_ingest/sb_cfg[41]$_SDFF_PP0_/D
+  clk_reg to clk_core  FF         +445.8      +12.1  u_clock_ctrl/u_gate_decision/u_icg/ENA, u_ingest/sb_cfg[41]$_SDFF_PP0_/D
+
+  window clk_reg at most 12.2 ps after clk_core and at most 12.1 ps before it
+
+and of the release 1.2 database::
+
+  paths                  corner  setup (ps)  hold (ps)  worst setup end, worst hold end
+  clk_core to clk_reg   SS         +221.1      +74.8  u_axi/axi_rdata[8]$_SDFF_PP0_/D, u_axi/high_word_q[22]$_DFF_P_/D
+  clk_core to clk_reg   FF         +530.4      +20.6  u_axi/axi_rdata[8]$_SDFF_PP0_/D, u_axi/high_word_q[22]$_DFF_P_/D
+  clk_reg to clk_core  SS          +26.6      +70.2  u_clock_ctrl/u_gate_decision/u_icg/ENA, u_ingest/sb_cfg[43]$_SDFF_PP0_/D
+  clk_reg to clk_core  FF         +429.5      +24.2  u_clock_ctrl/u_gate_decision/u_icg/ENA, u_ingest/sb_cfg[41]$_SDFF_PP0_/D
+
+  window clk_reg at most 20.6 ps after clk_core and at most 24.2 ps before it
+
+The release 1.1 edit leaves the window of the kit-update ECO database. The release 1.2
+swaps slow the paths between the clocks, so the hold slacks grow by 8 to 28 ps and the
+setup slack from ``clk_reg`` to ``clk_core`` at SS falls from +75.7 to +26.6 ps, which
+still exceeds the hold limit of a late edge.

@@ -944,6 +944,23 @@ on the SRAMs' typical-only Liberty, so it is an estimate.
      -
      - exit 0 in 1,242 s, 62 s over the 20-minute aim, beside the build
      - release 1.4
+   * - ``full-10``, third step: the same ``make signoff`` resumed in a clean checkout of
+       b217529 on ``full-10``'s build folder at 22:27 UTC, the release 1.3 stage started
+       when the release 1.2 sign-off run ended
+     - frozen and kit-update ECO sign-offs again (``so-14``, ``so-eco-10``); release 1.1
+       (``fs-5``, ``so-fs-5``); release 1.2 (``lk-4``, ``so-lk-3``); release 1.3 stage
+       started
+     - 0 (setup +3.604 at SS, release 1.2)
+     - 0
+     - +7.5 (FF, release 1.2)
+     -
+     - SIGNOFF PASS on ``signoff/dbd.toml`` (29 checks) and on ``signoff/dbd_eco.toml``,
+       ``signoff/dbd_failsafe.toml`` and ``signoff/dbd_leakage.toml`` (30 checks each);
+       ``6_failsafe.odb`` MD5 c0e99b1d5a7c3cd2b484befb1b6e88c4, as in ``fs-1``
+     - release 1.1 stage 7,424 s, release 1.2 stage 3,646 s with the report of ``lk-3``;
+       every project check passed on all four databases; ``clk_reg`` window 12.2 ps
+       after and 12.1 ps before (release 1.1), 20.6 ps and 24.2 ps (release 1.2)
+     - release 1.4
 
 Records:
 
