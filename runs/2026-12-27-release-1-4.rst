@@ -261,3 +261,45 @@ The release 1.1 edit leaves the window of the kit-update ECO database. The relea
 swaps slow the paths between the clocks, so the hold slacks grow by 8 to 28 ps and the
 setup slack from ``clk_reg`` to ``clk_core`` at SS falls from +75.7 to +26.6 ps, which
 still exceeds the hold limit of a late edge.
+
+The release 1.3 stage (``sp-20``) started at 02:14 UTC and took 3,885 s (1,838 s for
+``sp-19``). It repeated ``sp-19`` round for round: 12, 3 and 0 groups with router markers,
+12 groups moved, 1,022 spare and tie cells added, 5 synchronizer cells resized, and its
+own checks passed::
+
+  spare wires: 87883 nets of 6_leakage.def compared with 6_spare.def, 73 tie nets added, 0 differences: PASS
+  spare shorts: 73 tie nets against every other net on M1 to M3, 0 overlaps: PASS
+  f13bb81aa1a675821ec64bd5059b9cfb  6_spare.odb
+
+The MD5 of ``sp-19``'s database was not kept, so the two are not compared byte for byte.
+The release 1.3 sign-off and checks followed at 03:35 UTC.
+
+With the release 1.3 database in place, ``make rotation-edit`` worked out the release 1.4
+edit on it::
+
+  registers: 9639 release 1.1, 9639 release 1.4, 9639 in the database without the spare flops
+  database against the release 1.1 netlist: 9639 registers alike, 0 differ
+  edit: 90 new cells, 43 nets of the new netlist found in the database
+  changed_registers 12
+  new_cone_cells 134
+  database_cone_cells 135
+  edit_cells 90
+
+Against the netlist stand-in (88 cells, cones of 125) the database's cones hold the
+release 1.2 swaps and the repair cells of the earlier stages, so two more cells are new.
+
+``scripts/clock_window.py`` was run by hand on the release 1.3 database with its
+extraction and the updated platform (run ``cw-2``, 4 threads), before the build's own
+``check-spare-clock_window``::
+
+  paths                  corner  setup (ps)  hold (ps)  worst setup end, worst hold end
+  clk_core to clk_reg   SS         +248.2      +74.9  u_axi/axi_rdata[8]$_SDFF_PP0_/D, u_axi/high_word_q[22]$_DFF_P_/D
+  clk_core to clk_reg   FF         +538.9      +20.6  u_axi/axi_rdata[8]$_SDFF_PP0_/D, u_axi/high_word_q[22]$_DFF_P_/D
+  clk_reg to clk_core  SS          +26.4      +70.4  u_clock_ctrl/u_gate_decision/u_icg/ENA, u_ingest/sb_cfg[43]$_SDFF_PP0_/D
+  clk_reg to clk_core  FF         +429.4      +24.2  u_clock_ctrl/u_gate_decision/u_icg/ENA, u_ingest/sb_cfg[41]$_SDFF_PP0_/D
+
+  window clk_reg at most 20.6 ps after clk_core and at most 24.2 ps before it
+
+The window is that of release 1.2. The setup slack from ``clk_core`` to ``clk_reg`` at SS
+rises from +221.1 to +248.2 ps at the same end point. Its path was not read, so the cause
+is not traced, and it does not bound the window.

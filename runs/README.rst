@@ -961,6 +961,38 @@ on the SRAMs' typical-only Liberty, so it is an estimate.
        every project check passed on all four databases; ``clk_reg`` window 12.2 ps
        after and 12.1 ps before (release 1.1), 20.6 ps and 24.2 ps (release 1.2)
      - release 1.4
+   * - ``sp-20``: the release 1.3 stage in ``full-10``'s third step, started when the
+       release 1.2 sign-off run ended
+     - release 1.3 database
+     -
+     -
+     -
+     -
+     - 0 router markers after three rounds (12, 3, 0 groups with markers); 0 kept nets
+       changed, 0 tie overlaps
+     - 1,022 spare and tie cells, 12 groups moved, 5 synchronizer cells resized, as in
+       ``sp-19``; 3,885 s; ``6_spare.odb`` MD5 f13bb81aa1a675821ec64bd5059b9cfb
+     - release 1.4
+   * - ``rt-edit-1``: ``make rotation-edit`` on ``sp-20``'s database
+     - netlist edit
+     -
+     -
+     -
+     -
+     -
+     - 90 new cells, cones of 134 cells in the release 1.4 netlist and 135 in the
+       database, exactly 12 registers changed
+     - release 1.4
+   * - ``cw-2``: ``scripts/clock_window.py`` by hand on ``sp-20``'s database and
+       extraction, 4 threads
+     - clock window
+     -
+     -
+     - +20.6 (``clk_core`` to ``clk_reg``, FF)
+     -
+     -
+     - ``clk_reg`` at most 20.6 ps after ``clk_core`` and 24.2 ps before it
+     - release 1.4
 
 Records:
 

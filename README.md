@@ -83,7 +83,7 @@ estimates.
 | Core clock skew | at most 80 ps | 71.2 ps over every flop and SRAM clock pin | 74.1 ps | 74.0 ps | 74.0 ps | 74.0 ps, 73 constant spare clock pins set apart |
 | Core insertion delay | at most 350 ps (frozen aim 330) | 327.3 ps | 337.3 ps | 337.3 ps | 337.3 ps | 337.3 ps |
 | clk_reg against clk_core | mean within 20 ps | 6.8 ps ahead | 11.6 ps ahead | 11.6 ps ahead | 11.6 ps ahead | 11.6 ps ahead |
-| clk_reg arrival window at the ports | kept by the chip (integration notes) | at most 10.3 ps after clk_core, 13.2 ps before (`full-10`) | 12.2 ps after, 12.1 ps before (`full-10`) | 12.2 ps after, 12.1 ps before (`full-10`) | 20.6 ps after, 24.2 ps before (`full-10`) | not yet measured |
+| clk_reg arrival window at the ports | kept by the chip (integration notes) | at most 10.3 ps after clk_core, 13.2 ps before (`full-10`) | 12.2 ps after, 12.1 ps before (`full-10`) | 12.2 ps after, 12.1 ps before (`full-10`) | 20.6 ps after, 24.2 ps before (`full-10`) | 20.6 ps after, 24.2 ps before (`cw-2` on `full-10`) |
 | Clock-pin slew at TT | 60 ps | 48.5 ps | 50.6 ps | 50.6 ps | 49.7 ps | 49.8 ps |
 | Slew, all pins | 320 ps | 319.3 ps at SS | 315.4 ps at SS | 315.4 ps at SS | 319.8 ps at SS | 319.8 ps at SS |
 | SLVT share | at most 25% | 0.70% | 0.96% (836 of 86,972) | 0.96% (836 of 86,981) | 0.37% (323 of 86,981) | 0.37% (323 of 86,981, the 1,022 RVT spares apart) |
@@ -212,14 +212,17 @@ stage, and design review, DR-37 to DR-40). The edit was worked out and checked a
 level only: taken from the release 1.1 to the release 1.4 synthesized netlist, it copies
 88 cells into the cones of exactly the six counter and six `sb_template` registers, and
 applied to the release 1.1 netlist it makes all 9,639 registers equal to the release 1.4
-netlist (`scripts/rotation_check.py`, which fails on the unedited netlist). The stage has
-not run, because the release 1.3 database is not yet rebuilt on this machine, so
-`signoff/dbd_rotation.toml` has no database to judge and release 1.4 is not signed off.
+netlist (`scripts/rotation_check.py`, which fails on the unedited netlist). Run `full-10`
+has rebuilt the release 1.3 database on this machine, and the stage's edit, worked out on
+it, adds 90 cells against 135 in the database's cones of the 12 registers. The stage
+itself has not yet run, so `signoff/dbd_rotation.toml` has no database to judge and
+release 1.4 is not signed off.
 `make signoff` measures the window in which `clk_reg` may arrive against `clk_core` on
 each database (`scripts/clock_window.py`, one corner a session on the database's own
-parasitics). Run `full-10` has given it for the frozen, kit-update ECO, release 1.1 and
-release 1.2 databases (integration notes, in each database's section). Release 1.3's
-database waits for the rest of that build, so its section gives no window yet.
+parasitics). Run `full-10` has given it for the frozen, kit-update ECO, release 1.1,
+release 1.2 and release 1.3 databases (integration notes, in each database's section),
+the last by the same script run by hand (`cw-2`) while that build's release 1.3 checks
+were still to come.
 
 ## Layout of the repository
 
