@@ -272,7 +272,10 @@ own checks passed::
   f13bb81aa1a675821ec64bd5059b9cfb  6_spare.odb
 
 The MD5 of ``sp-19``'s database was not kept, so the two are not compared byte for byte.
-The release 1.3 sign-off and checks followed at 03:35 UTC.
+Its sign-off ``so-sp-5`` followed at 03:35 UTC and gave SIGNOFF PASS with 30 checks
+(``goals`` 11 of 11, ``routing`` 5 of 5, ``record`` 22 of 22). The session's stop at
+04:20 UTC ended the release 1.3 project checks before they finished, so they are not
+yet run on this database, and the release 1.4 stage has not started.
 
 With the release 1.3 database in place, ``make rotation-edit`` worked out the release 1.4
 edit on it::

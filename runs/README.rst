@@ -973,6 +973,16 @@ on the SRAMs' typical-only Liberty, so it is an estimate.
      - 1,022 spare and tie cells, 12 groups moved, 5 synchronizer cells resized, as in
        ``sp-19``; 3,885 s; ``6_spare.odb`` MD5 f13bb81aa1a675821ec64bd5059b9cfb
      - release 1.4
+   * - ``so-sp-5``: ``signoff run signoff/dbd_spare.toml`` on ``sp-20``
+     - sign-off, SIGNOFF PASS
+     - 0
+     - 0
+     -
+     -
+     - ``drc``, ``lvs`` and ``routing`` passed
+     - 30 checks passed, ``goals`` 11 of 11; the project checks that follow were ended
+       by the session's stop
+     - release 1.4
    * - ``rt-edit-1``: ``make rotation-edit`` on ``sp-20``'s database
      - netlist edit
      -

@@ -16,8 +16,8 @@ leakage-recovery ECO on the release 1.1 database, which swaps cells in place to 
 threshold variant and changes no function, cell place or wire (specification, Release
 1.2). Release 1.3 places tied-off spare cells in the free sites of the release 1.2
 database as the base for metal-only fixes. Its database passes the sign-off (run
-`so-sp-4`), but not yet from one `make signoff` of the five databases (section Release
-1.3 below). Release 1.4 keeps every sub-block's template inside its own rotation when
+`so-sp-4`, and `so-sp-5` in the rebuild `full-10`), but not yet from one `make signoff`
+of the five databases (section Release 1.3 below). Release 1.4 keeps every sub-block's template inside its own rotation when
 `ROT_LEN_M1` is lowered during a segment (specification, Release 1.4). Its patch and tests
 are in place, and its layout is not yet built (section Release 1.4 below). The RTL and the outline are frozen: die 192.942 x 128.520 um (24,797 um2), core 188.622 x 124.200 um.
 
