@@ -24,3 +24,15 @@ writes a design description for that copy. To change release 1.4, apply both pat
 a checkout, commit the first as the base, edit, regenerate the cases with
 ``model/gen_cases.py``, and write ``git diff`` over ``rtl/``, ``model/``, ``tb/`` and
 ``tests/`` into this file.
+
+Metal-only form of release 1.4
+==============================
+
+``metal_only/`` holds the release 1.4 change made from the spares of release 1.3 in
+metal alone: ``rotation_spares.v``, the compare as 25 cells of the spare mix, and
+``rotation.tcl``, the stage that rewires the spares to it, checks the registers' next
+state against the resynthesized netlist and routes the changed nets incrementally. The
+layout of release 1.4 does not use it (specification, ECO stage), so neither make nor CI
+reads these files. They run as ``flow/rotation.tcl`` and ``eco/rotation_spares.v`` under
+``make rotation`` at commit f02fe3e, where the cells were checked on the synthesized
+netlist only.

@@ -9,17 +9,23 @@ block in ASAP7 at 1.0625 GHz (941 ps) with ten SRAM macros and an AXI4-Lite regi
 
 ![Routed layout](runs/route.png)
 
-Release 1.0 holds two signed-off databases: the frozen database and its kit-update ECO.
-Release 1.1 is a functional ECO on the kit-update ECO database, in which every verdict of
-an untrusted segment reports an attack (specification, Release 1.1). Release 1.2 is a
-leakage-recovery ECO on the release 1.1 database, which swaps cells in place to a higher
-threshold variant and changes no function, cell place or wire (specification, Release
-1.2). Release 1.3 places tied-off spare cells in the free sites of the release 1.2
-database as the base for metal-only fixes. Its database passes the sign-off (run
-`so-sp-4`, and `so-sp-5` in the rebuild `full-10`), but not yet from one `make signoff`
-of the five databases (section Release 1.3 below). Release 1.4 keeps every sub-block's template inside its own rotation when
-`ROT_LEN_M1` is lowered during a segment (specification, Release 1.4). Its patch and tests
-are in place, and its layout is not yet built (section Release 1.4 below). The RTL and the outline are frozen: die 192.942 x 128.520 um (24,797 um2), core 188.622 x 124.200 um.
+Each release is a database of its own, made from the one before it by a scripted stage
+under the updated kit from the kit-update ECO on.
+
+| Release | Database | Change | State |
+|---|---|---|---|
+| 1.0 | frozen, `build/dbd/6_final.odb` | | signed off at commit ba6fcc9 |
+| 1.0 | kit-update ECO, `build/dbd_eco/6_eco.odb` | banned cells replaced, timing closed under the updated RC (integration notes, Kit update and ECO database) | signed off at commit ba6fcc9 |
+| 1.1 | `build/dbd_failsafe/6_failsafe.odb` | every verdict of an untrusted segment reports an attack (specification, Release 1.1) | signed off at commit ba6fcc9 |
+| 1.2 | `build/dbd_leakage/6_leakage.odb` | cells swapped in place to a higher threshold for standby leakage, with no change of function, place or wire (specification, Release 1.2) | signed off at commit ba6fcc9 |
+| 1.3 | `build/dbd_spare/6_spare.odb` | tied-off spare cells as the base for metal-only fixes (integration notes, Release 1.3 and metal-only fixes) | SIGNOFF PASS at commits b3e1566 and b217529, every project check passed at b3e1566; not yet from one `make signoff` of every database, and `make release` not run |
+| 1.4 | `build/dbd_rotation/6_rotation.odb` | every sub-block's template kept inside its own rotation when `ROT_LEN_M1` is lowered during a segment (specification, Release 1.4) | not laid out and not signed off |
+
+Release 1.4 is not laid out or signed off, so every database that exists still carries
+the rotation fault. The last finished layout is the release 1.3 database made at commit
+b217529 (run `sp-20`). `signoff/pending` holds the one open item, `rotation-stage`. The
+RTL and the outline are frozen: die 192.942 x 128.520 um (24,797 um2), core 188.622 x
+124.200 um.
 
 ## How the figures are made
 
@@ -27,48 +33,29 @@ The released figures are made by `make signoff` on 8 threads. The detailed route
 another database on another thread count, so 8 is the Makefile's default and `make
 signoff` stops on any other. Detailed routing peaks at about 30 GB resident and a
 sign-off run at about 24 GB, so two routing builds do not fit beside each other on a
-47 GB machine. The frozen stages take about 3 h 15 min, the kit-update ECO about 1 h,
-the release 1.1 stage about 55 min and the release 1.2 stage about 50 min, with some
-20 min more for its leakage, power and clock figures.
+47 GB machine. On the 15-core machine of run `full-8` the frozen stages take about 3 h
+15 min, the kit-update ECO about 1 h, the release 1.1 stage about 55 min, the release 1.2
+stage about 50 min with some 20 min more for its figures, and the release 1.3 stage about
+30 min. On a 2.0 GHz machine of the same size every stage takes about twice as long
+(run `full-10`).
 
-Run `full-7` is `make signoff THREADS=8` in a clean checkout of commit 4ef1f0b, with
-`build/` empty. It built the frozen database, the kit-update ECO (`eco-6`) and release 1.1
-(`fs-3`) in that order, each byte for byte as in runs `full-5`, `eco-4` and `fs-1`, and
-exited 0 after 5 h 34 min with 29.9 GB resident at most. It gave SIGNOFF PASS on
-`signoff/dbd.toml` (`so-11`, 29 checks), `signoff/dbd_eco.toml` (`so-eco-7`, 30 checks)
-and `signoff/dbd_failsafe.toml` (`so-fs-3`, 30 checks), and every project check passed on
-all three databases, so the design is signed off at that commit. Runs `full-6` and
-`full-6b` had built the same databases in two steps, around a fault in the `-j3` order
-that commit bfd60b3 mends. `make release` ran `signoff run --release` on those databases
-at bfd60b3 (runs `rel-3`, `rel-eco-3` and `rel-fs-2`), and all three configurations
-passed.
-
-Run `full-8` is `make signoff THREADS=8` in a clean checkout of commit ba6fcc9, the
-release 1.2 stage, with `build/` empty. It was built in two steps in the same build
-folder at that commit. The first step was stopped in the routing repair, after detailed
-routing (7,897 s) had written a `5_route.odb` byte for byte equal to `full-7`'s. The
-second step ran the same `make signoff` again from there and exited 0 after 4 h 35 min
-with 31.9 GB resident at most: routing repair 3,829 s, kit-update ECO (`eco-7`) 3,278 s,
-release 1.1 (`fs-4`) 3,326 s and release 1.2 (`lk-3`) 3,067 s (69 min with its
-figures), with every database up to release 1.1 byte for byte as in `full-7`. It gave
-SIGNOFF PASS on `signoff/dbd.toml` (`so-12`, 29 checks), `signoff/dbd_eco.toml`
-(`so-eco-8`, 30 checks), `signoff/dbd_failsafe.toml` (`so-fs-4`, 30 checks) and
-`signoff/dbd_leakage.toml` (`so-lk-2`, 30 checks), and every project check passed on all
-four databases. `make release` then passed on all four configurations in the same
-checkout in 63 min (runs `rel-4`, `rel-eco-4`, `rel-fs-3` and `rel-lk-2`), so release 1.2
-is signed off at commit ba6fcc9.
+Releases 1.0 to 1.2 are signed off at commit ba6fcc9. There `make signoff` in a clean
+checkout with `build/` empty (run `full-8`) gave SIGNOFF PASS on `signoff/dbd.toml`
+(`so-12`, 29 checks), `signoff/dbd_eco.toml` (`so-eco-8`), `signoff/dbd_failsafe.toml`
+(`so-fs-4`) and `signoff/dbd_leakage.toml` (`so-lk-2`, 30 checks each), every project
+check passed on all four databases, and `make release` passed on the four configurations
+(`rel-4`, `rel-eco-4`, `rel-fs-3` and `rel-lk-2`). The later rebuild `full-10` gave the
+frozen, kit-update ECO and release 1.1 databases byte for byte, and release 1.2 with the
+same report line for line.
 
 ## Targets and results
 
 Every figure below is from run `full-8` at commit ba6fcc9: the frozen database from
 `so-12` and its checks, the kit-update ECO from `eco-7` and `so-eco-8` under the updated
 RC, release 1.1 from `fs-4` and `so-fs-4`, and release 1.2 from `lk-3`, `so-lk-2` and its
-checks. The first three databases are byte for byte those of `full-7` (commit 4ef1f0b),
-whose sign-offs gave the same figures. Release 1.3's figures are from `sp-19` at commit
-b3e1566 on `full-8`'s release 1.2 database, its sign-off `so-sp-4` and its checks
-(`checks-sp-19`). The `clk_reg` window is from run `full-10`, whose frozen and
-kit-update ECO databases are byte for byte those of `full-8`. Release 1.2's leakage is the standard cells' at
-each corner from the libraries' state-dependent leakage (`scripts/leakage.py`), without
+checks. Release 1.3's figures are from `sp-19` at commit b3e1566 on `full-8`'s release
+1.2 database, its sign-off `so-sp-4` and its checks (`checks-sp-19`). The `clk_reg`
+window is from run `full-10`. Release 1.2's leakage is the standard cells' at each corner from the libraries' state-dependent leakage (`scripts/leakage.py`), without
 the SRAMs. All timing and power rest on the SRAMs' typical-only models and are
 estimates.
 
@@ -101,8 +88,8 @@ estimates.
 | Cells LVT / RVT / SLVT | | | | 78,589 / 7,556 / 836 | 10,594 / 76,064 / 323 | 10,599 / 77,081 / 323 |
 
 The size estimate of the requirements and the cause of the planned size are given in the
-specification (Sizing). `signoff/pending` is empty. Points that are open but not
-misses:
+specification (Sizing). `signoff/pending` holds one row, `rotation-stage`, because
+release 1.4 has no database. Points that are open but not misses:
 
 - The kit-update ECO's setup slack at SS is +3.1 ps and release 1.1's +3.0 ps, both on
   the lanes' root-gate enable, and release 1.2's +3.6 ps on the same path.
@@ -114,15 +101,14 @@ misses:
   An RVT flop resolves a metastable state more slowly than an LVT one, and the
   requirements give no MTBF target. In the sign-off, the max-delay path of the reset
   input `rst_core_n` in shift went from 628.8 to 613.1 ps of slack (15.7 ps less). The
-  next release swaps both back in place, and later stages leave synchronizer cells alone.
+  release 1.3 stage swaps both back in place, and later stages leave synchronizer cells
+  alone.
 - `flow/eco.tcl` and `flow/route_repair.tcl` time SS and FF in one session and read the
   extracted parasitics once, so their fast-corner figures are not the sign-off's. The
   kit-update ECO's report gives hold +6.3 ps at FF, where its sign-off gives +6.5 ps in
   func and +6.4 ps in shift. Both stages make released databases, so they stay as they
-  are. The release 1.1 record had the same fault and gave hold 0.2 ps below the
-  sign-off's. It now reads the parasitics for each corner and agrees. The clock check
-  reads them so too, with the same figures as before on all four databases (run
-  `clock-fix-1`, `runs/2026-12-26-release-1-2.rst`).
+  are. The release 1.1 record, the clock check and the clock window read the parasitics
+  for each corner in a session of its own.
 - The kit's SIMPLE RVT library at FF is a later release (250407) than the other SIMPLE
   libraries (211120), linked under the older name. In the kit's `lib/NLDM`, and so in the
   updated platform, whose `lib` is a link to the kit's,
@@ -133,12 +119,13 @@ misses:
   timing of its 76,064 RVT cells rests partly on it, since 28,400 of them (8,573 XNOR2
   and XOR2) are SIMPLE cells. Release 1.1 has no RVT cell of this library.
 
-The views of the first three databases are built and read back (release 1.1 in run
-`views-fs-1`). Release 1.2's views are built and read back in `full-8`'s checkout, the
-Liberty models with the standard cells' leakage at each corner (run `views-lk-2`). The
-runs are listed in `runs/README.rst`, the kit update and the ECO in
-`runs/2026-12-24-kit-update-eco.rst`, release 1.1 in `runs/2026-12-25-release-1-1.rst`,
-release 1.2 in `runs/2026-12-26-release-1-2.rst`, and the worst paths of each database in
+The views of the databases of releases 1.0 to 1.3 are built and read back (release 1.1
+in run `views-fs-1`, release 1.2 in `full-8`'s checkout with the standard cells' leakage
+in the Liberty models, `views-lk-2`, and release 1.3 in `views-sp-1`). The runs are
+listed in `runs/README.rst`, the kit update and the ECO in
+`runs/2026-12-24-kit-update-eco.rst`, the releases in `runs/2026-12-25-release-1-1.rst`,
+`runs/2026-12-26-release-1-2.rst`, `runs/2026-12-26-release-1-3.rst` and
+`runs/2026-12-27-release-1-4.rst`, and the worst paths of each database in
 `runs/paths/`.
 
 ## Release 1.3
@@ -178,51 +165,34 @@ SIGNOFF PASS, and every project check passed on it with the spares listed apart
 | Largest distance to a complete group | | 21.91 um in open rows (bound 22.63), 37.75 um in the channels (bound 45.16) |
 | Largest distance to a spare flop | | 25.36 um in open rows (bound 30.63) |
 
-`make views-spare` built and read back the views of this database (`views-sp-1`). The
-five-database `make signoff` from a clean checkout of 6598cb4 (`full-9`) has built and
-signed off the frozen database in its first step, byte for byte that of `full-8`, and
-has not yet reached release 1.3. The machine was then replaced, with no build left, and
-run `full-10` started the same `make signoff` again from a clean checkout of 073749a.
-There every stage takes about twice as long as in `full-9`. Its first step ended during
-the frozen database's detailed routing, and its second step rebuilt the frozen and
-kit-update ECO databases byte for byte as in every build since `full-5` and signed off
-both (`so-13` and `so-eco-9`), before the session's stop ended it in the release 1.1 stage
-(`runs/2026-12-27-release-1-4.rst`). `make release` has not run with the release 1.3
-stage.
+Run `sp-20` at commit b217529 made the database again in a rebuild from an empty build
+folder, with the same rounds, moves and stage checks, and its sign-off `so-sp-5` gave
+SIGNOFF PASS with 30 checks. The project checks were not run on that database.
 
 ## Release 1.4
 
 Release 1.4 mends the template rotation: where the counter exceeds the sub-block's own
-`ROT_LEN_M1`, it is taken as 0 (specification, Template and Release 1.4). Before, a
-`ROT_CFG` write during a segment that lowered `ROT_LEN_M1` below the counter let it run on
-to 63. The patch `eco/rotation.patch` applies to the release 1.1 sources. Its window run
-has such a segment, in which sub-block 10 gives `vrd_data` 0xA063200A with the mend and
-0x2003200A without it, and the ingest unit test's random case lowers the length during
-segments. Both fail on the release 1.3 RTL: the window run with 10 verdicts wrong, and
-the ingest unit test's random runs in Verilator and Icarus.
-
-`make ci` runs the design and bench of `signoff/dbd_rotation.toml`, and the model tests,
-unit tests and the lanes run at 7 and 12 of the release 1.4 copy beside those of the
-sources (run `ci-rot-1`: 1,190 s beside a routing build).
+`ROT_LEN_M1`, it is taken as 0 (specification, Template and Release 1.4). The patch
+`eco/rotation.patch` applies to the release 1.1 sources. Its window run has a segment
+whose `ROT_LEN_M1` drops below the counter, in which sub-block 10 gives `vrd_data`
+0xA063200A, and the ingest unit test's random case lowers the length during segments.
+Both fail on the release 1.3 RTL. `make ci` runs the design and bench of
+`signoff/dbd_rotation.toml`, and the model tests, unit tests and lanes run at 7 and 12 of
+the release 1.4 copy beside those of the sources.
 
 The layout is a functional ECO on the release 1.3 database by the release 1.1 edit stage
 (`make rotation`), because a metal-only change from the spares would put a chain of seven
 RVT gates on paths that release 1.2 left with little setup slack (specification, ECO
-stage, and design review, DR-37 to DR-40). The edit was worked out and checked at netlist
-level only: taken from the release 1.1 to the release 1.4 synthesized netlist, it copies
-88 cells into the cones of exactly the six counter and six `sb_template` registers, and
-applied to the release 1.1 netlist it makes all 9,639 registers equal to the release 1.4
-netlist (`scripts/rotation_check.py`, which fails on the unedited netlist). Run `full-10`
-has rebuilt the release 1.3 database on this machine, and the stage's edit, worked out on
-it, adds 90 cells against 135 in the database's cones of the 12 registers. The stage
-itself has not yet run, so `signoff/dbd_rotation.toml` has no database to judge and
-release 1.4 is not signed off.
-`make signoff` measures the window in which `clk_reg` may arrive against `clk_core` on
-each database (`scripts/clock_window.py`, one corner a session on the database's own
-parasitics). Run `full-10` has given it for the frozen, kit-update ECO, release 1.1,
-release 1.2 and release 1.3 databases (integration notes, in each database's section),
-the last by the same script run by hand (`cw-2`) while that build's release 1.3 checks
-were still to come.
+stage, and design review, DR-37 to DR-40). Worked out on the release 1.3 database of
+commit b217529 (run `rt-edit-1`), the edit adds 90 cells in the cones of exactly the six
+counter and six `sb_template` registers. The stage itself has not run, so there is no
+release 1.4 database, sign-off, project check or view.
+
+The metal-only form of the change is not used by the layout and stays in
+`eco/metal_only/`, outside the build and CI: the stage script `rotation.tcl` and the
+spare-cell netlist `rotation_spares.v`. They run as `flow/rotation.tcl` and
+`eco/rotation_spares.v` under `make rotation` at commit f02fe3e, and were checked there on
+the synthesized netlist only (run `rt-net-1`), never on a database.
 
 ## Layout of the repository
 
@@ -261,9 +231,10 @@ Debian packages that the scripts use.
 | `make rotation-function` / `make rotation-tests` | `signoff/dbd_rotation.toml` design and bench, and the model tests, unit tests and lanes run, on the release 1.4 copy, as in CI |
 | `make leakage` | the threshold swaps on the release 1.1 database, each mode timed at each corner in its own session, the GDS with the three threshold libraries, and the record `leakage.rpt` |
 | `make spare-trial` | the spare groups placed and tied on the release 1.2 database with the router's pin access, without routing: the free-site grid (`spare_grid.tsv`), the spare map and each spare input's access |
+| `make rotation-edit` | the release 1.4 edit worked out from the release 1.1 and release 1.4 synthesized netlists and the release 1.3 database, without changing the database |
 | `make rotation` | the release 1.4 stage: the copy's synthesis, the edit worked out against the release 1.3 database, the release 1.1 edit stage on it, the next-state check, extraction, GDS and the record `rotation.rpt` |
 | `make spare` | the release 1.3 stage: the spare groups and their tie nets, the tie nets routed in a scratch database with every kept net held as a special net, the synchronizers back on their release 1.1 cells, extraction, GDS and the record `spare.rpt` |
-| `make views` / `make views-eco` / `make views-failsafe` / `make views-leakage` / `make views-spare` | GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of each database, each read back; the release 1.2 models carry the standard cells' leakage |
+| `make views` / `make views-eco` / `make views-failsafe` / `make views-leakage` / `make views-spare` / `make views-rotation` | GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of each database, each read back; the release 1.2 models carry the standard cells' leakage |
 | `make selftest` / `make eco-selftest` / `make leakage-selftest` / `make spare-selftest` | each own check once against its planted fault, on the frozen, the ECO, the release 1.1 or the release 1.3 database |
 | `make views-selftest` | each view's read-back once against a planted fault |
 
@@ -277,7 +248,9 @@ differ (`--threshold-swaps --limit-pct 0`). Release 1.2 also gets the leakage ch
 Release 1.3 gets them all as `check-spare-NAME`, with the spares listed apart, its
 change share against release 1.2 with the spares and the synchronizer cells apart, its
 leakage allowed to rise by the spares' own and the synchronizers' swap back, and the
-spare check below.
+spare check below. Release 1.4 gets the same checks as `check-rotation-NAME`, its change
+share against release 1.3 with the spares apart and its leakage held below release
+1.1's. Every database also gets the clock window.
 
 | Check | Script | Target |
 |---|---|---|
@@ -288,6 +261,7 @@ spare check below.
 | `check-gating_share` | `scripts/gating_share.py` | at least 90% of flops behind clock gates |
 | `check-slvt_share` | `scripts/slvt_share.py` | at most 25% of cells SLVT |
 | `check-floorplan` | `scripts/check_floorplan.py` | utilization, keep-outs, pin sides, macro orientation, chains, routing layers |
+| `check-clock_window` | `scripts/clock_window.py` | the window in which `clk_reg` may arrive against `clk_core`, from the paths between them at SS and FF, each corner in a session of its own; fails where a figure is missing |
 | `check-eco-banned` | `scripts/banned_cells.py` | no instance of a banned cell in the ECO database |
 | `check-eco-change_share` | `scripts/change_share.py` | at most 10% of the frozen standard cells added, removed, resized or moved beyond the banned replacements |
 | `check-leakage-leakage` | `scripts/leakage.py` | standard-cell leakage of release 1.2 not above release 1.1 at SS, TT or FF |
