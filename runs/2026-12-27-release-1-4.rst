@@ -306,3 +306,29 @@ extraction and the updated platform (run ``cw-2``, 4 threads), before the build'
 The window is that of release 1.2. The setup slack from ``clk_core`` to ``clk_reg`` at SS
 rises from +221.1 to +248.2 ps at the same end point. Its path was not read, so the cause
 is not traced, and it does not bound the window.
+
+Rebuilds on replaced machines
+-----------------------------
+
+The machine was replaced after the third step, and ``full-10``'s build folder went with
+it. Run ``full-11`` is ``make signoff`` in a clean checkout of 7d82b49 with ``build/``
+empty, started at 06:28 UTC on a 15-core machine (AMD EPYC, 47 GB)::
+
+  1_synth 180 s
+  2_floorplan 8 s
+  2_pdn 50 s
+  3_place 120 s
+  4_1_tree 305 s
+  4_cts 371 s
+  5_route 9,254 s
+
+Its routed database is byte for byte that of ``full-10``::
+
+  d6924ed8830b3830f0ca77dcc8b0bfbd  5_route.odb
+
+The routing repair was in its first detailed-routing iteration at 09:59 UTC when the
+machine was shut down, so ``full-11`` ended without a frozen database, and its build
+folder was lost too.
+
+``.ci/run`` in a clean clone of 4d2bfb9 with an empty HOME, beside ``full-11``'s router
+(run ``ci-rot-5``), gave exit 0 in 710 s.

@@ -1003,6 +1003,29 @@ on the SRAMs' typical-only Liberty, so it is an estimate.
      -
      - ``clk_reg`` at most 20.6 ps after ``clk_core`` and 24.2 ps before it
      - release 1.4
+   * - ``full-11``: ``make signoff`` in a clean checkout of 7d82b49 with ``build/`` empty
+       on a new machine, started at 06:28 UTC and ended by the machine's shutdown during
+       the routing repair
+     - routed frozen database before repair
+     -
+     -
+     -
+     -
+     -
+     - ``5_route.odb`` MD5 d6924ed8830b3830f0ca77dcc8b0bfbd, as in ``full-10``;
+       synthesis 180 s, placement 120 s, clock tree 676 s, routing 9,254 s; build
+       folder lost with the machine
+     - release 1.4
+   * - ``ci-rot-5``: ``.ci/run`` in a clean clone of 4d2bfb9, empty HOME, beside
+       ``full-11``'s router
+     - CI
+     -
+     -
+     -
+     -
+     -
+     - exit 0 in 710 s
+     - release 1.4
 
 Records:
 
