@@ -332,3 +332,40 @@ folder was lost too.
 
 ``.ci/run`` in a clean clone of 4d2bfb9 with an empty HOME, beside ``full-11``'s router
 (run ``ci-rot-5``), gave exit 0 in 710 s.
+
+This machine was replaced in turn, and its build folder was lost as well. Run ``full-12``
+is ``make signoff`` in a clean checkout of 4d2bfb9 with ``build/`` empty, started at
+10:53 UTC on another 15-core machine (AMD EPYC, 47 GB)::
+
+  1_synth 231 s
+  2_floorplan 10 s
+  2_pdn 58 s
+  3_place 147 s
+  4_1_tree 311 s
+  4_cts 267 s
+  5_route 9,428 s
+  5_2_route_repair 3,268 s
+  6_final 130 s
+  6_eco 3,609 s
+
+The frozen stages took 3 h 49 min, and the routed, frozen and kit-update ECO databases
+are byte for byte those of ``full-10``::
+
+  d6924ed8830b3830f0ca77dcc8b0bfbd  5_route.odb
+  dee396d0d268791b215c7f42a8ac6fa4  6_final.odb
+  f508388cf4eb626614c449b99125e82f  6_eco.odb
+
+The frozen sign-off ``so-15`` gave SIGNOFF PASS with 29 checks, and every project check
+passed with the figures of ``full-8`` (skew 71.2 ps, insertion 327.3 ps, idle 1.77%,
+window 10.3 ps after and 13.2 ps before). The kit-update ECO sign-off ``so-eco-11`` gave
+SIGNOFF PASS with 30 checks, and every project check passed, with 0 banned instances, 236 cells
+changed (0.27%), skew 74.1 ps, insertion 337.3 ps and a window of 12.2 ps after and
+12.1 ps before. The release 1.1 stage (``fs-6``) started at 15:43 UTC, and the build
+was stopped with the session at 16:45 UTC, before the release 1.1 database was written.
+
+At these speeds the chain to the end of release 1.3 takes about 7 h on one machine
+(frozen 3 h 49 min, kit-update ECO 1 h, then about 55, 50 and 30 minutes for releases 1.1
+to 1.3 with the sign-offs between them), before the release 1.4 stage and its sign-off.
+That is more than a session leaves to a build, so the build must carry over to a second
+session in the same build folder. After ``full-10`` and during ``full-11`` the machine
+was replaced between sessions.

@@ -1026,6 +1026,32 @@ on the SRAMs' typical-only Liberty, so it is an estimate.
      -
      - exit 0 in 710 s
      - release 1.4
+   * - ``ci-rot-6``: ``.ci/run`` in a clean clone of 3344b9b, empty HOME, beside
+       ``full-12``'s router
+     - CI
+     -
+     -
+     -
+     -
+     -
+     - exit 0 in 926 s
+     - release 1.4
+   * - ``full-12``: ``make signoff`` in a clean checkout of 4d2bfb9 with ``build/`` empty
+       on a new machine, started at 10:53 UTC and stopped with the session at 16:45 UTC
+       in the release 1.1 stage (``fs-6``)
+     - frozen database and its sign-off ``so-15``; kit-update ECO database (``eco-9``)
+       and its sign-off ``so-eco-11``
+     - 0 (setup +22.5 at SS, frozen)
+     - 0
+     - +5.9 (FF, frozen)
+     -
+     - SIGNOFF PASS on ``signoff/dbd.toml`` (29 checks) and ``signoff/dbd_eco.toml``
+       (30 checks); ``5_route.odb``, ``6_final.odb`` and ``6_eco.odb`` MD5 as in
+       ``full-10``
+     - frozen stages 3 h 49 min (routing 9,428 s, repair 3,268 s), kit-update ECO
+       3,609 s; every project check passed on both databases; kit-update ECO 0 banned,
+       236 cells changed, skew 74.1 ps
+     - release 1.4
 
 Records:
 
